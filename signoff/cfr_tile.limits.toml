@@ -1,0 +1,28 @@
+# Hoatzin-CFR tile: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# twice the planned 28,000 cells of one tile
+cells = 56000
+
+[limits]
+# the block's 3% static drop is shared: 1% in a tile, 2% in the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# compute clock, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# compute clock, scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
