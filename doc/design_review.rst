@@ -1,0 +1,188 @@
+=========================
+Hoatzin-CFR design review
+=========================
+
+The plan was reviewed before design work, with only the requirements beside
+it. Each finding below is a fault shown with a concrete failing case, and the
+plan was changed for each of them. Findings R1 to R10 come from that review.
+Findings R11 to R16 were found afterwards by reading the plan against the
+requirements, and are held against the plan in the same way. Any later change
+to the architecture is reviewed the same way and added here.
+
+Bench runs are named by their plusarg (``test=...``). Flow runs are named by
+the run and stage whose record in ``runs/`` gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - The precoder stops after vector ``m``, as at every TDD switch. Output
+       ``m`` needs ``f(m + 7)``, so the last seven vectors of the burst waited
+       for the next burst, microseconds later, against a bound of 320 cycles.
+       A restart also filtered the new burst with the old burst's corrections.
+     - A burst end is detected, and zero fill vectors follow one per slot
+       until the tail has left. Every vector carries a burst bit, and the
+       filter uses only corrections of the output's own burst. The latency
+       bound holds at burst ends too.
+     - ``test=bursts`` (ends and restarts within seven slots and after a long
+       gap), ``test=latency``
+   * - R2
+     - high
+     - After a command both ends of its toggle read 1. An AXI4-Lite reset
+       alone cleared one end, and the compute side saw a change and ran the
+       command again with reset-value registers. A compute reset alone
+       repeated the last command in its first cycle after reset.
+     - Both ends of every crossing toggle are cleared while either reset is
+       asserted. An access that a compute reset interrupts completes with
+       ``SLVERR``.
+     - ``test=resets`` (each reset alone in mid-traffic, an access in the first
+       cycle after each, no load, switch or store write that the host did not
+       request)
+   * - R3
+     - medium
+     - A strobe comes with the first beat of vector ``V``. The vector before
+       it waited up to 15 cycles for a slot boundary and, in 14 of the 16 grid
+       phases, launched after the strobe and took the new set. The grid drifts
+       through all 16 phases in 58 vectors, so the model could not predict the
+       switch.
+     - A vector takes its set tag and burst bit when its first beat is
+       accepted. The first vector whose first beat is accepted in or after the
+       strobe's cycle takes the new set.
+     - ``test=strobes`` (strobes at all grid phases, bit-exact against the
+       model across each switch)
+   * - R4
+     - medium
+     - A load into set 1 starts in cycle 0 and a strobe in cycle 10 switches
+       to it. The vector launched in cycle 12 reads row entries 0 to 9 before
+       they are written. Two strobes about ten slots apart fail the same way.
+     - Each set has a loaded flag. A strobe switches only to an armed and
+       loaded set, and otherwise keeps the active set and sets the sticky
+       ``strobe_ignored`` bit. A load waits while any vector in flight carries
+       its set's tag.
+     - ``test=strobes`` (a strobe during a load, two strobes close together, a
+       strobe with nothing armed), ``test=loads``
+   * - R5
+     - medium
+     - The loader reads store address ``48 + j`` in cycle ``j`` for the
+       columns and again in cycle ``16 + j`` for the rows. A host write to
+       address 53 in cycle 9 lands between the two reads of diagonal 5, so
+       each tile holds an old column and a new row, and the back projection
+       is no longer the conjugate transpose.
+     - A host write to the store set that a load is reading is held until the
+       load's last read. Other host accesses take turns with the load one at a
+       time.
+     - ``test=loads`` (writes the loading set during a load and checks that
+       each tile's row and column come from one matrix)
+   * - R6
+     - medium
+     - Each read tree covered all 64 entries, although ports 0 and 2 read only
+       row entries and ports 1 and 3 only column entries. Four 64-to-1 trees
+       of 20 bits need 5,040 two-input muxes against 2,480 for 32-to-1 trees,
+       with one more mux level and twice the load on each flop of the
+       one-cycle read.
+     - Ports 0 and 2 read the row entries only, and ports 1 and 3 the column
+       entries only.
+     - first synthesis of the tile (register file cell count), placement run
+       of the tile, reported in runs/ (worst slack of each read port)
+   * - R7
+     - medium
+     - A bit-exact 16-bit square root of a 31-bit value takes about 16
+       conditional subtractions. Two or three fit in a stage at SS, so the
+       root alone needs six to eight stages and the clip 11 to 13, which
+       raises the latency table from 293 to about 309 cycles.
+     - The clip unit compares squared values and forms ``T / |z|`` from a
+       reciprocal square root table after normalization, with a multiply and
+       a shift, in 10 stages. The latency table is 301 cycles.
+     - placement run of the tile, reported in runs/ (clip unit timing),
+       ``test=latency``
+   * - R8
+     - medium
+     - The path from the clock port to a tile pin is about 287 ps at SS and
+       181 ps at FF, 54 ps of it wire. A spine branch matched at SS drifts
+       about 27 ps from it at FF, more than the 20 ps that a tile using its
+       full 80 ps of skew leaves. With RVT clock buffers the insertion reaches
+       about 610 ps.
+     - Each tile keeps its skew within 50 ps, which leaves 50 ps across tiles
+       and the spine. The spine's branch copies the path to a tile pin in wire
+       and buffers. Clock buffers are LVT at both levels, and insertion and
+       skew are measured at SS and FF.
+     - insertion and skew script on the routed top at SS and FF, reported in
+       runs/ (insertion at every tile)
+   * - R9
+     - medium
+     - The seven SRAMs have 898 inputs with 50 ps of hold, 55 ps after a 10%
+       derate on a typical-only view, plus 10 ps of uncertainty. A flop gives
+       30 to 45 ps at FF. Each input then needs two to five buffers, 1,800 to
+       4,500 cells that neither the top's 13,500 cells nor the spine's area
+       included.
+     - The spine's area includes these buffers at the SRAM pin edges. The
+       SRAMs may be clocked up to 50 ps early where their read paths allow.
+     - hold at FF in the top's sign-off run, with the hold buffer count in its
+       run record
+   * - R10
+     - low
+     - The flops for the filter history, coefficients, retained samples and
+       the clip pipeline come to about 1,800 cells, and the clip and filter
+       arithmetic to about 3,200. Clip, filter and control then need about
+       7,500 cells against the 5,000 planned.
+     - None before synthesis, because these are estimates and the register
+       file is long by a similar amount. The first synthesis counts each
+       unit, and the split is corrected from that count before
+       ``MATRIX_SETS`` is fixed.
+     - first synthesis of the tile (cell count per unit, in its run record)
+   * - R11
+     - high
+     - A load into the active set did not hold off new vectors, so a vector
+       could run on a half-written matrix.
+     - The loaded flag clears when the LOAD command is accepted, and no new
+       vector is accepted while the active set's flag is clear. The stream
+       closes at a vector boundary.
+     - ``test=loads``
+   * - R12
+     - high
+     - Fill vectors for an ended burst could land between vectors of the next
+       burst and shift its filter taps.
+     - Once a vector of the next burst has launched, empty slots pass as
+       bubbles. The latency table gains one possible slot of 16 cycles, which
+       gives 317 of the 320 allowed.
+     - ``test=bursts``, ``test=latency``
+   * - R13
+     - high
+     - In a continuous stream the block's own backpressure was taken as a
+       burst end.
+     - A burst ends after 16 consecutive cycles with ``s_axis_tvalid`` low. A
+       cycle with ``s_axis_tvalid`` high and ``s_axis_tready`` low starts the
+       count again.
+     - ``test=workload`` (full rate with backpressure and no false burst
+       end), ``test=bursts``
+   * - R14
+     - medium
+     - A single burst bit could not separate three bursts within the 16-vector
+       filter window, because the first and the third carry the same bit.
+     - The filter cuts its window at the first change of the burst bit on
+       either side of the output's vector. The bit toggles relative to the last
+       complete vector kept, and fills take the preceding vector's bit.
+     - ``test=bursts`` (bursts P, a one-vector Q and R)
+   * - R15
+     - high
+     - After a compute reset alone, the stream could restart without the
+       programmed thresholds and filter.
+     - After every compute reset the loader rewrites the thresholds and filter
+       coefficients from the AXI4-Lite registers into all tiles before the
+       stream can open.
+     - ``test=resets``
+   * - R16
+     - medium
+     - A compute reset could produce a false completion toggle in the
+       AXI4-Lite domain, depending on the clock phase at which it is asserted.
+     - Each toggle detector is masked directly by the other domain's
+       synchronized reset, on a timed synchronous path. The one-register copy
+       is kept for clearing the toggle ends.
+     - ``test=resets`` at both clock phases, and the host unit testbench

@@ -1,0 +1,881 @@
+=========================
+Hoatzin-CFR specification
+=========================
+
+The design
+==========
+
+Hoatzin-CFR reduces the crest factor of 16 antenna streams in the beam
+domain. It takes antenna vectors from the precoder and passes them on to
+digital predistortion, and a dual-polarized 32T32R radio carries two
+instances, one for each polarization. Both streams are 64-bit AXI4-Stream
+with two antenna samples in each beat. One vector per 16 cycles of the
+1.0 GHz compute clock carries 62.5 M vectors per second, which covers the
+61.44 Msps sample rate.
+
+The design has two levels. ``cfr_tile`` is a hardened partition that serves
+one beam and one antenna, and ``cfr_top`` places 16 copies of it together with
+the stream interfaces, the broadcast and gather buses, seven SRAMs and the
+AXI4-Lite registers. All figures in this document are for the ASAP7 PDK at
+the SS corner (0.63 V, 100 C) unless it says otherwise.
+
+What you see at the ports and registers, and the outcome wherever two
+requests meet, is given in *Hoatzin-CFR interface*. The Python reference
+model implements the behaviour of both documents bit-exactly, and the
+testbench compares the RTL with it.
+
+Algorithm
+=========
+
+An antenna vector ``x`` holds 16 complex samples. The engine runs two
+iterations on it. Each iteration computes the beams ``b = W x`` with the
+active 16x16 complex matrix, clips each beam whose magnitude exceeds the
+beam threshold ``T`` to that threshold, projects the clip error back through
+the conjugate transpose (``d = W^H e``), subtracts ``d`` from the antenna
+vector and scales each antenna whose magnitude exceeds the amplitude bound
+``A`` down to that bound.
+
+The total correction ``c = x - y2`` is filtered per antenna by a symmetric
+16-tap real filter over the sequence of vectors, and the filtered correction
+is subtracted from the input, which waits in the delay line meanwhile. The
+filter has a group delay of 7.5 vectors. Output vector ``m`` is therefore
+``x(m) - f(m + 7)`` and can leave only after vector ``m + 7`` has been
+processed.
+
+The stream arrives in bursts. When a burst ends, the engine launches zero
+fill vectors until the last vector of the burst has been served, and the
+filter never mixes corrections of different bursts. The output therefore
+depends on where bursts start and end, but not on the length of a gap, on the
+number of fill vectors or on the phase of the slot grid.
+
+Number formats and arithmetic
+=============================
+
+Formats
+-------
+
+===========================================  ===================  =======================
+Quantity                                     Format               Packing
+===========================================  ===================  =======================
+antenna sample, beam, error, correction      signed 16-bit I, Q   32-bit word ``{Q, I}``
+weight ``W[r][c]``                           signed 10-bit Q1.9   20-bit entry ``{Q, I}``
+beam threshold ``T``, amplitude bound ``A``  unsigned 16-bit      bits 15:0
+filter coefficient ``h(k)``                  signed 16-bit Q1.15  bits 15:0
+===========================================  ===================  =======================
+
+In a 32-bit word I is in bits 15:0 and Q in bits 31:16. In a 20-bit entry I
+is in bits 9:0 and Q in bits 19:10. Internal values are kept exact up to each
+rounding point below.
+
+Rounding and saturation
+-----------------------
+
+Every stage rounds to nearest with ties away from zero and then saturates to
+16 bits. For a shift ``s`` of at least 1 the two operations are defined as
+follows::
+
+   rnd(v, s) = (v + 2^(s-1)) >> s          for v >= 0
+   rnd(v, s) = -((-v + 2^(s-1)) >> s)      for v < 0
+   sat16(v)  = min(32767, max(-32768, v))
+
+I and Q are always rounded and saturated separately. The rounding and
+saturation points are exactly these:
+
+==============================  ======================================
+Point                           Operation
+==============================  ======================================
+multiply-accumulate, 4 phases   ``sat16(rnd(sum, 9))``
+antenna update, phases 2 and 4  ``sat16(y - d)``, no rounding
+clip scale factor               ``min(65535, (M * 2^k + 2^14) >> 15)``
+clip and bound output           ``sat16(rnd(z * F, 16))``
+correction                      ``sat16(x - y2)``
+filter                          ``sat16(rnd(acc, 15))``
+output                          ``sat16(x(m) - f(m + 7))``
+==============================  ======================================
+
+Multiply-accumulate
+-------------------
+
+Phases 1 and 3 multiply the row entries ``w(a) = W[t][a]`` of tile ``t`` with
+the input elements ``u(a)``::
+
+   re = sum over a of ( u_I(a) w_I(a) - u_Q(a) w_Q(a) )
+   im = sum over a of ( u_I(a) w_Q(a) + u_Q(a) w_I(a) )
+
+Phases 2 and 4 multiply the conjugated column entries ``w(b) = W[b][t]`` with
+the errors ``e(b)``::
+
+   re = sum over b of ( e_I(b) w_I(b) + e_Q(b) w_Q(b) )
+   im = sum over b of ( e_Q(b) w_I(b) - e_I(b) w_Q(b) )
+
+Each product is at most 2^24 in magnitude and each sum has 32 of them, so
+the accumulator is exact in 31 bits. The result is ``sat16(rnd(sum, 9))``.
+
+Clip unit
+---------
+
+One clip unit in each tile serves two modes. In clip mode it returns the clip
+error of a beam, and in bound mode it returns the antenna scaled to the
+bound. Its inputs are ``z`` (signed 16-bit I and Q) and a limit ``L``
+(unsigned 16-bit, ``T`` in clip mode and ``A`` in bound mode).
+
+#. Form ``P = z_I^2 + z_Q^2`` and ``L2 = L * L``. Both fit in 32 unsigned bits
+   because ``P`` is at most 2^31.
+#. Set ``over`` when ``P > L2``.
+#. Without ``over``, the factor ``F`` is 0 in clip mode and 65536 in bound
+   mode.
+#. With ``over``, ``P`` is at least 1. Normalize it by an even shift, with
+   ``k = floor(clz32(P) / 2)`` and ``P' = P << 2k``, so that ``P'`` lies in
+   [2^30, 2^32). Take the table index ``i = P' >> 24`` (64 to 255), read
+   ``R = RSQRT[i]``, form ``M = L * R`` (32 bits) and
+   ``G = min(65535, (M * 2^k + 2^14) >> 15)``. The factor ``F`` is
+   ``65536 - G`` in clip mode and ``G`` in bound mode.
+#. The output is ``sat16(rnd(z_I * F, 16))`` and ``sat16(rnd(z_Q * F, 16))``,
+   with ``z`` signed and ``F`` unsigned 17-bit.
+
+``G`` is ``L / |z|`` in unsigned Q0.16. The clip mode output is therefore the
+error ``z (1 - L / |z|)``, which is zero below the threshold, and the bound
+mode output is ``z`` scaled to ``L``, which is ``z`` itself below the bound.
+
+The table holds the reciprocal square root at the middle of each index
+interval, ``RSQRT[i] = round(2^19 / sqrt(i + 0.5))`` with ties rounded up.
+The integer definition below is the normative one, and for all indices from
+64 to 255 it gives the same value as an exact evaluation of that formula::
+
+   m         = isqrt(2^41 // (2 i + 1))
+   RSQRT[i]  = (m + 1) // 2              for i = 64 .. 255
+   RSQRT[i]  = 0                         for i = 0 .. 63 (never read)
+
+The first entries are 65281, 64781 and 64292, and the last is 32800. The
+reference model generates the table and writes the RTL module
+``cfr_rsqrt_table`` from it, and the model and the RTL share that table.
+
+The scale factor replaces a divide by a multiply and a shift. A thesis on
+color image processing hardware uses the same idea for a constant divisor,
+where a division by 3,280 becomes a multiply by a small constant and a right
+shift (*Software/Hardware Tradeoffs in the Speedup of Color Image Processing
+Algorithms*, chapter 4, Algorithm Enhancements, with the resulting hardware
+reported in section 5.4). Here the divisor ``|z|`` varies, and the table entry
+takes the place of the constant while ``k`` adjusts the shift. A bit-serial square root
+would need six to eight pipeline stages at 1 GHz and is not used.
+
+Because ``i`` truncates ``P'`` to 8 bits, ``G`` differs from ``L / |z|`` by at
+most 0.39 % apart from rounding (at ``i = 64``), falling to 0.10 % at
+``i = 255``. The bound is therefore met to within that error, and a bounded
+antenna can exceed ``A`` by up to 0.39 %. The model has the same error because
+it uses the same table.
+
+As an example, take ``z = 3000 + 4000j`` (``|z| = 5000``) and ``L = 4000``.
+Then ``P = 25,000,000``, ``k = 3``, ``i = 95``, ``R = 53650``,
+``M = 214,600,000`` and ``G = 52393``, where the exact value is 52429. Clip
+mode gives ``F = 13143`` and the error ``602 + 802j`` (exact ``600 + 800j``),
+and bound mode gives ``2398 + 3198j`` (exact ``2400 + 3200j``).
+
+One vector
+----------
+
+For antenna ``t`` and beam ``t`` one vector is processed as follows, with
+``MACfwd`` and ``MACconj`` the two forms above::
+
+   b1(t) = MACfwd(row t, x)      e1(t) = clip(b1(t), T)
+   d1(t) = MACconj(col t, e1)    y1(t) = bound(sat16(x(t) - d1(t)), A)
+   b2(t) = MACfwd(row t, y1)     e2(t) = clip(b2(t), T)
+   d2(t) = MACconj(col t, e2)    y2(t) = bound(sat16(y1(t) - d2(t)), A)
+   c(t)  = sat16(x(t) - y2(t))
+
+With the reset values of ``T`` and ``A`` (65535) no beam is clipped and no
+antenna is bounded, and with the reset filter coefficients (0) the filter
+output is zero. Until you program them, the engine passes its input through
+unchanged.
+
+Filter and output
+-----------------
+
+Each tile keeps the history of its antenna's corrections over the launched
+vectors, ``H[0..15]`` with burst bits ``B[0..15]``. ``H[0]`` belongs to the
+newest launched vector ``n`` and ``H[k] = c(n - k)``. The vector served is
+``m = n - 7`` at position 7. A mask ``v`` cuts the window at the first change
+of the burst bit on either side of position 7::
+
+   v[7] = 1
+   v[k] = v[k+1] and (B[k] == B[k+1])      for k = 6 down to 0
+   v[k] = v[k-1] and (B[k] == B[k-1])      for k = 8 up to 15
+
+   acc  = sum over j = 0..7 of h(j) * ( v[j] H[j] + v[15-j] H[15-j] )
+   f(n) = sat16(rnd(acc, 15))
+
+The accumulator is exact, and 36 bits hold it. Every launched vector, a fill
+vector included, shifts the history once, and a bubble does not. After a
+compute reset the history holds zero corrections with burst bits 0. The output
+for vector ``m`` is ``sat16(x(m) - f(m + 7))``, where ``f(m + 7)`` is the value
+computed when the seventh launch after ``m`` is processed.
+
+Stream rules
+============
+
+Input framing
+-------------
+
+An input vector is 8 beats, and beat ``k`` carries antennas ``2k`` and
+``2k + 1``. The input stage counts accepted beats. A beat with
+``s_axis_tlast`` before beat 7, or a beat 7 without it, drops the vector being
+assembled, including that beat, and counts a framing error. The next beat
+starts a new vector.
+
+Slots and launches
+------------------
+
+The engine works in slots of 16 cycles on a free-running grid. At each slot
+boundary the oldest complete vector is launched. If no vector is complete,
+the slot carries a fill vector when the rules below call for one and passes as
+a bubble otherwise. Launches stay on this grid because each tile shares its
+clip unit between four operations and the gather registers hold their values
+for one slot.
+
+Bursts and the burst bit
+------------------------
+
+A burst ends after 16 consecutive cycles with ``s_axis_tvalid`` low. A cycle
+with ``s_axis_tvalid`` high and ``s_axis_tready`` low starts the count again,
+so the engine's own backpressure never ends a burst. A vector that is partly
+received when a burst ends is dropped and counted as a framing error.
+
+Every vector carries a burst bit, decided when its first beat is accepted. It
+is the bit of the last complete vector that was kept, inverted if a burst end
+has occurred since that vector. After a compute reset the last bit is 0 and
+no burst end is pending. The bit is not visible at the ports, and only its
+changes affect the filter.
+
+Fill vectors and bubbles
+------------------------
+
+Seven launches must follow each real vector before its output can be formed.
+A slot without a complete vector carries a fill vector when all of the
+following hold:
+
+* the burst of the last real vector has ended,
+* that vector has had fewer than seven launches after it,
+* no vector of a later burst has launched since.
+
+Otherwise the slot is a bubble. A fill vector has all data zero and the burst
+bit of the vector launched before it. It gives a correction of exactly zero,
+is not written to the delay line and is never sent out. The third condition
+stops fills once the next burst has started, because a fill between two
+vectors of that burst would shift its filter taps. The outputs of the ended
+burst are then formed at the launches of the new burst.
+
+The burst end must be known at the first slot boundary after the launch of
+the burst's last vector, which is at least 17 cycles after its last beat, or
+the tail of the burst pays one more slot of latency.
+
+Set tags
+--------
+
+A vector takes the tag of its matrix set when its first beat is accepted,
+not at launch. The first vector whose first beat is accepted in or after the
+cycle of a slot strobe takes the new set. A strobe in the same cycle as a
+first beat therefore applies to that vector. The tag and the burst bit travel with the
+vector on ``bc_x_set`` and ``bc_x_burst``, and each read port of the
+register file uses the tag of the vector that it is serving.
+
+Input ready
+-----------
+
+``s_axis_tready`` is low while the compute domain is in reset and while the
+input buffer has no space. At a vector boundary, when no beat of a new vector
+has been accepted yet, it is also low while the stream is closed (see Matrix
+sets, loads and strobes).
+
+Output
+------
+
+``m_axis`` uses the input's packing and sets ``m_axis_tlast`` on beat 7. The
+output stage has a buffer for one vector beyond the vector that it is
+sending. If a result is due while that buffer is still full, the new vector is
+dropped whole, the sticky overflow bit is set and the overflow counter counts.
+The latency bound holds only while you keep ``m_axis_tready`` up with the
+stream.
+
+Matrix sets, loads and strobes
+==============================
+
+Each tile holds ``MATRIX_SETS`` matrix sets (planned 2, allowed 1 to 3), each
+one row and one column of 16 entries of 20 bits. You write matrices into the
+matrix store, copy a store set into a tile set with LOAD, and switch between
+tile sets with ARM and a slot strobe. The command encodings
+and the store layout are given in *Hoatzin-CFR interface*.
+
+Matrix store and loads
+----------------------
+
+The store is five ``fakeram_256x64`` macros read together as one 320-bit word
+of 16 entries. It holds 16 store sets of 16 addresses. Address ``16 S + j``
+holds the wrapped diagonal ``j`` of store set ``S``, in which lane ``c`` (bits
+``20c + 19`` to ``20c``) holds ``W[(c + j) mod 16][c]``.
+
+``LOAD(S, r)`` copies store set ``S`` into tile set ``r`` of all tiles in 32
+cycles, with one write into each tile per cycle:
+
+* In cycle ``j`` (0 to 15) the loader reads address ``16 S + j`` and writes lane
+  ``c`` to tile ``c`` as its column entry ``(c + j) mod 16``.
+* In cycle ``16 + j`` it reads the same address again, rotates the word by
+  ``j`` and writes ``W[t][(t - j) mod 16]`` to tile ``t`` as its row entry
+  ``(t - j) mod 16``.
+
+A row-ordered store could not feed one write port per tile in this way.
+Because each word is read twice, 16 cycles apart, a host write to the store
+set of a load is held until the load's last read of that set.
+
+Loaded flags and the active set
+-------------------------------
+
+Each tile set ``r`` has a loaded flag. ``LOAD(S, r)`` clears ``loaded[r]`` when
+the command is accepted. The copy then waits while any vector between the
+input stage and the end of phase 4 carries tag ``r``, runs, and sets
+``loaded[r]`` at its last write.
+
+The stream is open when a set is active and its loaded flag is set. While it
+is closed, no new vector is accepted, so a load into the active set closes the
+stream at the next vector boundary until the load completes. Vectors already
+accepted run on. After a compute reset no set is active and all loaded flags
+are clear. The first load that completes after a compute reset also makes its
+set active.
+
+Strobes
+-------
+
+``ARM(r)`` names the set for the next strobe. At a strobe, a set that is
+armed, loaded and not being loaded becomes active, and the arm is cleared. Otherwise
+the active set stays, the arm stays, and the sticky
+``strobe_ignored`` bit is set. This covers a strobe with nothing armed and a
+strobe during a load of the armed set. A strobe switches sets between two
+vectors without a gap, and a vector never mixes sets between its forward and
+back projections.
+
+With ``MATRIX_SETS = 1`` a new matrix can only be loaded into the active set.
+The stream then stays closed until all vectors in flight have left phase 4
+and the copy has ended, which is about 10 slots in this pipeline against the
+two vectors that the requirements allow.
+
+Thresholds and filter
+---------------------
+
+``THRESHOLD``, ``BOUND`` and ``FILTER_k`` live in the AXI4-Lite domain. Their
+applied copies in the tiles are written by the loader at the addresses 96
+(``T``), 97 (``A``) and 104 to 111 (``h(0)`` to ``h(7)``) of each tile's load
+bus. The loader copies them on an APPLY command and after each compute reset,
+before the stream can open. A register write alone changes no applied copy,
+and you must follow it with APPLY.
+
+Pipeline and slot schedule
+==========================
+
+Phases
+------
+
+=====  =========  =============================================  ===============
+Phase  Bus in     Work in tile ``t``                             Gathered result
+=====  =========  =============================================  ===============
+1      ``bc_x``   ``b1(t)`` with row ``t``, clip                 ``e1(t)``
+2      ``bc_e1``  ``d1(t)`` with column ``t``, subtract, bound   ``y1(t)``
+3      ``bc_y1``  ``b2(t)`` with row ``t``, clip                 ``e2(t)``
+4      ``bc_e2``  ``d2(t)`` with column ``t``, subtract, bound,  ``f(t)``
+                  correction, filter
+=====  =========  =============================================  ===============
+
+Each phase streams one element per cycle for 16 cycles into its own complex
+multiply-accumulator. At full rate all multiply-accumulators and broadcast
+buses are busy in each cycle. Between phases the top samples tile
+``j``'s gather output in the ``j``-th cycle of the gather window and
+broadcasts the value back as element ``j`` of the next bus.
+
+Register file reads
+-------------------
+
+Port 0 serves phase 1, port 1 phase 2, port 2 phase 3 and port 3 phase 4.
+Ports 0 and 2 read only row entries and ports 1 and 3 only column entries, so
+each read tree selects one of ``16 MATRIX_SETS`` entries of 20 bits (32 at two
+sets) over its half of the 1,280 flops. A read address registered in one cycle
+delivers its entry into the multiplier's operand register at the next edge,
+with no pipeline stage in the tree.
+
+Bus schedule
+------------
+
+The tile's schedule constants are in the package ``cfr_pkg``. Each
+``TILE_GA_*`` constant counts from the cycle in which element 0 of a bus is at
+the tile's ports to the first cycle in which the matching gather output shows
+the result. ``TOP_TURN`` is the top's turnaround, so element ``j`` of the next
+bus is at the tile's ports ``TOP_TURN`` cycles after the top sampled tile
+``j``. The table counts from element 0 of ``bc_x`` at the tile's ports and
+shows the package's current values.
+
+=====  ===========  ====================================  =====  ==========
+Phase  Bus          Element 0 at the tile's ports         Cycle  Slot cycle
+=====  ===========  ====================================  =====  ==========
+1      ``bc_x``     0                                     0      0
+2      ``bc_e1``    ``TILE_GA_E1 + TOP_TURN``             36     4
+3      ``bc_y1``    previous + ``TILE_GA_Y1 + TOP_TURN``  73     9
+4      ``bc_e2``    previous + ``TILE_GA_E2 + TOP_TURN``  109    13
+out    ``ga_corr``  previous + ``TILE_GA_CORR``           153    9
+=====  ===========  ====================================  =====  ==========
+
+Clip unit slots
+---------------
+
+The four clip unit operations of one vector must enter the clip unit on four
+different cycles of the slot, because at full rate the unit takes one
+operation of each of four vectors in every slot. The tile asserts this. The
+entry cycles come from the tile's RTL and are still to be filled in.
+
+.. list-table:: Clip unit entry cycles (to be filled from the RTL)
+   :header-rows: 1
+
+   * - Operation
+     - Mode
+     - Entry cycle from ``bc_x`` element 0
+     - Slot cycle (mod 16)
+   * - ``e1(t) = clip(b1(t), T)``
+     - clip
+     - (to be measured)
+     - (to be measured)
+   * - ``y1(t) = bound(x(t) - d1(t), A)``
+     - bound
+     - (to be measured)
+     - (to be measured)
+   * - ``e2(t) = clip(b2(t), T)``
+     - clip
+     - (to be measured)
+     - (to be measured)
+   * - ``y2(t) = bound(y1(t) - d2(t), A)``
+     - bound
+     - (to be measured)
+     - (to be measured)
+
+Clip unit stages
+----------------
+
+The clip unit is planned at 10 stages. The table lists its steps in order with
+their widths, and the stage of each step is filled from the RTL.
+
+.. list-table:: Clip unit stage by stage (to be filled from the RTL)
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Width
+     - Stage
+   * - squares of ``z_I``, ``z_Q`` and ``L``
+     - two products, ``L2``
+     - 31, 31, 32 bits
+     - (to be measured)
+   * - sum and compare
+     - ``P``, ``over``
+     - 32 bits, 1 bit
+     - (to be measured)
+   * - leading zeros of ``P``
+     - ``k``
+     - 4 bits
+     - (to be measured)
+   * - normalize and index
+     - ``i``
+     - 8 bits
+     - (to be measured)
+   * - table read
+     - ``R``
+     - 16 bits
+     - (to be measured)
+   * - limit times entry
+     - ``M``
+     - 32 bits
+     - (to be measured)
+   * - shift by ``k``, round, limit
+     - ``G``, ``F``
+     - 16 bits, 17 bits
+     - (to be measured)
+   * - scale I and Q
+     - ``z * F``
+     - 33 bits each
+     - (to be measured)
+   * - round and saturate
+     - output
+     - 16 bits each
+     - (to be measured)
+   * - total
+     -
+     -
+     - planned 10, ``CLIP_LATENCY`` in the package 10
+
+Latency
+=======
+
+Latency is at most 320 cycles from an input beat to the output beat of the
+same sample, while the input arrives at 61.44 Msps or faster, at the end of a
+burst too, and the downstream is ready. The first beat of a vector is the worst
+case. At 61.44 Msps a vector takes 16.28 cycles, so 8 beats span 15 cycles and
+seven vectors span 114.
+
+==============================================  ======  ==================
+Part                                            Cycles  Source
+==============================================  ======  ==================
+8 beats arrive, paced at 61.44 Msps             15      planned
+wait for the slot boundary                      15      planned, at most
+seven further vectors for the filter alignment  114     planned
+launch to tile input, 2 register stages         3       planned
+four phases of 16 elements, multiply and round  80      planned
+four clip operations of 10 stages               40      planned
+three gather and broadcast turnarounds          15      planned
+two subtractions and the correction             3       planned
+filter, serial over 8 tap pairs                 10      planned
+gather of ``f``, combine, output register       6       planned
+total                                           301     planned
+one more slot after a burst restart             16      from the fill rule
+worst case                                      317     planned
+bound                                           320     requirement
+measured, ``FIGURE latency_cycles``             \-      (to be measured)
+==============================================  ======  ==================
+
+The five rows from the phases to the filter add up to 148 cycles, counted from
+element 0 of ``bc_x`` at the tile's ports to the first cycle of ``ga_corr``.
+The package's current schedule constants give 153 cycles for the same span
+(see Bus schedule). With those 5 extra cycles the total is 306 and the worst
+case after a burst restart 322, which is over the bound unless the cycles are
+recovered elsewhere. The early start of ``bc_x`` described below is one way,
+and the bench's latency figure decides.
+
+At the end of a burst, fill vectors take the place of the seven further
+vectors and the last vector leaves within the same total. The extra slot
+arises when a new burst starts before the seven launches after the old
+burst's last vector are done. The remaining launches then come from the new
+burst's vectors, which meet the slot grid once more, so the old burst's tail
+can wait one slot longer.
+
+With the planned figures the reserve is 3 cycles in that case and 19
+otherwise. A stage added in a multiply-accumulator or in the clip unit costs
+four cycles and one in a turnaround costs three, so only one turnaround stage
+fits without other changes. If timing closure needs more, the input stage must
+start ``bc_x`` before the eighth beat has arrived, which saves up to 14
+cycles.
+
+Tile
+====
+
+============================  =============  ============================
+Unit                          Planned cells  First synthesis
+============================  =============  ============================
+coefficient register file     7,000          (first synthesis, see runs/)
+four multiply-accumulators    16,000         (first synthesis, see runs/)
+clip unit                     part of 5,000  (first synthesis, see runs/)
+filter                        part of 5,000  (first synthesis, see runs/)
+control and sample retention  part of 5,000  (first synthesis, see runs/)
+tile total                    28,000         (first synthesis, see runs/)
+============================  =============  ============================
+
+The split of the last 5,000 cells is probably short by about 2,500. The flops
+for the filter history, the coefficients, the retained samples and the clip
+pipeline come to about 1,800 and the clip and filter arithmetic to about 3,200
+cells. Clip, filter and control then need about 7,500. The register file is
+long by a similar amount, because its 1,280 flops and four 32-to-1 read trees
+of 20 bits (2,480 two-input muxes) need about 4,500 cells with their write
+enables. The first synthesis counts each unit, and this table is corrected
+from that count before ``MATRIX_SETS`` is fixed.
+
+The retention logic holds ``x(t)`` until phase 2 needs it and ``y1(t)`` until
+phase 4. Every tile port is registered at the tile's edge except ``clk``, the
+scan ports and the static ``tile_id``. The ports and the load address map are
+listed in *Hoatzin-CFR interface*.
+
+Top
+===
+
+The top contains these units:
+
+* the input stage, which unpacks ``s_axis`` beats, assembles a vector of 512
+  bits, tags it and drives ``bc_x``,
+* the slot sequencer with the launch and fill rules,
+* the bus pipelines, with one register stage at the foot of each tile column
+  for each broadcast and gather bus, and the turnaround that gathers ``e1``,
+  ``y1`` and ``e2`` and broadcasts them again,
+* the matrix store, its loader and the set control,
+* the delay line,
+* the output stage, which gathers ``f``, subtracts it from the delayed vector
+  and drives ``m_axis``,
+* the AXI4-Lite registers and the command crossing,
+* the reset synchronizers.
+
+Its own logic is planned at 13,500 cells, and the hold buffers in front of the
+SRAM inputs add 1,800 to 4,500 (see Floorplan). With 16 tiles of 28,000 cells
+the design has about 461,000 placed cells.
+
+The delay line is two ``fakeram7_64x256`` macros that together hold one
+512-bit vector per word. The output stage writes each real vector as it passes
+on ``bc_x`` and reads it back when ``f`` for it is gathered, one write and one
+read per slot on the single port. A vector stays for its seven further
+launches and about ten slots of processing, which keeps about 19 of the 64
+words in use.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` is the compute clock at 1.0 GHz and ``axil_clk`` the AXI4-Lite clock
+at 500 MHz. The SoC derives both from one source with their rising edges
+aligned, so every rising edge of ``axil_clk`` is a rising edge of ``clk``.
+Paths between the two are timed as synchronous and need no synchronizer.
+
+A command pulse crosses as a toggle because neither side knows the other's
+phase. Both ends of each toggle are cleared while either reset is asserted,
+because a toggle cleared on one side alone would read as a new command on the
+other. Each toggle detector is masked directly by the other domain's
+synchronized reset, which is a timed synchronous path. Each domain also takes
+the other's synchronized reset through one register, and uses that copy only
+to clear its own toggle ends. Without the direct mask, a compute reset could
+produce a false completion in the AXI4-Lite domain at one of the two clock
+phases at which it can be asserted.
+
+Resets
+------
+
+``rst_n`` and ``axil_rst_n`` are asynchronous and active low at the ports. Each
+is synchronized in its own domain by ``cfr_reset_sync``, whose flops assert
+and release the reset synchronously. The tiles take ``rst_n`` from the top's
+reset pipeline as a synchronous reset. No port accepts a transfer while the
+logic behind it is in reset.
+
+A compute reset alone does the following:
+
+* discards the vectors in flight and clears the filter histories,
+* holds ``s_axis_tready`` and ``m_axis_tvalid`` low, which cuts short an output
+  vector that is being sent,
+* keeps the contents of all SRAMs,
+* clears all loaded flags, the active set and the arm,
+* clears the sticky status bits and the counters,
+* ignores ``slot_strobe``,
+* completes each command that it finds in progress, or that is issued while
+  it lasts, with ``SLVERR``.
+
+After it ends, the loader rewrites the thresholds and the filter coefficients
+from the AXI4-Lite registers into all tiles, and the stream stays closed
+until a load has completed. The AXI4-Lite registers keep their values.
+
+An AXI4-Lite reset alone returns the AXI4-Lite registers to their reset values
+and holds the AXI4-Lite ready and valid outputs low. The stream runs on with
+the applied copies in the tiles. Neither reset creates or repeats a command on
+the other side.
+
+Modes
+-----
+
+=========  =======  ============  ===========  =============
+Mode       ``clk``  ``axil_clk``  ``scan_en``  ``test_mode``
+=========  =======  ============  ===========  =============
+``func``   1.0 GHz  500 MHz       0            0
+``shift``  100 MHz  100 MHz       1            1
+=========  =======  ============  ===========  =============
+
+In ``shift`` the scan ports are timed.
+
+Floorplan
+=========
+
+Tile floorplan
+--------------
+
+The tile is square at 52% utilization. With a mean cell area of 0.168 um²
+(one scan flop of 0.365 um² in eight cells and the rest at 0.14 um²), its
+28,000 cells cover 4,704 um², and 52% utilization gives 9,046 um², or 95.1 um
+on a side. The floorplan rounds this to 352 rows of 0.27 um, which is 95.04
+um. This size is an estimate and is corrected after the first synthesis.
+
+The register file sits in the middle of the tile, with the four
+multiply-accumulators around it and their operand registers at its boundary.
+The clip unit, the filter and the edge registers lie in the band along the pin
+edge. Each read port's first mux level sits beside its group of entries, so
+only the narrower outputs cross the array.
+
+All pins are on the south edge on M5, facing the spine, with ``clk`` at the
+middle of that edge. The tile has 303 signal pins (four broadcast buses of 33
+bits plus the 3 tag bits of ``bc_x``, four gather buses of 32 bits, the 28-bit
+load bus, ``clk``, ``rst_n``, the 4-bit ``tile_id`` and 6 test pins). The edge
+has 1,980 M5 tracks at the 0.048 um pitch, and at one pin every fourth track
+the pins take 58 um of its 95 um.
+
+The tile routes on M1 to M5. Its power grid uses the M1 and M2 rails with M4
+and M5 straps, and its supply pins are on M5.
+
+Top floorplan
+-------------
+
+The top is a 4 by 4 array of tiles over a spine along the south edge. All
+tiles have the same orientation, and all channels between tiles are 10 um. Tile
+``T(4 row + column)`` sits in row ``row`` and column ``column``, counted from
+the south-west corner.
+
+::
+
+   +--------------------------------------------------+  north
+   |  T12        T13        T14        T15            |
+   |  T8         T9         T10        T11            |
+   |  T4         T5         T6         T7             |
+   |  T0         T1         T2         T3             |
+   |==================================================|
+   | input stage | turnaround, AXI4-Lite | delay line |
+   |             | store, loader         | and output |
+   +--------------------------------------------------+  south
+     s_axis on the west edge, m_axis on the east edge,
+     clocks, AXI4-Lite, strobe and test on the south edge
+
+The die size follows from the tile and from the tallest SRAM:
+
+=======================  ===  ===========================================
+Dimension                um   Derivation
+=======================  ===  ===========================================
+array width              410  4 tiles of 95 and 3 channels of 10
+die width                420  array and a 5 um margin on either side
+array height             410  4 tiles of 95 and 3 channels of 10
+channel above the spine  10   same as between tiles
+spine height             55   ``fakeram7_64x256`` is 46.8 tall, plus halo
+die height               485  5 + 55 + 10 + 410 + 5
+=======================  ===  ===========================================
+
+The spine is 410 by 55 um (22,550 um²). Its SRAMs take 6,623 um²
+(``fakeram_256x64`` is 16.72 by 42.0 um and ``fakeram7_64x256`` 33.25 by
+46.8 um), and its own cells about 2,270 um² at the mean cell area above. The
+spine's height is therefore set by the delay line macros and its width by the
+array, not by its cell area. These figures are corrected after the first
+synthesis.
+
+The spine carries the input stage at its west end next to the ``s_axis`` pins,
+the matrix store, loader, turnaround and AXI4-Lite registers in the middle
+under the south pins, and the delay line and output stage at its east end
+next to the ``m_axis`` pins. Each SRAM has its signal pins on one M4 edge.
+The macros are placed in R0 or MY orientation only, so their M4 supply rails
+stay horizontal, and each faces its pins towards the logic that uses it. The
+five store macros stand on both sides of the loader, mirrored on the west
+side, and the delay line macros face the output stage.
+
+Each SRAM input needs two to five hold buffers at the FF corner unless the
+macro is clocked early (see Clock tree and timing budgets). The seven macros
+have 898 inputs, and the 1,800 to 4,500 buffers are placed at the macros'
+pin edges. The spine's area includes them.
+
+A tile column is reached from its foot in the spine on M7 over the lower
+tiles, and drops to the pins in the channel below each tile. Over a tile of
+the lowest row the column carries the four broadcast buses (135 bits),
+``rst_n``, ``scan_en`` and ``test_mode`` once and, for each of the three tiles
+above, its gather, load and scan wires (160 each). That is 618 wires on the
+1,484 M7 tracks over the tile. The top row's pins are 325 um above the spine,
+so with the run inside the spine to the foot register no bus path is longer
+than about 400 um.
+
+The top routes on M1 to M7. It uses M6 and M7 over the tiles for its buses,
+its clock and its power straps, ties its grid into the tiles' M5 straps and
+into an M5 grid over each SRAM, and takes its supply from above on its M7
+straps.
+
+Clock tree and timing budgets
+=============================
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. A trunk runs north through the
+channel between columns 1 and 2 to the center of the array, and a designed
+H-tree on M6 and M7 reaches the 16 tile clock pins at equal lengths. The
+trunk is 227.5 um long and each H-tree path 315 um (105, 105, 52.5 and 52.5
+um). Each tile pin is therefore 542.5 um of wire from the port. The spine's flops and
+SRAMs are clocked from a branch that copies the path to a tile pin in wire
+length, layers and buffers, so that it tracks the tiles at all corners.
+``axil_clk`` has a small tree balanced to the arrival of ``clk`` at the
+spine.
+
+Clock buffers are LVT at both levels, because RVT buffers on the same path put
+the insertion near 610 ps.
+
+============================  ===  =====================================
+Budget                        ps   Notes
+============================  ===  =====================================
+insertion, top                300  port to tile pin, estimated 287 at SS
+insertion, tile               250  tile pin to register
+insertion, reserve            40
+insertion, total              590  port to any register, at SS and FF
+skew within a tile            50   80 allowed, 30 kept for the top
+skew between tiles and spine  50
+skew across the block         100  50 + 50
+SRAM early clocking           50   at most, where the read path allows
+============================  ===  =====================================
+
+A tile that used its full 80 ps of skew would leave the top only 20 ps. The
+path from the port to a tile pin has about 54 ps of wire, and a spine branch
+matched at SS drifts about 27 ps from it at FF. The split is therefore 50
+and 50.
+Insertion and skew are measured at SS and FF.
+
+Port budgets
+------------
+
+The precoder and predistortion blocks are clocked with the same insertion
+delay, so a port register and the register at the far end see the same clock
+edge. The internal share of a port path is the period less the external delay
+and the setup uncertainty.
+
+===============  ============  ========  ===========  ========
+Ports            Clock         External  Uncertainty  Internal
+===============  ============  ========  ===========  ========
+``s_axis_*``     ``clk``       400       30           570
+``m_axis_*``     ``clk``       450       30           520
+``slot_strobe``  ``clk``       500       30           470
+``s_axil_*``     ``axil_clk``  1,100     60           840
+tile ports       ``clk``       600       30           370
+===============  ============  ========  ===========  ========
+
+All figures are in ps. The tile's 600 ps outside the tile covers the spine
+register and up to 400 um of wire to the tile, and the project's flat timing
+across both levels checks the sum. Hold is checked with 10 ps of uncertainty
+at SS and FF, and sign-off adds 5% on-chip variation.
+
+The register file's read trees are the tile's hardest paths, and each port's
+worst slack is reported separately. SLVT cells are used only on the paths that
+need them and are at most 28% of all cells.
+
+Power and IR drop
+=================
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+======================  =====  ====
+Part                    Share  mV
+======================  =====  ====
+tile, from its M5 pins  1%     6.3
+top, from its M7 feed   2%     12.6
+block                   3%     18.9
+======================  =====  ====
+
+Each SRAM counts 4 mW, which is 6.3 mA at 0.63 V and 44 mA for all seven. The
+current of the tiles and the spine comes from the power analysis with the
+sustained workload's activity (power analysis, see runs/).
+
+Design for test
+===============
+
+The design is full scan, and all flops are scan flops. Clock gates sit behind
+the ``cfr_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with the test
+enable on ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed by
+the reset ports, and each tile takes its ``rst_n`` port directly instead of its
+edge register, so that test patterns control all resets. No chain crosses a
+clock domain.
+
+============  ======  ==================================================  ===========================
+Level         Chains  Contents                                            Length
+============  ======  ==================================================  ===========================
+``cfr_tile``  2       the tile's flops                                    (scan insertion, see runs/)
+``cfr_top``   16      chain ``k``: both chains of tile ``k`` and a share  (scan insertion, see runs/)
+                      of the top's ``clk`` flops
+``cfr_top``   1       chain 16: the ``axil_clk`` flops                    (scan insertion, see runs/)
+============  ======  ==================================================  ===========================
+
+Shift runs at 100 MHz on both clocks. The RTL ties ``scan_out`` low, and the
+chains are stitched after synthesis.
