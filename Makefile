@@ -1,0 +1,103 @@
+# Hoatzin-CFR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD := openroad -threads 4 -no_splash -exit
+
+.PHONY: all bench tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-report tile-early tile-cells FORCE
+all: tile-report
+
+# content stamps
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage reruns when the content of an input changes and never
+# for a newer date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# tile sources and build
+TILE := build/cfr_tile
+TILE_RTL := rtl/common/cfr_pkg.sv \
+            $(filter-out rtl/common/cfr_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+            $(sort $(wildcard rtl/tile/*.sv))
+TILE_NETLIST := $(TILE)/results/asap7/cfr_tile/base/1_2_yosys.v
+TILE_STAMPS := $(TILE)/stamps
+TILE_LOGS := $(TILE)/logs
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 is barred because it has no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+TILE_ORFS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
+             WORK_HOME=$(TILE) NUM_CORES=4 DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+# tile synthesis
+tile-synth: $(TILE_NETLIST)
+
+$(TILE_STAMPS)/synth: $(TILE_RTL) flow/tile/config.mk constraints/cfr_tile.func.sdc FORCE
+	$(call stamp,$(TILE_DONT_USE))
+
+$(TILE_NETLIST): $(TILE_STAMPS)/synth
+	$(MAKE) $(TILE_ORFS) clean_synth
+	timeout 5400 $(MAKE) $(TILE_ORFS) synth
+	touch $@
+
+# per-unit cell counts
+tile-cells: $(TILE)/reports/unit_cells.txt
+
+$(TILE)/reports/unit_cells.txt: $(TILE_NETLIST) flow/tile/unit_cells.tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/tile/unit_cells.tcl $(TILE_NETLIST) cfr_tile | tee $@
+
+# tile stages
+tile-floorplan: $(TILE)/1_floorplan.odb
+tile-pdn: $(TILE)/2_pdn.odb
+tile-scan: $(TILE)/3_scan.odb
+tile-place: $(TILE)/4_place.odb
+tile-report: $(TILE)/reports/placed.txt
+
+$(TILE_STAMPS)/floorplan: $(TILE_NETLIST) flow/tile/1_floorplan.tcl flow/tile/libraries.tcl constraints/cfr_tile.func.sdc FORCE
+	$(call stamp)
+
+$(TILE)/1_floorplan.odb: $(TILE_STAMPS)/floorplan
+	@mkdir -p $(TILE_LOGS)
+	timeout 1800 $(OPENROAD) flow/tile/1_floorplan.tcl 2>&1 | tee $(TILE_LOGS)/1_floorplan.log
+
+$(TILE_STAMPS)/pdn: $(TILE)/1_floorplan.odb flow/tile/2_pdn.tcl flow/tile/libraries.tcl FORCE
+	$(call stamp)
+
+$(TILE)/2_pdn.odb: $(TILE_STAMPS)/pdn
+	@mkdir -p $(TILE_LOGS)
+	timeout 1800 $(OPENROAD) flow/tile/2_pdn.tcl 2>&1 | tee $(TILE_LOGS)/2_pdn.log
+
+$(TILE_STAMPS)/scan: $(TILE)/2_pdn.odb flow/tile/3_scan.tcl flow/tile/libraries.tcl FORCE
+	$(call stamp)
+
+$(TILE)/3_scan.odb: $(TILE_STAMPS)/scan
+	@mkdir -p $(TILE_LOGS)
+	timeout 3600 $(OPENROAD) flow/tile/3_scan.tcl 2>&1 | tee $(TILE_LOGS)/3_scan.log
+
+$(TILE_STAMPS)/place: $(TILE)/3_scan.odb flow/tile/4_place.tcl flow/tile/libraries.tcl constraints/cfr_tile.func.sdc FORCE
+	$(call stamp)
+
+$(TILE)/4_place.odb: $(TILE_STAMPS)/place
+	@mkdir -p $(TILE_LOGS)
+	timeout 7200 $(OPENROAD) flow/tile/4_place.tcl 2>&1 | tee $(TILE_LOGS)/4_place.log
+
+$(TILE_STAMPS)/report: $(TILE)/4_place.odb flow/tile/report.tcl flow/tile/libraries.tcl constraints/cfr_tile.func.sdc FORCE
+	$(call stamp)
+
+$(TILE)/reports/placed.txt: $(TILE_STAMPS)/report
+	@mkdir -p $(TILE_LOGS) $(TILE)/reports
+	timeout 3600 $(OPENROAD) flow/tile/report.tcl 2>&1 | tee $(TILE_LOGS)/report.log
+
+# early sign-off on the placed tile
+tile-early: $(TILE)/4_place.odb
+	signoff run signoff/cfr_tile.toml --early $(TILE)/4_place.odb 2>&1 | tee $(TILE_LOGS)/early.log
+
+# top bench on the RTL
+bench:
+	@mkdir -p build/logs
+	signoff run signoff/cfr_top.toml --only lock,design,bench 2>&1 | tee build/logs/bench.log
