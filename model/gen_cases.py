@@ -612,6 +612,39 @@ def full_scale_vector(rng):
     return [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(16)]
 
 
+def diagonal_matrix(weight=511):
+    # A weight of 511 rounds any sample below 256 back to itself in both multiply-accumulates.
+    return [[(weight, 0) if a == t else (0, 0) for a in range(16)] for t in range(16)]
+
+
+def small_vector(rng, span):
+    return [(rng.randint(-span, span), rng.randint(-span, span)) for _ in range(16)]
+
+
+def ring_vector(rng, limit, width=12):
+    # every antenna on or just outside the circle of radius limit
+    reach = limit + 2
+    points = [(i, q) for i in range(-reach, reach + 1) for q in range(-reach, reach + 1)
+              if limit * limit <= i * i + q * q <= limit * limit + width]
+    return [rng.choice(points) for _ in range(16)]
+
+
+def correction_clamps(matrix, samples, threshold, limit):
+    # antenna and part (0 for I, 1 for Q) where x - y2 leaves the 16-bit range, above and below
+    first = model.iterate(matrix, samples, threshold, limit)
+    second = model.iterate(matrix, first, threshold, limit)
+    above = set()
+    below = set()
+    for t in range(16):
+        for part in range(2):
+            difference = samples[t][part] - second[t][part]
+            if difference > 32767:
+                above.add((t, part))
+            if difference < -32768:
+                below.add((t, part))
+    return above, below
+
+
 def pacing_gaps(start, count):
     # 61.44 Msps: beat j of a burst is due in cycle floor(j * 15625 / 7680)
     gaps = []
@@ -1040,6 +1073,18 @@ def strobes():
 
     run.wait_outputs(sum(len(b) for b in run.segment.bursts) + len(run.burst))
     run.check_status()
+
+    # re-arm the active set, which a strobe takes again without setting strobe_ignored
+    run.say("re-arm active")
+    run.write(STATUS, STROBE_IGNORED)
+    run.arm(run.active)
+    run.check_status()
+    run.strobe(switch=True)
+    run.wait(8)
+    run.check_status()
+    run.strobe(switch=False)
+    run.wait(8)
+    run.check_status()
     return run.finish()
 
 
@@ -1187,6 +1232,28 @@ def backpressure():
     run.write(STATUS, OVERFLOW)
     run.read(OVERFLOW_COUNT, 0)
     run.check_status()
+
+    # stall over the end of a burst, so that slots with no result due pass while the last vectors wait
+    run.say("stall at end")
+    run.segment_break()
+    received = 0
+    for waiting, hold in ((1, 150), (2, 60), (1, 24)):
+        start = run.flag()
+        stall = run.flag()
+        run.host_post(start)
+        run.stream_wait_flag(start)
+        for k in range(10):
+            run.stream_vector(signal.next())
+        run.idle(40)
+        run.wait_outputs(received + 10 - waiting)
+        run.host_post(stall)
+        run.ready_wait_flag(stall)
+        run.ready(0, hold)
+        run.ready(1)
+        received += 10
+        run.wait_outputs(received)
+    run.check_drops()
+    run.check_status()
     return run.finish()
 
 
@@ -1275,20 +1342,52 @@ def saturation():
     signal = Signal(rng, ordinary, level=9000)
 
     ready = run.flag()
-    common_setup(run, [extreme, corner, ordinary], 0, 0xFFFF, [-32768, 32767] * 4, load_sets=(0, 1))
+    common_setup(run, [extreme, corner, ordinary, diagonal_matrix()], 0, 0xFFFF, [-32768, 32767] * 4,
+                 load_sets=(0, 1))
     holds = [0, 1]
 
+    # mostly full-scale vectors
+    mixed = []
+    for k in range(7):
+        mixed.append([signal.next() if j % 3 == 2 else full_scale_vector(rng) for j in range(10)])
+
+    # alternate zero and full-scale vectors until x - y2 has clamped both ways in every I and Q
+    # The centre taps alone then give f = c / 2, so neither the filter nor the output saturates.
+    clamping = []
+    high = set()
+    low = set()
+    while len(high) < 32 or len(low) < 32:
+        samples = full_scale_vector(rng)
+        above, below = correction_clamps(extreme, samples, 0, 0xFFFF)
+        if above - high or below - low:
+            clamping += [[(0, 0)] * 16, samples]
+            high |= above
+            low |= below
+
+    # small samples against small limits, with the diagonal matrix passing each antenna to its own beam
+    def small(threshold, limit, span):
+        vectors = [small_vector(rng, span) for _ in range(6)]
+        for edge in (threshold, limit) * 2:
+            vectors.append(ring_vector(rng, edge))
+        return vectors
+
+    centre = [0] * 7 + [16384]
+    unity = [0] * 7 + [32767]
     configurations = [
-        (0, 0xFFFF, [-32768, 32767] * 4, 0, "full clip"),
-        (0xFFFF, 0, [32767] * 8, 0, "zero bound"),
-        (0, 0, [-32768] * 8, 1, "both zero"),
-        (1, 1, [32767, -32768] * 4, 1, "unit limits"),
-        (0xFFFF, 0xFFFF, [-32768] * 8, 2, "no correction"),
-        (3000, 0xFFFF, [32767] * 8, 2, "filter limit"),
-        (20000, 1000, [-32768, 32767] * 4, 0, "extreme weights"),
+        (0, 0xFFFF, [-32768, 32767] * 4, 0, "full clip", mixed[0]),
+        (0xFFFF, 0, [32767] * 8, 0, "zero bound", mixed[1]),
+        (0, 0, [-32768] * 8, 1, "both zero", mixed[2]),
+        (1, 1, [32767, -32768] * 4, 1, "unit limits", mixed[3]),
+        (0xFFFF, 0xFFFF, [-32768] * 8, 2, "no correction", mixed[4]),
+        (3000, 0xFFFF, [32767] * 8, 2, "filter limit", mixed[5]),
+        (20000, 1000, [-32768, 32767] * 4, 0, "extreme weights", mixed[6]),
+        (0, 0xFFFF, centre, 0, "correction sat", clamping),
+        (2, 40, unity, 3, "small threshold", small(2, 40, 4)),
+        (40, 2, unity, 3, "small bound", small(40, 2, 4)),
+        (5, 3, unity, 3, "small limits", small(5, 3, 10)),
     ]
     flag = ready
-    for threshold, limit, coefficients, store_set, label in configurations:
+    for threshold, limit, coefficients, store_set, label, vectors in configurations:
         run.say(label)
         if store_set not in holds:
             spare = 1 - run.active
@@ -1302,11 +1401,7 @@ def saturation():
         run.program(threshold, limit, coefficients)
         run.host_post(flag)
         run.stream_wait_flag(flag)
-        for k in range(10):
-            if k % 3 == 2:
-                samples = signal.next()
-            else:
-                samples = full_scale_vector(rng)
+        for samples in vectors:
             run.stream_vector(samples)
         run.idle(60)
         run.wait_outputs(sum(len(b) for b in run.segment.bursts))
