@@ -1,0 +1,185 @@
+// Slot grid and launch schedule
+module cfr_slot_sequencer
+  import cfr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   vector_ready,
+  input  logic [SET_BITS-1:0]    ready_set,
+  input  logic                   ready_burst,
+  input  logic                   burst_ended,
+  input  logic [MATRIX_SETS-1:0] pending_sets,
+
+  output logic [3:0]             phase,
+  output logic                   launch_real,
+  output logic                   launch_fill,
+  output logic [SET_BITS-1:0]    launch_set,
+  output logic                   launch_burst,
+  output logic                   store_write,
+
+  output logic [1:0]             e1_row,
+  output logic [1:0]             y1_row,
+  output logic [1:0]             e2_row,
+  output logic [1:0]             corr_row,
+
+  output logic                   e1_turn_valid,
+  output logic                   y1_turn_valid,
+  output logic                   e2_turn_valid,
+  output logic [1:0]             e1_turn_column,
+  output logic [1:0]             y1_turn_column,
+  output logic [1:0]             e2_turn_column,
+
+  output logic [1:0]             corr_column,
+  output logic                   output_due,
+  output logic                   combine_valid,
+  output logic [3:0]             combine_index,
+
+  output logic [MATRIX_SETS-1:0] set_in_flight
+);
+
+  // offsets from the launch cycle (slot phase 0)
+  // Element 0 of bc_x passes the input stage register and the column foot register.
+  localparam int X_AT_TILE = 2;
+  localparam int GA_E1 = X_AT_TILE + TILE_GA_E1;
+  localparam int GA_Y1 = GA_E1 + TOP_TURN + TILE_GA_Y1;
+  localparam int GA_E2 = GA_Y1 + TOP_TURN + TILE_GA_E2;
+  localparam int GA_CORR = GA_E2 + TOP_TURN + TILE_GA_CORR;
+
+  // delay line read, kept off phase 1 where the launched vector is written
+  localparam int READ_AT = ((GA_CORR % SLOT_CYCLES) == 1) ? GA_CORR - 1 : GA_CORR;
+
+  // f(0) in the output stage's gather register
+  localparam int COMBINE_AT = GA_CORR + 2;
+
+  // launch history, one entry per slot
+  localparam int DEPTH = (COMBINE_AT + SLOT_CYCLES - 2) / SLOT_CYCLES + 1;
+  localparam int FLIGHT = (GA_CORR - 1) / SLOT_CYCLES + 1;
+
+  logic [DEPTH-1:0]               history_launched;
+  logic [DEPTH-1:0]               history_due;
+  logic [DEPTH-1:0][SET_BITS-1:0] history_set;
+
+  logic [6:0]                     real_history;
+  logic [2:0]                     fills_due;
+  logic [SET_BITS-1:0]            last_set;
+  logic                           last_burst;
+  logic                           slot_start;
+  logic                           launch;
+  logic [MATRIX_SETS-1:0]         flight;
+
+  // element index of a window starting at offset
+  function automatic logic [3:0] element_index(input logic [3:0] phase_now, input logic [3:0] offset);
+    return phase_now - offset;
+  endfunction
+
+  // history entry that holds the launch of a window starting at offset
+  function automatic int history_index(input logic [3:0] phase_now, input int offset);
+    return (offset - 1 + int'(element_index(phase_now, 4'(offset)))) / SLOT_CYCLES;
+  endfunction
+
+  // free-running slot grid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 4'd1;
+    end
+  end
+
+  assign slot_start = (phase == 4'd0);
+
+  // launch decision
+  // Fills go out only while the last real vector still lacks seven followers and its burst has ended.
+  assign launch_real = slot_start && vector_ready;
+  assign launch_fill = slot_start && !vector_ready && (fills_due != 3'd0) && burst_ended;
+  assign launch = launch_real || launch_fill;
+  assign launch_set = vector_ready ? ready_set : last_set;
+  assign launch_burst = vector_ready ? ready_burst : last_burst;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fills_due <= '0;
+      real_history <= '0;
+      history_launched <= '0;
+      history_due <= '0;
+      store_write <= 1'b0;
+    end else begin
+      store_write <= launch_real;
+      if (launch_real) begin
+        fills_due <= 3'd7;
+      end else if (launch_fill) begin
+        fills_due <= fills_due - 3'd1;
+      end
+      if (launch) begin
+        real_history <= {real_history[5:0], launch_real};
+      end
+      if (slot_start) begin
+        history_launched <= {history_launched[DEPTH-2:0], launch};
+        history_due <= {history_due[DEPTH-2:0], launch && real_history[6]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_real) begin
+      last_set <= ready_set;
+      last_burst <= ready_burst;
+    end
+    if (slot_start) begin
+      history_set <= {history_set[DEPTH-2:0], launch_set};
+    end
+  end
+
+  // gather and broadcast windows
+  // Tile j is sampled at its column foot in element j of a gather window, and its column is picked one cycle later.
+  assign e1_row = 2'(element_index(phase, 4'(GA_E1)) >> 2);
+  assign y1_row = 2'(element_index(phase, 4'(GA_Y1)) >> 2);
+  assign e2_row = 2'(element_index(phase, 4'(GA_E2)) >> 2);
+  assign corr_row = 2'(element_index(phase, 4'(GA_CORR)) >> 2);
+
+  assign e1_turn_column = 2'(element_index(phase, 4'(GA_E1 + 1)));
+  assign y1_turn_column = 2'(element_index(phase, 4'(GA_Y1 + 1)));
+  assign e2_turn_column = 2'(element_index(phase, 4'(GA_E2 + 1)));
+  assign corr_column = 2'(element_index(phase, 4'(GA_CORR + 1)));
+
+  assign e1_turn_valid = history_launched[history_index(phase, GA_E1 + 1)];
+  assign y1_turn_valid = history_launched[history_index(phase, GA_Y1 + 1)];
+  assign e2_turn_valid = history_launched[history_index(phase, GA_E2 + 1)];
+
+  // output schedule
+  assign combine_index = element_index(phase, 4'(COMBINE_AT));
+  assign combine_valid = history_due[history_index(phase, COMBINE_AT)];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_due <= 1'b0;
+    end else begin
+      output_due <= (phase == 4'(READ_AT - 1)) && history_due[(READ_AT - 2) / SLOT_CYCLES];
+    end
+  end
+
+  // sets in use from first beat to the end of phase 4
+  always_comb begin
+    flight = pending_sets;
+    for (int r = 0; r < MATRIX_SETS; r++) begin
+      if (launch && (int'(launch_set) == r)) begin
+        flight[r] = 1'b1;
+      end
+      for (int i = 0; i < FLIGHT; i++) begin
+        if (history_launched[i] && (int'(history_set[i]) == r)) begin
+          flight[r] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_in_flight <= '0;
+    end else begin
+      set_in_flight <= flight;
+    end
+  end
+
+endmodule

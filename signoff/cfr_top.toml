@@ -1,0 +1,59 @@
+include = "signoff/cfr_top.limits.toml"
+design = "design.json"
+patience = 6
+
+# clk and axil_clk come from one source with rising edges aligned
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/cfr_top/results/asap7/cfr_top/base/1_2_yosys.v"
+odb = "build/cfr_top/6_final.odb"
+gds = "build/cfr_top/6_final.gds"
+
+# Ports that the specification gives no budget (test, resets in shift) get
+# at least the tightest stream budget.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfr_top.shift.sdc"]
+
+# matrix store
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# delay line
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+
+# hardened tile, views from its own flow
+[[macro]]
+name = "cfr_tile"
+lef = "build/cfr_tile/cfr_tile.lef"
+gds = "build/cfr_tile/6_final.gds"
+lib = { slow = "build/cfr_tile/cfr_tile_slow.lib", typical = "build/cfr_tile/cfr_tile_typical.lib", fast = "build/cfr_tile/cfr_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched after placement"
+
+# Each reset port reaches only the first stage of its own synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized in its own clock domain by cfr_reset_sync"
