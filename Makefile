@@ -101,3 +101,17 @@ tile-early: $(TILE)/4_place.odb
 bench:
 	@mkdir -p build/logs
 	signoff run signoff/cfr_top.toml --only lock,design,bench 2>&1 | tee build/logs/bench.log
+
+# top flow
+include flow/top/top.mk
+
+# floorplan and scan targets
+check-tile: $(TILE)/4_place.odb
+	CHECK_LEVEL=cfr_tile CHECK_DB=$(TILE)/4_place.odb $(OPENROAD) flow/check_targets.tcl
+
+check-top: build/cfr_top/4_place.odb
+	CHECK_LEVEL=cfr_top CHECK_DB=build/cfr_top/4_place.odb $(OPENROAD) flow/check_targets.tcl
+
+# continuous integration, as CI runs it
+ci:
+	bash .ci/run

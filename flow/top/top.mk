@@ -1,0 +1,104 @@
+# cfr_top flow
+
+.PHONY: top-synth top-cells top-tile-lef top-tile-libs top-floorplan top-pdn top-scan top-place top-report
+
+# top sources and build
+TOP := build/cfr_top
+TOP_RTL := rtl/common/cfr_pkg.sv \
+           $(filter-out rtl/common/cfr_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+           $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv))
+TOP_NETLIST := $(TOP)/results/asap7/cfr_top/base/1_2_yosys.v
+TOP_STAMPS := $(TOP)/stamps
+TOP_LOGS := $(TOP)/logs
+TOP_COMMON := flow/top/libraries.tcl flow/top/config.mk
+TOP_SDC := constraints/cfr_top.func.sdc constraints/cfr_top.shift.sdc
+TOP_TILE_LEF := $(TOP)/tile/cfr_tile.lef
+TOP_TILE_LIBS := $(TOP)/tile/cfr_tile_SS.lib $(TOP)/tile/cfr_tile_FF.lib
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+TOP_ORFS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk \
+            WORK_HOME=$(TOP) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# top synthesis
+# Only the netlist is made here. ORFS's 1_synth.odb would need the tile's
+# LEF, which the top's own floorplan reads instead.
+top-synth: $(TOP_NETLIST)
+
+$(TOP_STAMPS)/synth: $(TOP_RTL) flow/top/config.mk flow/top/synth_canonicalize.tcl constraints/cfr_top.func.sdc FORCE
+	$(call stamp,$(TOP_DONT_USE))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth
+	$(MAKE) $(TOP_ORFS) clean_synth
+	timeout 3600 $(MAKE) $(TOP_ORFS) $(TOP_NETLIST)
+	touch $@
+
+# per-unit cell counts
+top-cells: $(TOP)/reports/unit_cells.txt
+
+$(TOP)/reports/unit_cells.txt: $(TOP_NETLIST) flow/top/unit_cells.tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/top/unit_cells.tcl $(TOP_NETLIST) cfr_top 2 | tee $@
+
+# tile abstract
+# The tile's databases are hashed here rather than named as prerequisites,
+# so that a top target never starts the tile's flow. Run the tile's stages
+# first.
+top-tile-lef: $(TOP_TILE_LEF)
+top-tile-libs: $(TOP_TILE_LIBS)
+
+$(TOP_STAMPS)/tile: constraints/cfr_tile.func.sdc flow/top/tile_views.tcl $(TOP_COMMON) FORCE
+	$(call stamp,$(shell sha256sum $(sort $(wildcard build/cfr_tile/*.odb)) /dev/null))
+
+$(TOP_TILE_LEF): $(TOP_STAMPS)/tile
+	@mkdir -p $(TOP_LOGS)
+	TILE_VIEW=lef timeout 1800 $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(TOP_LOGS)/tile_lef.log
+
+# One session for each corner, or the fast view takes the slow clock-to-output.
+$(TOP)/tile/cfr_tile_%.lib: $(TOP_STAMPS)/tile
+	@mkdir -p $(TOP_LOGS)
+	TILE_VIEW=$* timeout 1800 $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(TOP_LOGS)/tile_$*.log
+
+# top stages
+top-floorplan: $(TOP)/1_floorplan.odb
+top-pdn: $(TOP)/2_pdn.odb
+top-scan: $(TOP)/3_scan.odb
+top-place: $(TOP)/4_place.odb
+top-report: $(TOP)/reports/placed_func.txt $(TOP)/reports/placed_shift.txt
+
+$(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(TOP_TILE_LEF) flow/top/1_floorplan.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/1_floorplan.odb: $(TOP_STAMPS)/floorplan
+	@mkdir -p $(TOP_LOGS)
+	timeout 1800 $(OPENROAD) flow/top/1_floorplan.tcl 2>&1 | tee $(TOP_LOGS)/1_floorplan.log
+
+$(TOP_STAMPS)/pdn: $(TOP)/1_floorplan.odb flow/top/2_pdn.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/2_pdn.odb: $(TOP_STAMPS)/pdn
+	@mkdir -p $(TOP_LOGS)
+	timeout 1800 $(OPENROAD) flow/top/2_pdn.tcl 2>&1 | tee $(TOP_LOGS)/2_pdn.log
+
+$(TOP_STAMPS)/scan: $(TOP)/2_pdn.odb flow/top/3_scan.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/3_scan.odb: $(TOP_STAMPS)/scan
+	@mkdir -p $(TOP_LOGS)
+	timeout 3600 $(OPENROAD) flow/top/3_scan.tcl 2>&1 | tee $(TOP_LOGS)/3_scan.log
+
+$(TOP_STAMPS)/place: $(TOP)/3_scan.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/4_place.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/4_place.odb: $(TOP_STAMPS)/place
+	@mkdir -p $(TOP_LOGS)
+	timeout 7200 $(OPENROAD) flow/top/4_place.tcl 2>&1 | tee $(TOP_LOGS)/4_place.log
+
+# placed reports, one session for each mode
+$(TOP_STAMPS)/report: $(TOP)/4_place.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/report.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/reports/placed_%.txt: $(TOP_STAMPS)/report
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	TOP_MODE=$* timeout 3600 $(OPENROAD) flow/top/report.tcl 2>&1 | tee $(TOP_LOGS)/report_$*.log
