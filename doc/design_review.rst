@@ -10,7 +10,7 @@ requirements, and are held against the plan in the same way. Any later change
 to the architecture is reviewed the same way and added here.
 
 Bench runs are named by their plusarg (``test=...``). Flow runs are named by
-the run and stage whose record in ``runs/`` gives the figure.
+their record in ``runs/``, and a run that has not been made yet by its stage.
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +89,8 @@ the run and stage whose record in ``runs/`` gives the figure.
        one-cycle read.
      - Ports 0 and 2 read the row entries only, and ports 1 and 3 the column
        entries only.
-     - first synthesis of the tile (register file cell count), placement run
-       of the tile, reported in runs/ (worst slack of each read port)
+     - tile-synth-1 (register file cell count), tile-place-1 (worst slack of
+       each read port)
    * - R7
      - medium
      - A bit-exact 16-bit square root of a 31-bit value takes about 16
@@ -99,9 +99,8 @@ the run and stage whose record in ``runs/`` gives the figure.
        raises the latency table from 293 to about 309 cycles.
      - The clip unit compares squared values and forms ``T / |z|`` from a
        reciprocal square root table after normalization, with a multiply and
-       a shift, in 10 stages. The latency table is 301 cycles.
-     - placement run of the tile, reported in runs/ (clip unit timing),
-       ``test=latency``
+       a shift, in 10 stages. The plan's latency table is 301 cycles.
+     - tile-place-1 (clip unit timing), function-1 (``test=latency``)
    * - R8
      - medium
      - The path from the clock port to a tile pin is about 287 ps at SS and
@@ -113,8 +112,8 @@ the run and stage whose record in ``runs/`` gives the figure.
        and the spine. The spine's branch copies the path to a tile pin in wire
        and buffers. Clock buffers are LVT at both levels, and insertion and
        skew are measured at SS and FF.
-     - insertion and skew script on the routed top at SS and FF, reported in
-       runs/ (insertion at every tile)
+     - clock tree insertion and routing of the top, not run yet (insertion
+       at every tile and skew, at SS and FF)
    * - R9
      - medium
      - The seven SRAMs have 898 inputs with 50 ps of hold, 55 ps after a 10%
@@ -124,8 +123,8 @@ the run and stage whose record in ``runs/`` gives the figure.
        included.
      - The spine's area includes these buffers at the SRAM pin edges. The
        SRAMs may be clocked up to 50 ps early where their read paths allow.
-     - hold at FF in the top's sign-off run, with the hold buffer count in its
-       run record
+     - hold repair after the top's clock tree insertion and hold at FF in
+       the top's sign-off run, not run yet (hold buffer count)
    * - R10
      - low
      - The flops for the filter history, coefficients, retained samples and
@@ -135,8 +134,8 @@ the run and stage whose record in ``runs/`` gives the figure.
      - None before synthesis, because these are estimates and the register
        file is long by a similar amount. The first synthesis counts each
        unit, and the split is corrected from that count before
-       ``MATRIX_SETS`` is fixed.
-     - first synthesis of the tile (cell count per unit, in its run record)
+       ``MATRIX_SETS`` is fixed. After the count ``MATRIX_SETS`` stays at 2.
+     - tile-synth-1 (cell count per unit)
    * - R11
      - high
      - A load into the active set did not hold off new vectors, so a vector
@@ -151,7 +150,8 @@ the run and stage whose record in ``runs/`` gives the figure.
        burst and shift its filter taps.
      - Once a vector of the next burst has launched, empty slots pass as
        bubbles. The latency table gains one possible slot of 16 cycles, which
-       gives 317 of the 320 allowed.
+       gives 317 of the 320 allowed in the plan and 319 in the count from the
+       RTL.
      - ``test=bursts``, ``test=latency``
    * - R13
      - high

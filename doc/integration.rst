@@ -2,10 +2,10 @@
 Hoatzin-CFR integration notes
 =============================
 
-Hoatzin-CFR is a hardened block of about 420 by 485 um that sits between the
-precoder and digital predistortion of one polarization. A dual-polarized
-32T32R radio SoC carries two instances, and each instance has its own streams,
-registers and slot strobe. You connect the precoder stream on the west edge,
+Hoatzin-CFR is a hardened block of 488.6 by 550.5 um (top-place-1) that sits
+between the precoder and digital predistortion of one polarization. A
+dual-polarized 32T32R radio SoC carries two instances, and each instance has
+its own streams, registers and slot strobe. You connect the precoder stream on the west edge,
 the predistortion stream on the east edge and everything else on the south
 edge. The ports and registers are listed in *Hoatzin-CFR interface*, and the
 design and its budgets in *Hoatzin-CFR specification*.
@@ -28,8 +28,8 @@ block's port, and the AXI4-Lite master must be clocked by the same
 The insertion delay of ``clk`` inside the block is at most 590 ps from the port
 at SS and FF, to match the precoder and predistortion blocks. Balance the
 SoC's clock to the three blocks' ports so that their registers see the same
-edge, because the port budgets assume it. The measured insertion at every tile
-is one of the open figures listed at the end.
+edge, because the port budgets assume it. The insertion at every tile is not
+measured yet and is listed among the open figures at the end.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
 high. Chains 0 to 15 are on ``clk`` and chain 16 on ``axil_clk``.
@@ -98,16 +98,16 @@ at most 320 cycles while the precoder delivers at 61.44 Msps or faster and
 Power
 =====
 
-The SoC supplies the block from above on the top's M7 straps. The IR drop
-analysis assumes the feed points (feed points, stated with the sign-off run).
-The block's static IR drop is at most 3% of 0.63 V, shared as 2% in the top
+The SoC supplies the block from above on the top's M7 straps. The feed points
+are not fixed yet, and the IR drop analysis at sign-off will state them. The
+block's static IR drop is at most 3% of 0.63 V, shared as 2% in the top
 and 1% in each tile, with 4 mW counted for each of the seven SRAMs.
 
 Hand-off views
 ==============
 
-The Makefile builds all views from a clean checkout (Makefile target and
-output paths, see README).
+The views are not built yet. They follow routing, and the Makefile will
+build them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -128,35 +128,56 @@ output paths, see README).
    * - SDC
      - constraints of ``cfr_top`` for ``func`` and for ``shift``
 
+Measured figures
+================
+
+These figures come from the runs named, whose records are in ``runs/``. The
+timing figures are after placement, with ideal clocks and estimated
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Run
+   * - die size
+     - 488.6 by 550.5 um
+     - top-place-1
+   * - latency, ``FIGURE latency_cycles``
+     - 302 cycles, against 319 at worst by the count in the specification
+     - function-1
+   * - cycles per output vector, ``FIGURE vector_cycles``
+     - 16.00
+     - function-1
+   * - worst slack of register file read ports 0 to 3, placed
+     - +378.4, +373.2, +206.8 and +354.5 ps
+     - tile-place-1
+   * - scan chain lengths
+     - 5,593 or 5,594 flops on chains 0 to 15, 291 on chain 16
+     - top-place-1
+
 Figures still open
 ==================
 
-These figures come from runs that have not been made yet, and each is filled
-in from the run named.
+These figures do not exist yet. Each comes from the stage named.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Figure
-     - Source
+     - Stage that measures it
    * - insertion delay at every tile, SS and FF
-     - (routed top, insertion and skew script, see runs/)
-   * - worst slack of each register file read port
-     - (placement run of the tile, see runs/)
-   * - latency, ``FIGURE latency_cycles``
-     - (to be measured, ``test=latency``)
-   * - cycles per output vector, ``FIGURE vector_cycles``
-     - (to be measured, ``test=workload``)
-   * - cell count per tile unit
-     - (first synthesis, see runs/)
-   * - clip unit stages and entry cycles
-     - (to be measured, from the tile's RTL)
-   * - scan chain lengths
-     - (scan insertion, see runs/)
+     - clock tree insertion of the top
+   * - skew within a tile and across the block
+     - clock tree insertion of each level
+   * - worst slack of each register file read port after routing
+     - routing of the tile
    * - power and current for the IR analysis
-     - (power analysis, see runs/)
+     - power analysis of the routed design
+   * - static IR drop of each level
+     - sign-off of each level
    * - supply feed points
-     - (stated with the sign-off run)
-   * - die size after the first synthesis
-     - (floorplan run, see runs/)
+     - sign-off of the top

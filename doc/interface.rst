@@ -233,11 +233,11 @@ STATUS
    * - 9:8
      - armed set
      - 0
-     - the armed set
+     - the armed set, and 0 while nothing is armed
    * - 13:12
      - active set
      - 0
-     - the active set
+     - the active set, and 0 while no set is active
    * - 14
      - active valid
      - 0

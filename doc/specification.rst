@@ -299,7 +299,7 @@ stream.
 Matrix sets, loads and strobes
 ==============================
 
-Each tile holds ``MATRIX_SETS`` matrix sets (planned 2, allowed 1 to 3), each
+Each tile holds ``MATRIX_SETS`` matrix sets (2, allowed 1 to 3), each
 one row and one column of 16 entries of 20 bits. You write matrices into the
 matrix store, copy a store set into a tile set with LOAD, and switch between
 tile sets with ARM and a slot strobe. The command encodings
@@ -407,141 +407,136 @@ The tile's schedule constants are in the package ``cfr_pkg``. Each
 the tile's ports to the first cycle in which the matching gather output shows
 the result. ``TOP_TURN`` is the top's turnaround, so element ``j`` of the next
 bus is at the tile's ports ``TOP_TURN`` cycles after the top sampled tile
-``j``. The table counts from element 0 of ``bc_x`` at the tile's ports and
-shows the package's current values.
+``j``. The package sets ``TILE_GA_E1 = 32``, ``TILE_GA_Y1 = 33``,
+``TILE_GA_E2 = 32``, ``TILE_GA_CORR = 44`` and ``TOP_TURN = 4``.
 
-=====  ===========  ====================================  =====  ==========
-Phase  Bus          Element 0 at the tile's ports         Cycle  Slot cycle
-=====  ===========  ====================================  =====  ==========
-1      ``bc_x``     0                                     0      0
-2      ``bc_e1``    ``TILE_GA_E1 + TOP_TURN``             36     4
-3      ``bc_y1``    previous + ``TILE_GA_Y1 + TOP_TURN``  73     9
-4      ``bc_e2``    previous + ``TILE_GA_E2 + TOP_TURN``  109    13
-out    ``ga_corr``  previous + ``TILE_GA_CORR``           153    9
-=====  ===========  ====================================  =====  ==========
+The table gives the events of one vector as they follow from the tile's RTL,
+and they agree with the package. Cycle 0 is the cycle in which element 0 of
+``bc_x`` is at the tile's ports, two cycles after the launch, and the slot
+cycle is the cycle modulo 16.
 
-Clip unit slots
----------------
+=====  ==================================================  =====  ==========
+Phase  Event                                               Cycle  Slot cycle
+=====  ==================================================  =====  ==========
+1      element 0 of ``bc_x`` at the tile's ports           0      0
+1      ``b1(t)`` enters the clip unit, clip mode           21     5
+1      ``ga_e1`` shows ``e1(t)``                           32     0
+2      element 0 of ``bc_e1`` at the tile's ports          36     4
+2      ``x(t) - d1(t)`` enters the clip unit, bound mode   58     10
+2      ``ga_y1`` shows ``y1(t)``                           69     5
+3      element 0 of ``bc_y1`` at the tile's ports          73     9
+3      ``b2(t)`` enters the clip unit, clip mode           94     14
+3      ``ga_e2`` shows ``e2(t)``                           105    9
+4      element 0 of ``bc_e2`` at the tile's ports          109    13
+4      ``y1(t) - d2(t)`` enters the clip unit, bound mode  131    3
+4      ``c(t)`` enters the filter                          142    14
+4      ``ga_corr`` shows ``f(t)``                          153    9
+=====  ==================================================  =====  ==========
+
+In every phase the multiply-accumulator's result follows element 0 at the
+tile's ports by 21 cycles. These are the tile's edge register, the operand
+register, the register of the carry-save product rows, the sum of those rows,
+16 cycles of accumulation and the rounding register. Adding the rows in a stage
+of their own ahead of the accumulator is one stage more than planned, and it
+costs 4 cycles over the four phases (see Latency). In phases 2 and 4 the
+subtraction takes one more stage before the clip unit. The clip unit takes 10
+cycles, and the gather register adds one before the result is at the port.
 
 The four clip unit operations of one vector must enter the clip unit on four
 different cycles of the slot, because at full rate the unit takes one
-operation of each of four vectors in every slot. The tile asserts this. The
-entry cycles come from the tile's RTL and are still to be filled in.
-
-.. list-table:: Clip unit entry cycles (to be filled from the RTL)
-   :header-rows: 1
-
-   * - Operation
-     - Mode
-     - Entry cycle from ``bc_x`` element 0
-     - Slot cycle (mod 16)
-   * - ``e1(t) = clip(b1(t), T)``
-     - clip
-     - (to be measured)
-     - (to be measured)
-   * - ``y1(t) = bound(x(t) - d1(t), A)``
-     - bound
-     - (to be measured)
-     - (to be measured)
-   * - ``e2(t) = clip(b2(t), T)``
-     - clip
-     - (to be measured)
-     - (to be measured)
-   * - ``y2(t) = bound(y1(t) - d2(t), A)``
-     - bound
-     - (to be measured)
-     - (to be measured)
+operation of each of four vectors in every slot. They enter in slot cycles 5,
+10, 14 and 3. The tile asserts that no two operations request the unit in the
+same cycle.
 
 Clip unit stages
 ----------------
 
-The clip unit is planned at 10 stages. The table lists its steps in order with
-their widths, and the stage of each step is filled from the RTL.
+The clip unit has 10 stages from ``in_valid`` to ``out_valid``, which is
+``CLIP_LATENCY`` in the package. The 16-bit multiplies are split into byte
+products, each registered before it is summed.
 
-.. list-table:: Clip unit stage by stage (to be filled from the RTL)
-   :header-rows: 1
+=====  ===============================================  ===============================  ===============
+Stage  Work                                             Result                           Width
+=====  ===============================================  ===============================  ===============
+1      byte products of the squares of ``z`` and ``L``  six products for ``z``,          16 bits each
+                                                        three for ``L``
+2      sum of the byte products                         ``P = z_I^2 + z_Q^2``, ``L2``    32 bits each
+3      compare, count leading zero                      ``over``, ``k``, ``i`` (top      1, 4 and 8 bits
+       bit pairs, normalize                             byte of ``P << 2k``)
+4      table read                                       ``R = RSQRT[i]``                 16 bits
+5      limit bytes times the entry                      ``L[15:8] * R``, ``L[7:0] * R``  24 bits each
+6      sum of the two                                   ``M = L * R``                    32 bits
+7      undo the normalization                           ``(2M) >> (15 - k)``, clamped    17 bits
+                                                        so that ``G <= 65535``
+8      round to ``G``, select the factor                ``F``                            17 bits
+9      byte products of ``z`` and ``F``                 four products                    26 bits each
+10     sum with rounding, output register               output I and Q                   16 bits each
+=====  ===============================================  ===============================  ===============
 
-   * - Step
-     - Result
-     - Width
-     - Stage
-   * - squares of ``z_I``, ``z_Q`` and ``L``
-     - two products, ``L2``
-     - 31, 31, 32 bits
-     - (to be measured)
-   * - sum and compare
-     - ``P``, ``over``
-     - 32 bits, 1 bit
-     - (to be measured)
-   * - leading zeros of ``P``
-     - ``k``
-     - 4 bits
-     - (to be measured)
-   * - normalize and index
-     - ``i``
-     - 8 bits
-     - (to be measured)
-   * - table read
-     - ``R``
-     - 16 bits
-     - (to be measured)
-   * - limit times entry
-     - ``M``
-     - 32 bits
-     - (to be measured)
-   * - shift by ``k``, round, limit
-     - ``G``, ``F``
-     - 16 bits, 17 bits
-     - (to be measured)
-   * - scale I and Q
-     - ``z * F``
-     - 33 bits each
-     - (to be measured)
-   * - round and saturate
-     - output
-     - 16 bits each
-     - (to be measured)
-   * - total
-     -
-     -
-     - planned 10, ``CLIP_LATENCY`` in the package 10
+In stage 8 the factor is ``G`` in bound mode and ``65536 - G`` in clip mode
+when ``over`` is set, and otherwise 65536 in bound mode and 0 in clip mode.
+The rounded product never exceeds ``|z|``, so stage 10 needs no saturation.
+
+The unit reads the limit twice, in stage 1 for ``L2`` and in stage 5 for
+``M``. A new threshold or bound therefore applies in full to an operation
+that enters in the cycle of the change or later, and an operation that
+entered up to four cycles before can use the old value in one stage and the
+new value in the other.
 
 Latency
 =======
 
 Latency is at most 320 cycles from an input beat to the output beat of the
 same sample, while the input arrives at 61.44 Msps or faster, at the end of a
-burst too, and the downstream is ready. The first beat of a vector is the worst
-case. At 61.44 Msps a vector takes 16.28 cycles, so 8 beats span 15 cycles and
-seven vectors span 114.
+burst too, and the downstream is ready. The first beat of a vector is the
+worst case. The output of vector ``m`` waits for ``f(m + 7)``, so the count
+runs from the first beat of ``m`` to the launch of ``m + 7`` and then through
+the processing of ``m + 7`` to the first output beat of ``m``. At 61.44 Msps a
+vector takes 16.28 cycles, so 8 beats span 15 cycles and seven vectors span
+114. All other rows are counted from the RTL.
 
-==============================================  ======  ==================
-Part                                            Cycles  Source
-==============================================  ======  ==================
-8 beats arrive, paced at 61.44 Msps             15      planned
-wait for the slot boundary                      15      planned, at most
-seven further vectors for the filter alignment  114     planned
-launch to tile input, 2 register stages         3       planned
-four phases of 16 elements, multiply and round  80      planned
-four clip operations of 10 stages               40      planned
-three gather and broadcast turnarounds          15      planned
-two subtractions and the correction             3       planned
-filter, serial over 8 tap pairs                 10      planned
-gather of ``f``, combine, output register       6       planned
-total                                           301     planned
-one more slot after a burst restart             16      from the fill rule
-worst case                                      317     planned
-bound                                           320     requirement
-measured, ``FIGURE latency_cycles``             \-      (to be measured)
-==============================================  ======  ==================
+==================================================  ======  ======================
+Part                                                Cycles  Source
+==================================================  ======  ======================
+8 beats of vector ``m`` arrive                      15      input pacing, at most
+seven further vectors for the filter alignment      114     input pacing
+eighth beat of ``m + 7`` to its launch              15      RTL, at most
+launch to the tile's ports, 2 register stages       2       RTL
+four phases of 16 elements, multiply and round      84      RTL
+four clip operations of 10 stages                   40      RTL
+three gather registers and turnarounds              15      RTL
+two subtractions and the correction                 3       RTL
+filter, serial over 8 tap pairs                     10      RTL
+gather register of ``ga_corr``                      1       RTL
+gather of ``f``, combine, output register           4       RTL
+total                                               303     counted
+one more slot after a burst restart                 16      from the fill rule
+worst case                                          319     counted
+bound                                               320     requirement
+measured, ``FIGURE latency_cycles``                 302     function-1
+==================================================  ======  ======================
 
-The five rows from the phases to the filter add up to 148 cycles, counted from
-element 0 of ``bc_x`` at the tile's ports to the first cycle of ``ga_corr``.
-The package's current schedule constants give 153 cycles for the same span
-(see Bus schedule). With those 5 extra cycles the total is 306 and the worst
-case after a burst restart 322, which is over the bound unless the cycles are
-recovered elsewhere. The early start of ``bc_x`` described below is one way,
-and the bench's latency figure decides.
+A vector whose eighth beat is accepted in a launch cycle is launched in that
+cycle, so the wait for the slot boundary is 0 to 15 cycles. The launch reaches
+the tile's ports through the input stage's register and the column foot
+register. Each of the three turnarounds takes the tile's gather register and
+``TOP_TURN``, 5 cycles in all. After ``ga_corr`` shows ``f`` for tile 0, the
+column foot register and the output stage's gather register take a cycle each,
+element 1 of the beat is combined one cycle after element 0 and goes straight
+into the output register, and the beat is valid in the cycle after that. From
+the launch to the output beat the rows add up to 159 cycles.
+
+The count is 2 cycles over the plan's 301. The multiply-accumulator's extra
+stage costs 4 cycles, the launch reaches the tile's ports 1 cycle earlier than
+planned, and the gather of ``f`` takes 5 cycles with the tile's gather register
+against 6 planned.
+
+The bench measures 302 cycles (function-1), with the input paced at 61.44 Msps
+and with burst ends and restarts. The count and the measurement differ. The
+count takes every row at its maximum and leaves 1 cycle of reserve after a
+burst restart and 17 otherwise. The bench's largest figure is 1 cycle under
+the count without a restart and leaves 18, and none of its restarts reached
+the counted worst case of 319.
 
 At the end of a burst, fill vectors take the place of the seven further
 vectors and the last vector leaves within the same total. The extra slot
@@ -550,35 +545,42 @@ burst's last vector are done. The remaining launches then come from the new
 burst's vectors, which meet the slot grid once more, so the old burst's tail
 can wait one slot longer.
 
-With the planned figures the reserve is 3 cycles in that case and 19
-otherwise. A stage added in a multiply-accumulator or in the clip unit costs
-four cycles and one in a turnaround costs three, so only one turnaround stage
-fits without other changes. If timing closure needs more, the input stage must
-start ``bc_x`` before the eighth beat has arrived, which saves up to 14
-cycles.
+A stage added in a multiply-accumulator or in the clip unit costs four cycles
+and one in a turnaround costs three, so no stage fits in the counted reserve.
+If timing closure needs one, the input stage must start ``bc_x`` before the
+eighth beat has arrived, which saves up to 14 cycles.
 
 Tile
 ====
 
-============================  =============  ============================
-Unit                          Planned cells  First synthesis
-============================  =============  ============================
-coefficient register file     7,000          (first synthesis, see runs/)
-four multiply-accumulators    16,000         (first synthesis, see runs/)
-clip unit                     part of 5,000  (first synthesis, see runs/)
-filter                        part of 5,000  (first synthesis, see runs/)
-control and sample retention  part of 5,000  (first synthesis, see runs/)
-tile total                    28,000         (first synthesis, see runs/)
-============================  =============  ============================
+The first synthesis of the tile (tile-synth-1) counts 49,462 cells of
+6,274 um², with 5,313 flops, before scan insertion, tap cells and repair.
 
-The split of the last 5,000 cells is probably short by about 2,500. The flops
-for the filter history, the coefficients, the retained samples and the clip
-pipeline come to about 1,800 and the clip and filter arithmetic to about 3,200
-cells. Clip, filter and control then need about 7,500. The register file is
-long by a similar amount, because its 1,280 flops and four 32-to-1 read trees
-of 20 bits (2,480 two-input muxes) need about 4,500 cells with their write
-enables. The first synthesis counts each unit, and this table is corrected
-from that count before ``MATRIX_SETS`` is fixed.
+============================  =============  ===============  =====
+Unit                          Planned cells  First synthesis  Flops
+============================  =============  ===============  =====
+coefficient register file     7,000          6,185            1,392
+four multiply-accumulators    16,000         20,216           1,196
+clip unit                     part of 5,000  10,433           781
+filter                        part of 5,000  7,420            808
+control and sample retention  part of 5,000  4,869            972
+edge registers                \-             339              164
+tile total                    28,000         49,462           5,313
+============================  =============  ===============  =====
+
+The tile is 1.77 times the plan. The register file is 815 cells under its
+estimate and is not what makes the tile large. The plan split the last 5,000
+cells between the clip unit, the filter and the control, and these take
+22,722. The clip unit and the filter split each multiply into registered byte
+products to meet 1.0 GHz at SS, and the clip unit holds fifteen of these
+multipliers and the filter four. The multiply-accumulators are 4,216 cells
+over their estimate.
+
+``MATRIX_SETS`` stays at 2. One set would save about 3,100 cells (half the
+register file) and leave the tile at about 46,000, and it would stall the
+stream for about ten slots at every set change. Three sets would add about
+3,100 cells. The 28,000-cell estimate is therefore missed at every allowed
+value of ``MATRIX_SETS``.
 
 The retention logic holds ``x(t)`` until phase 2 needs it and ``y1(t)`` until
 phase 4. Every tile port is registered at the tile's edge except ``clk``, the
@@ -603,9 +605,31 @@ The top contains these units:
 * the AXI4-Lite registers and the command crossing,
 * the reset synchronizers.
 
-Its own logic is planned at 13,500 cells, and the hold buffers in front of the
-SRAM inputs add 1,800 to 4,500 (see Floorplan). With 16 tiles of 28,000 cells
-the design has about 461,000 placed cells.
+Its own logic was planned at 13,500 cells and counts 32,460, 2.4 times the
+plan (top-place-1).
+
+=============================================  =====
+Unit                                           Cells
+=============================================  =====
+input stage                                    6,701
+slot sequencer                                 340
+bus pipelines, four columns                    6,960
+turnarounds, three                             1,233
+delay line                                     65
+output stage                                   9,820
+AXI4-Lite registers and crossing               1,403
+loader and rotator                             5,639
+counters, set control, reset synchronizers     285
+top total                                      32,460
+=============================================  =====
+
+The 512-bit vector buffers of the input and output stages and the registers
+at the column feet take most of the cells. The hold buffers in front of the
+SRAM inputs, planned at 1,800 to 4,500, are not in this count, because hold is
+repaired after clock tree insertion (see Floorplan). With the placed tile of
+46,674 cells (tile-place-1) and the top's 45,060 placed cells, the channel
+buffers included (top-place-1), the design has about 792,000 placed cells
+without tap cells, against the 461,000 of the plan.
 
 The delay line is two ``fakeram7_64x256`` macros that together hold one
 512-bit vector per word. The output stage writes each real vector as it passes
@@ -683,24 +707,29 @@ Floorplan
 Tile floorplan
 --------------
 
-The tile is square at 52% utilization. With a mean cell area of 0.168 um²
-(one scan flop of 0.365 um² in eight cells and the rest at 0.14 um²), its
-28,000 cells cover 4,704 um², and 52% utilization gives 9,046 um², or 95.1 um
-on a side. The floorplan rounds this to 352 rows of 0.27 um, which is 95.04
-um. This size is an estimate and is corrected after the first synthesis.
+The tile is square at 52% utilization. The first synthesis gives 6,274 um² of
+cells (tile-synth-1), so the core needs 12,065 um², or 109.8 um on a side. The
+floorplan rounds the side up to 407 rows of 0.27 um, which is 109.89 um and
+puts the synthesized cells at 52.0% of the core. A margin of 1.08 um (four
+rows) on each side makes the die 112.05 um square. After scan insertion, tap
+cells and timing repair the placed cells fill 55.0% of the core
+(tile-place-1). The plan's 28,000 cells at a mean of 0.168 um² gave a side of
+95 um. The synthesized cells average 0.127 um², but there are 49,462 of them.
 
-The register file sits in the middle of the tile, with the four
+The register file was planned for the middle of the tile, with the four
 multiply-accumulators around it and their operand registers at its boundary.
-The clip unit, the filter and the edge registers lie in the band along the pin
-edge. Each read port's first mux level sits beside its group of entries, so
-only the narrower outputs cross the array.
+The placer puts it on the west side instead, and no fence is used because
+every read port keeps more than 200 ps of slack there (tile-place-1). The clip
+unit, the filter and the edge registers lie in the band along the pin edge.
+Each read port's first mux level sits beside its group of entries, so only the
+narrower outputs cross the array.
 
 All pins are on the south edge on M5, facing the spine, with ``clk`` at the
 middle of that edge. The tile has 303 signal pins (four broadcast buses of 33
 bits plus the 3 tag bits of ``bc_x``, four gather buses of 32 bits, the 28-bit
 load bus, ``clk``, ``rst_n``, the 4-bit ``tile_id`` and 6 test pins). The edge
-has 1,980 M5 tracks at the 0.048 um pitch, and at one pin every fourth track
-the pins take 58 um of its 95 um.
+has 2,334 M5 tracks at the 0.048 um pitch. The pins are placed on every sixth
+track, 161 west and 141 east of ``clk``, and span 87 um of the 112 um edge.
 
 The tile routes on M1 to M5. Its power grid uses the M1 and M2 rails with M4
 and M5 straps, and its supply pins are on M5.
@@ -711,7 +740,8 @@ Top floorplan
 The top is a 4 by 4 array of tiles over a spine along the south edge. All
 tiles have the same orientation, and all channels between tiles are 10 um. Tile
 ``T(4 row + column)`` sits in row ``row`` and column ``column``, counted from
-the south-west corner.
+the south-west corner. The lowest row stands directly on the spine, whose top
+band holds the bus registers at the foot of each column.
 
 ::
 
@@ -729,23 +759,26 @@ the south-west corner.
 
 The die size follows from the tile and from the tallest SRAM:
 
-=======================  ===  ===========================================
-Dimension                um   Derivation
-=======================  ===  ===========================================
-array width              410  4 tiles of 95 and 3 channels of 10
-die width                420  array and a 5 um margin on either side
-array height             410  4 tiles of 95 and 3 channels of 10
-channel above the spine  10   same as between tiles
-spine height             55   ``fakeram7_64x256`` is 46.8 tall, plus halo
-die height               485  5 + 55 + 10 + 410 + 5
-=======================  ===  ===========================================
+============  =====  ===========================================================
+Dimension     um     Derivation
+============  =====  ===========================================================
+array width   478.2  4 tiles of 112.05 and 3 channels of 10
+die width     488.6  array and a 5.2 um margin on either side, on the site grid
+spine height  67.0   2.16 core margin, 46.8 of ``fakeram7_64x256``, a 2 um halo
+                     and a 16 um band for the column feet, in steps of 2.16
+array height  478.2  4 tiles of 112.05 and 3 channels of 10
+die height    550.5  67.0 + 478.2 + 5.2, rounded up to whole rows of 0.27
+============  =====  ===========================================================
 
-The spine is 410 by 55 um (22,550 um²). Its SRAMs take 6,623 um²
+The placed top has this die, and all 24 channels measure 10.000 um
+(top-place-1). The plan's 95 um tiles gave 420 by 485 um.
+
+The spine is 488.6 by 67.0 um (about 32,700 um²). Its SRAMs take 6,623 um²
 (``fakeram_256x64`` is 16.72 by 42.0 um and ``fakeram7_64x256`` 33.25 by
-46.8 um), and its own cells about 2,270 um² at the mean cell area above. The
-spine's height is therefore set by the delay line macros and its width by the
-array, not by its cell area. These figures are corrected after the first
-synthesis.
+46.8 um), and the top's 45,060 placed cells take 7,250 um² with the buffers in
+the channels (top-place-1). The spine's height is therefore set by the delay
+line macros and the foot band and its width by the array, not by its cell
+area.
 
 The spine carries the input stage at its west end next to the ``s_axis`` pins,
 the matrix store, loader, turnaround and AXI4-Lite registers in the middle
@@ -758,17 +791,20 @@ side, and the delay line macros face the output stage.
 
 Each SRAM input needs two to five hold buffers at the FF corner unless the
 macro is clocked early (see Clock tree and timing budgets). The seven macros
-have 898 inputs, and the 1,800 to 4,500 buffers are placed at the macros'
-pin edges. The spine's area includes them.
+have 898 inputs, and the 1,800 to 4,500 buffers are placed at the macros' pin
+edges, inside the spine. Their count is not known yet. Before any repair the
+placed top misses hold at FF by up to 5.7 ps on SRAM write-data pins
+(top-place-1), and hold repair after clock tree insertion will give the count.
 
 A tile column is reached from its foot in the spine on M7 over the lower
 tiles, and drops to the pins in the channel below each tile. Over a tile of
 the lowest row the column carries the four broadcast buses (135 bits),
 ``rst_n``, ``scan_en`` and ``test_mode`` once and, for each of the three tiles
 above, its gather, load and scan wires (160 each). That is 618 wires on the
-1,484 M7 tracks over the tile. The top row's pins are 325 um above the spine,
-so with the run inside the spine to the foot register no bus path is longer
-than about 400 um.
+1,750 M7 tracks over the tile. The top row's pins are 366 um above the spine,
+41 um farther than planned. The tile's port budget allows up to 400 um of wire
+(see Port budgets), and the placed top has no failing setup path between the
+column feet and the tiles (top-place-1).
 
 The top routes on M1 to M7. It uses M6 and M7 over the tiles for its buses,
 its clock and its power straps, ties its grid into the tiles' M5 straps and
@@ -783,13 +819,13 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. A trunk runs north through the
 channel between columns 1 and 2 to the center of the array, and a designed
-H-tree on M6 and M7 reaches the 16 tile clock pins at equal lengths. The
-trunk is 227.5 um long and each H-tree path 315 um (105, 105, 52.5 and 52.5
-um). Each tile pin is therefore 542.5 um of wire from the port. The spine's flops and
-SRAMs are clocked from a branch that copies the path to a tile pin in wire
-length, layers and buffers, so that it tracks the tiles at all corners.
-``axil_clk`` has a small tree balanced to the arrival of ``clk`` at the
-spine.
+H-tree on M6 and M7 reaches the 16 tile clock pins at equal lengths. For the
+placed die the trunk is 250.0 um long and each H-tree path 366.2 um (122.05,
+122.05, 61.0 and 61.0 um). Each tile pin is therefore 616.2 um of wire from
+the port. The spine's flops and SRAMs are clocked from a branch that copies
+the path to a tile pin in wire length, layers and buffers, so that it tracks
+the tiles at all corners. ``axil_clk`` has a small tree balanced to the
+arrival of ``clk`` at the spine.
 
 Clock buffers are LVT at both levels, because RVT buffers on the same path put
 the insertion near 610 ps.
@@ -811,7 +847,11 @@ A tile that used its full 80 ps of skew would leave the top only 20 ps. The
 path from the port to a tile pin has about 54 ps of wire, and a spine branch
 matched at SS drifts about 27 ps from it at FF. The split is therefore 50
 and 50.
-Insertion and skew are measured at SS and FF.
+
+These estimates were made for the plan's path of 542.5 um and have not been
+redone for the 616.2 um of the placed die. Insertion and skew are not
+measured yet. The clock tree insertion of each level will measure them at SS
+and FF.
 
 Port budgets
 ------------
@@ -836,9 +876,26 @@ register and up to 400 um of wire to the tile, and the project's flat timing
 across both levels checks the sum. Hold is checked with 10 ps of uncertainty
 at SS and FF, and sign-off adds 5% on-chip variation.
 
-The register file's read trees are the tile's hardest paths, and each port's
-worst slack is reported separately. SLVT cells are used only on the paths that
-need them and are at most 28% of all cells.
+The register file's read trees were expected to be the tile's hardest paths,
+and each port's worst slack is reported separately. After placement, with an
+ideal clock and estimated parasitics, they have these worst slacks
+(tile-place-1):
+
+====  =====  ================
+Port  Phase  Worst slack (ps)
+====  =====  ================
+0     1      +378.4
+1     2      +373.2
+2     3      +206.8
+3     4      +354.5
+====  =====  ================
+
+The tile's worst paths end in the clip unit and the filter instead, at
++1.2 ps. The slacks after clock tree insertion and routing are not measured
+yet, and the tile's routing run will give them.
+
+SLVT cells are used only on the paths that need them and are at most 28% of
+all cells. After placement they are 4.0% of the tile's cells (tile-place-1).
 
 Power and IR drop
 =================
@@ -855,8 +912,9 @@ block                   3%     18.9
 ======================  =====  ====
 
 Each SRAM counts 4 mW, which is 6.3 mA at 0.63 V and 44 mA for all seven. The
-current of the tiles and the spine comes from the power analysis with the
-sustained workload's activity (power analysis, see runs/).
+current of the tiles and the spine is not measured yet. The power analysis of
+the routed design, with the sustained workload's activity, will give it, and
+the IR drop analysis at sign-off will measure the drop of each level.
 
 Design for test
 ===============
@@ -868,14 +926,16 @@ the reset ports, and each tile takes its ``rst_n`` port directly instead of its
 edge register, so that test patterns control all resets. No chain crosses a
 clock domain.
 
-============  ======  ==================================================  ===========================
-Level         Chains  Contents                                            Length
-============  ======  ==================================================  ===========================
-``cfr_tile``  2       the tile's flops                                    (scan insertion, see runs/)
-``cfr_top``   16      chain ``k``: both chains of tile ``k`` and a share  (scan insertion, see runs/)
-                      of the top's ``clk`` flops
-``cfr_top``   1       chain 16: the ``axil_clk`` flops                    (scan insertion, see runs/)
-============  ======  ==================================================  ===========================
+============  ======  ===============================================  ===============
+Level         Chains  Contents                                         Length (flops)
+============  ======  ===============================================  ===============
+``cfr_tile``  2       the tile's 5,313 flops                           2,656 and 2,657
+``cfr_top``   16      chain ``k``: both chains of tile ``k`` and 280   5,593 or 5,594
+                      or 281 of the top's ``clk`` flops
+``cfr_top``   1       chain 16: the ``axil_clk`` flops                 291
+============  ======  ===============================================  ===============
 
-Shift runs at 100 MHz on both clocks. The RTL ties ``scan_out`` low, and the
-chains are stitched after synthesis.
+The tile's chains come from tile-place-1 and the top's from the scan step of
+top-place-1, where ten compute chains take 280 of the top's flops and six take
+281. Shift runs at 100 MHz on both clocks. The RTL ties ``scan_out`` low, and
+the chains are stitched after synthesis.

@@ -289,13 +289,10 @@ class Run:
         value |= LOAD_BUSY if self.loading is not None else 0
         if self.active is not None and self.loaded[self.active]:
             value |= STREAM_OPEN
-        if self.armed is None:
-            mask &= ~ARMED_SET
-        else:
+        # the set fields read 0 while nothing is armed or active
+        if self.armed is not None:
             value |= ARMED | (self.armed << 8)
-        if self.active is None:
-            mask &= ~ACTIVE_SET
-        else:
+        if self.active is not None:
             value |= ACTIVE_VALID | (self.active << 12)
         for r in range(MATRIX_SETS):
             value |= (1 << (LOADED_SHIFT + r)) if self.loaded[r] else 0
