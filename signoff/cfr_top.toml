@@ -38,12 +38,12 @@ name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 
-# hardened tile, views from its own flow
+# hardened tile, views written from the tile's latest database
 [[macro]]
 name = "cfr_tile"
-lef = "build/cfr_tile/cfr_tile.lef"
+lef = "build/cfr_top/tile/cfr_tile.lef"
 gds = "build/cfr_tile/6_final.gds"
-lib = { slow = "build/cfr_tile/cfr_tile_slow.lib", typical = "build/cfr_tile/cfr_tile_typical.lib", fast = "build/cfr_tile/cfr_tile_fast.lib" }
+lib = { slow = "build/cfr_top/tile/cfr_tile_SS.lib", typical = "build/cfr_top/tile/cfr_tile_TT.lib", fast = "build/cfr_top/tile/cfr_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -13,7 +13,7 @@ TOP_LOGS := $(TOP)/logs
 TOP_COMMON := flow/top/libraries.tcl flow/top/config.mk
 TOP_SDC := constraints/cfr_top.func.sdc constraints/cfr_top.shift.sdc
 TOP_TILE_LEF := $(TOP)/tile/cfr_tile.lef
-TOP_TILE_LIBS := $(TOP)/tile/cfr_tile_SS.lib $(TOP)/tile/cfr_tile_FF.lib
+TOP_TILE_LIBS := $(TOP)/tile/cfr_tile_SS.lib $(TOP)/tile/cfr_tile_TT.lib $(TOP)/tile/cfr_tile_FF.lib
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
