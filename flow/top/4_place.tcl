@@ -12,6 +12,10 @@ read_sdc $top_root/constraints/cfr_top.func.sdc
 source $platform/setRC.tcl
 set_top_dont_use
 
+# Route the top on M2 to M7
+# M6 and M7 carry the buses over the tiles to the channels below each tile.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
 # Hold every pin to the cells' 320 ps slew limit
 # The tile's timing model carries no limit on its pins, so the long bus wires
 # up the columns would otherwise go unrepaired.
