@@ -2,7 +2,7 @@
 Hoatzin-CFR integration notes
 =============================
 
-Hoatzin-CFR is a hardened block of 488.6 by 550.5 um (top-place-1) that sits
+Hoatzin-CFR is a hardened block of 488.6 by 550.5 um (top-place-2) that sits
 between the precoder and digital predistortion of one polarization. A
 dual-polarized 32T32R radio SoC carries two instances, and each instance has
 its own streams, registers and slot strobe. You connect the precoder stream on the west edge,
@@ -144,7 +144,7 @@ parasitics.
      - Run
    * - die size
      - 488.6 by 550.5 um
-     - top-place-1
+     - top-place-2
    * - latency, ``FIGURE latency_cycles``
      - 302 cycles, against 319 at worst by the count in the specification
      - function-1
@@ -155,8 +155,8 @@ parasitics.
      - +378.4, +373.2, +206.8 and +354.5 ps
      - tile-place-1
    * - scan chain lengths
-     - 5,593 or 5,594 flops on chains 0 to 15, 291 on chain 16
-     - top-place-1
+     - 5,591 or 5,592 flops on chains 0 to 15, 291 on chain 16
+     - top-place-2
 
 Figures still open
 ==================

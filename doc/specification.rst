@@ -605,30 +605,30 @@ The top contains these units:
 * the AXI4-Lite registers and the command crossing,
 * the reset synchronizers.
 
-Its own logic was planned at 13,500 cells and counts 32,460, 2.4 times the
-plan (top-place-1).
+Its own logic was planned at 13,500 cells and counts 26,701, 2.0 times the
+plan (top-place-2).
 
 =============================================  =====
 Unit                                           Cells
 =============================================  =====
-input stage                                    6,701
-slot sequencer                                 340
+input stage                                    4,270
+slot sequencer                                 336
 bus pipelines, four columns                    6,960
 turnarounds, three                             1,233
 delay line                                     65
-output stage                                   9,820
+output stage                                   6,496
 AXI4-Lite registers and crossing               1,403
 loader and rotator                             5,639
-counters, set control, reset synchronizers     285
-top total                                      32,460
+counters, set control, reset synchronizers     299
+top total                                      26,701
 =============================================  =====
 
 The 512-bit vector buffers of the input and output stages and the registers
 at the column feet take most of the cells. The hold buffers in front of the
 SRAM inputs, planned at 1,800 to 4,500, are not in this count, because hold is
 repaired after clock tree insertion (see Floorplan). With the placed tile of
-46,674 cells (tile-place-1) and the top's 45,060 placed cells, the channel
-buffers included (top-place-1), the design has about 792,000 placed cells
+46,674 cells (tile-place-1) and the top's 38,736 placed cells, the channel
+buffers included (top-place-2), the design has about 786,000 placed cells
 without tap cells, against the 461,000 of the plan.
 
 The delay line is two ``fakeram7_64x256`` macros that together hold one
@@ -771,12 +771,12 @@ die height    550.5  67.0 + 478.2 + 5.2, rounded up to whole rows of 0.27
 ============  =====  ===========================================================
 
 The placed top has this die, and all 24 channels measure 10.000 um
-(top-place-1). The plan's 95 um tiles gave 420 by 485 um.
+(top-place-2). The plan's 95 um tiles gave 420 by 485 um.
 
 The spine is 488.6 by 67.0 um (about 32,700 um²). Its SRAMs take 6,623 um²
 (``fakeram_256x64`` is 16.72 by 42.0 um and ``fakeram7_64x256`` 33.25 by
-46.8 um), and the top's 45,060 placed cells take 7,250 um² with the buffers in
-the channels (top-place-1). The spine's height is therefore set by the delay
+46.8 um), and the top's 38,736 placed cells take 6,530 um² with the buffers in
+the channels (top-place-2). The spine's height is therefore set by the delay
 line macros and the foot band and its width by the array, not by its cell
 area.
 
@@ -793,8 +793,8 @@ Each SRAM input needs two to five hold buffers at the FF corner unless the
 macro is clocked early (see Clock tree and timing budgets). The seven macros
 have 898 inputs, and the 1,800 to 4,500 buffers are placed at the macros' pin
 edges, inside the spine. Their count is not known yet. Before any repair the
-placed top misses hold at FF by up to 5.7 ps on SRAM write-data pins
-(top-place-1), and hold repair after clock tree insertion will give the count.
+placed top misses hold at FF by up to 1.7 ps on SRAM write-data pins
+(top-place-2), and hold repair after clock tree insertion will give the count.
 
 A tile column is reached from its foot in the spine on M7 over the lower
 tiles, and drops to the pins in the channel below each tile. Over a tile of
@@ -804,7 +804,7 @@ above, its gather, load and scan wires (160 each). That is 618 wires on the
 1,750 M7 tracks over the tile. The top row's pins are 366 um above the spine,
 41 um farther than planned. The tile's port budget allows up to 400 um of wire
 (see Port budgets), and the placed top has no failing setup path between the
-column feet and the tiles (top-place-1).
+column feet and the tiles (top-place-2).
 
 The top routes on M1 to M7. It uses M6 and M7 over the tiles for its buses,
 its clock and its power straps, ties its grid into the tiles' M5 straps and
@@ -930,12 +930,12 @@ clock domain.
 Level         Chains  Contents                                         Length (flops)
 ============  ======  ===============================================  ===============
 ``cfr_tile``  2       the tile's 5,313 flops                           2,656 and 2,657
-``cfr_top``   16      chain ``k``: both chains of tile ``k`` and 280   5,593 or 5,594
-                      or 281 of the top's ``clk`` flops
+``cfr_top``   16      chain ``k``: both chains of tile ``k`` and 278   5,591 or 5,592
+                      or 279 of the top's ``clk`` flops
 ``cfr_top``   1       chain 16: the ``axil_clk`` flops                 291
 ============  ======  ===============================================  ===============
 
 The tile's chains come from tile-place-1 and the top's from the scan step of
-top-place-1, where ten compute chains take 280 of the top's flops and six take
-281. Shift runs at 100 MHz on both clocks. The RTL ties ``scan_out`` low, and
+top-place-2, where ten compute chains take 278 of the top's flops and six take
+279. Shift runs at 100 MHz on both clocks. The RTL ties ``scan_out`` low, and
 the chains are stitched after synthesis.

@@ -1,0 +1,72 @@
+==========
+Run table
+==========
+
+Each row is one run that decided something. Timing is at the SS corner
+with 5% OCV and the specification's uncertainty, on estimated parasitics
+and ideal clocks until a clock tree exists. Hold is at FF. A dash means the
+figure does not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile-synth-1
+     - ``cfr_tile``
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 49,462 cells, 6,274 um2
+     - tile-synth-1
+   * - tile-place-1
+     - ``cfr_tile``
+     - placement
+     - +1.2
+     - 0.0
+     - not run
+     - 0
+     - \-
+     - core 12,076 um2, 55.0%
+     - tile-place-1
+   * - top-place-1
+     - ``cfr_top``
+     - placement, earlier RTL
+     - -0.3
+     - -0.3
+     - -5.7
+     - not run
+     - \-
+     - 32,460 own cells
+     - top-place-1
+   * - top-place-2
+     - ``cfr_top``
+     - placement
+     - +3.4
+     - 0.0
+     - -1.7
+     - not run
+     - \-
+     - die 488.6 x 550.5 um, 26,701 own cells
+     - top-place-2
+   * - function-1
+     - ``cfr_top``
+     - RTL bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - function-1

@@ -1,0 +1,77 @@
+# Hoatzin-CFR
+
+Hoatzin-CFR is a beam-domain crest-factor reduction engine for 16 antenna
+streams, placed between the precoder and digital predistortion of a
+dual-polarized 32T32R radio (two instances, one per polarization). Each
+antenna vector runs two iterations of beam transform, beam clipping,
+back-projection and amplitude bounding, and the correction passes a
+symmetric 16-tap filter before it is subtracted from the delayed input.
+It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
+`cfr_tile`, one hardened partition placed 16 times, and `cfr_top` with the
+AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
+AXI4-Lite registers.
+
+![cfr_top placed: 16 tiles over the spine with its seven SRAMs](runs/top-place-2.png)
+
+The design is not signed off. Both levels are placed at full size; clock
+trees, routing, GDS and the whole sign-off run are still to come.
+
+## Targets and results
+
+Figures come from commit `COMMIT` and the runs named (records in `runs/`).
+Timing is at SS with 5% OCV and the specification's uncertainty, on
+estimated parasitics with ideal clocks.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| compute clock, tile | 1.0 GHz | WNS +1.2 ps, TNS 0 (placed) | tile-place-1 |
+| compute clock, top | 1.0 GHz | WNS +3.4 ps, TNS 0 (placed) | top-place-2 |
+| AXI4-Lite clock | 500 MHz | WNS +326.6 ps (placed) | top-place-2 |
+| hold, top, FF | 0 ps | -1.7 ps at SRAM inputs, before repair | top-place-2 |
+| register file read ports, worst slack | 0 ps | +378.4, +373.2, +206.8, +354.5 ps | tile-place-1 |
+| throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-1 |
+| latency, `FIGURE latency_cycles` | 320 cycles | 302 | function-1 |
+| tile utilization | 52% | 52.0% at floorplan, 55.0% placed | tile-place-1 |
+| tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
+| channels between tiles | at most 10 um | 10.000 um, all 24 | top-place-2 |
+| SLVT share | at most 28% | 4.0% of the tile's cells, 17.5% of the top's own, 4.7% in all (placed) | tile-place-1, top-place-2 |
+| tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
+| top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
+| insertion delay, skew | 590 ps, 80 / 100 ps | not measured (no clock tree) | |
+| static IR drop | 3% (1% tile, 2% top) | not measured | |
+| mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-1 |
+
+## What is closed and what is open
+
+Closed: the specification, interface and review documents; the bit-exact
+model; the full RTL at full size; the top-level testbench, whose ten runs
+pass; the mutant bars; both levels synthesized, scanned and placed on the
+designed floorplan; the early sign-off of both placed levels.
+
+Open, with the reason for each in `signoff/pending` and the run records:
+
+- The tile is 49,462 cells and the top's own logic 26,701, against the
+  planned 28,000 and 13,500. `MATRIX_SETS` stays at 2 (tile-synth-1).
+- Hold at the store SRAMs' write-data pins is -1.7 ps before any hold repair.
+- The counted worst-case latency after a burst restart is 319 cycles
+  against the bound of 320, so no pipeline stage can be added without
+  starting `bc_x` before the eighth beat (the bench measures 302).
+- Clock trees, routing, GDS, the hand-off views and the whole sign-off run.
+
+## Using the repository
+
+Required tools: `signoff` (the sign-off command of this machine, which
+judges every check; only its SIGNOFF PASS signs the design off), Verilator,
+Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
+(`FLOW_HOME`), KLayout and Python 3 with pytest.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command that CI runs |
+| `make bench` | `signoff run signoff/cfr_top.toml --only lock,design,bench` |
+| `make tile-place`, `make tile-report` | tile synthesis, floorplan, grid, scan and placement |
+| `make top-place`, `make top-report` | the same for the top, after the tile |
+| `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
+
+Build output goes to `build/`. Documents are in `doc/`: the specification,
+the interface, the design review and the integration notes.
