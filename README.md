@@ -18,7 +18,7 @@ trees, routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` and the runs named (records in `runs/`).
+Figures come from commit `beaec8f` and the runs named (records in `runs/`).
 Timing is at SS with 5% OCV and the specification's uncertainty, on
 estimated parasitics with ideal clocks.
 
