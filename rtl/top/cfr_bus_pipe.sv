@@ -49,13 +49,13 @@ module cfr_bus_pipe
   output logic [3:0][19:0]        ld_data
 );
 
-  // tile reset
+  // register the tile reset
   // One stage only, so that the first coefficient write after a reset reaches a tile already out of reset.
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_n;
   end
 
-  // valid bits
+  // register valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_x_valid <= 1'b0;
@@ -72,7 +72,7 @@ module cfr_bus_pipe
     end
   end
 
-  // broadcast data
+  // register broadcast data
   always_ff @(posedge clk) begin
     bc_x_data <= x_data;
     bc_x_set <= x_set;
@@ -90,7 +90,7 @@ module cfr_bus_pipe
     corr_column <= ga_corr_data[corr_row];
   end
 
-  // coefficient load
+  // register coefficient loads
   always_ff @(posedge clk) begin
     ld_addr <= ld_addr_in;
     ld_data <= ld_data_in;

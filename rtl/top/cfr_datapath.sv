@@ -4,6 +4,7 @@ module cfr_datapath
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [63:0]                 s_axis_tdata,
   input  logic                        s_axis_tvalid,
@@ -91,10 +92,11 @@ module cfr_datapath
   logic [511:0]          launch_vector;
   logic [511:0]          load_vector;
 
-  // stream in
+  // take the input stream
   cfr_input_stage u_input_stage (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -119,7 +121,7 @@ module cfr_datapath
     .launch_vector (launch_vector)
   );
 
-  // slot grid
+  // sequence slots
   cfr_slot_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -151,7 +153,8 @@ module cfr_datapath
     .set_in_flight  (set_in_flight)
   );
 
-  // column feet, tile k in column k mod 4 and row k / 4
+  // register buses at column feet
+  // Tile k is in column k mod 4 and row k / 4.
   for (genvar c = 0; c < 4; c++) begin : gen_column
     cfr_bus_pipe u_bus_pipe (
       .clk          (clk),
@@ -198,7 +201,7 @@ module cfr_datapath
     );
   end
 
-  // turnarounds between phases
+  // turn gathers into broadcasts
   cfr_turnaround u_turn_e1 (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -229,7 +232,7 @@ module cfr_datapath
     .bc_data       (e2_data)
   );
 
-  // input vectors held until their filtered correction
+  // delay input vectors
   cfr_delay_line u_delay_line (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -239,10 +242,11 @@ module cfr_datapath
     .load_vector  (load_vector)
   );
 
-  // stream out
+  // send the output stream
   cfr_output_stage u_output_stage (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .output_due     (output_due),
     .combine_valid  (combine_valid),
     .combine_index  (combine_index),

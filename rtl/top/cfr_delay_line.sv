@@ -14,7 +14,7 @@ module cfr_delay_line (
   logic       enable;
   logic [5:0] address;
 
-  // vectors leave in the order they came, one word each
+  // step write and read addresses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= '0;
@@ -29,7 +29,7 @@ module cfr_delay_line (
     end
   end
 
-  // single port, never written and read in one cycle
+  // share the single port
   assign enable = store_write || load_read;
   assign address = store_write ? write_address : read_address;
 

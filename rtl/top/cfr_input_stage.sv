@@ -4,6 +4,7 @@ module cfr_input_stage
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [63:0]            s_axis_tdata,
   input  logic                   s_axis_tvalid,
@@ -34,7 +35,7 @@ module cfr_input_stage
   output logic [511:0]           launch_vector
 );
 
-  // two vector buffers, element a at [a]
+  // hold two vectors
   logic [1:0][15:0][31:0]        buffer;
   logic [1:0]                    complete;
   logic [1:0][SET_BITS-1:0]      vector_set;
@@ -60,8 +61,11 @@ module cfr_input_stage
   logic                          burst_end;
   logic                          element_buffer;
   logic                          element_real;
+  logic [15:0][31:0]             element_vector;
+  logic [1:0][7:0]               beat_write;
+  logic [1:0][7:0]               beat_clk;
 
-  // beat acceptance
+  // accept beats
   // A beat may land in the buffer that is still streaming once both of its elements have been read out.
   assign in_stream = streaming && (stream_buffer == write_buffer);
   assign space = !complete[write_buffer] && (!in_stream || (phase > {beat, 1'b0}));
@@ -72,17 +76,17 @@ module cfr_input_stage
   assign framing_error = accept && (s_axis_tlast != (beat == 3'd7));
   assign finish = accept && (beat == 3'd7) && s_axis_tlast;
 
-  // burst end after 16 idle cycles
+  // detect the burst end
   assign burst_end = !s_axis_tvalid && (idle_count == 5'd15);
 
-  // oldest vector for the slot sequencer
+  // offer the oldest vector
   // A vector whose eighth beat arrives in a launch cycle goes out at once to save a slot of latency.
   assign vector_ready = complete[read_buffer] || finish;
   assign ready_set = vector_set[read_buffer];
   assign ready_burst = vector_burst[read_buffer];
   assign burst_ended = end_pending;
 
-  // sets held from first beat to launch
+  // report sets held here
   always_comb begin
     for (int r = 0; r < MATRIX_SETS; r++) begin
       pending_sets[r] = first_beat && (int'(tag_set) == r);
@@ -97,19 +101,39 @@ module cfr_input_stage
     end
   end
 
-  // beat data
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer[write_buffer][{beat, 1'b0}] <= s_axis_tdata[31:0];
-      buffer[write_buffer][{beat, 1'b1}] <= s_axis_tdata[63:32];
+  // store beats
+  // Each beat position of each buffer has its own clock gate, so the data flops need no hold multiplexer.
+  for (genvar b = 0; b < 2; b++) begin : gen_buffer
+    for (genvar k = 0; k < 8; k++) begin : gen_beat
+      logic [63:0] stored;
+
+      assign beat_write[b][k] = accept && (write_buffer == b) && (beat == k);
+
+      cfr_clock_gate u_beat_gate (
+        .clk       (clk),
+        .enable    (beat_write[b][k]),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk[b][k])
+      );
+
+      always_ff @(posedge beat_clk[b][k]) begin
+        stored <= s_axis_tdata;
+      end
+
+      assign buffer[b][2 * k] = stored[31:0];
+      assign buffer[b][2 * k + 1] = stored[63:32];
     end
+  end
+
+  // tag the vector at its first beat
+  always_ff @(posedge clk) begin
     if (first_beat) begin
       vector_set[write_buffer] <= tag_set;
       vector_burst[write_buffer] <= last_burst ^ end_pending;
     end
   end
 
-  // framing and burst state
+  // track framing and bursts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
@@ -143,7 +167,7 @@ module cfr_input_stage
     end
   end
 
-  // buffer ownership
+  // hand buffers over
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete <= '0;
@@ -177,6 +201,7 @@ module cfr_input_stage
   // broadcast element a in phase a
   assign element_buffer = (phase == 4'd0) ? read_buffer : stream_buffer;
   assign element_real = (phase == 4'd0) ? launch_real : streaming;
+  assign element_vector = buffer[element_buffer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,7 +215,7 @@ module cfr_input_stage
 
   always_ff @(posedge clk) begin
     if (element_real) begin
-      bc_x_data <= buffer[element_buffer][phase];
+      bc_x_data <= element_vector[phase];
     end else begin
       bc_x_data <= '0;
     end
@@ -200,7 +225,7 @@ module cfr_input_stage
     end
   end
 
-  // whole vector for the delay line, read in phase 1
+  // pass the vector to the delay line
   assign launch_vector = buffer[stream_buffer];
 
 endmodule

@@ -2,6 +2,7 @@
 module cfr_output_stage (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             output_due,
   input  logic             combine_valid,
@@ -18,7 +19,10 @@ module cfr_output_stage (
   output logic             overflow_event
 );
 
-  // two result slots, element a at [a]
+  // hold two results
+  // A slot takes x from the delay line, then shifts down one element per combine cycle, so x(j) is
+  // always in element 0 and f(j) leaves its result in element 15. After 16 cycles the results stand
+  // in order.
   logic [1:0][15:0][31:0] slot;
   logic [1:0]             done;
   logic                   head;
@@ -31,25 +35,29 @@ module cfr_output_stage (
   logic                   load_slot;
   logic                   combine_slot;
   logic                   combine_ok;
-  logic [31:0]            gather;
 
   logic                   full;
   logic                   free_slot;
   logic                   current_slot;
+  logic [15:0][31:0]      head_vector;
   logic                   combining;
   logic [31:0]            delayed;
+  logic [31:0]            correction;
   logic [16:0]            difference_i;
   logic [16:0]            difference_q;
   logic [15:0]            out_i;
   logic [15:0]            out_q;
   logic [31:0]            result;
+  logic [1:0]             slot_write;
+  logic [1:0]             slot_clk;
   logic                   combining_head;
   logic                   ready_stored;
   logic                   ready_bypass;
   logic                   take_beat;
   logic                   last_beat;
+  logic                   tdata_clk;
 
-  // slot for a result that falls due
+  // allocate a slot or drop
   assign full = (count == 2'd2);
   assign free_slot = head ^ count[0];
 
@@ -74,19 +82,15 @@ module cfr_output_stage (
     end
   end
 
-  // gather f(j)
-  always_ff @(posedge clk) begin
-    gather <= corr_data[corr_column];
-  end
-
-  // combine x(j) - f(j)
+  // combine x(j) and f(j)
   // The first element of a window is combined before the allocation is copied, so it reads the allocation directly.
   assign current_slot = (combine_index == 4'd0) ? alloc_slot : combine_slot;
   assign combining = combine_valid && ((combine_index == 4'd0) ? alloc_ok : combine_ok);
-  assign delayed = slot[current_slot][combine_index];
+  assign delayed = current_slot ? slot[1][0] : slot[0][0];
+  assign correction = corr_data[corr_column];
 
-  assign difference_i = {delayed[15], delayed[15:0]} - {gather[15], gather[15:0]};
-  assign difference_q = {delayed[31], delayed[31:16]} - {gather[31], gather[31:16]};
+  assign difference_i = {delayed[15], delayed[15:0]} - {correction[15], correction[15:0]};
+  assign difference_q = {delayed[31], delayed[31:16]} - {correction[31], correction[31:16]};
 
   always_comb begin
     if (difference_i[16] && !difference_i[15]) begin
@@ -121,25 +125,39 @@ module cfr_output_stage (
     end
   end
 
-  // slot contents
-  always_ff @(posedge clk) begin
-    if (load_now) begin
-      slot[load_slot] <= load_vector;
+  // load or shift a slot
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    logic [15:0][31:0] contents;
+
+    assign slot_write[s] = (load_now && (load_slot == s)) || (combining && (current_slot == s));
+
+    cfr_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (slot_write[s]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      if (load_now && (load_slot == s)) begin
+        contents <= load_vector;
+      end else begin
+        contents <= {result, contents[15:1]};
+      end
     end
-    if (combining) begin
-      slot[current_slot][combine_index] <= result;
-    end
+
+    assign slot[s] = contents;
   end
 
-  // beat k is ready once elements 2k and 2k+1 are combined
-  // Element 2k+1 is taken straight from the subtractor in its own cycle to save a cycle of latency.
+  // release finished beats
+  // Element 2k+1 goes straight from the subtractor into the output register, beside element 2k in slot element 15.
   assign combining_head = combining && (current_slot == head);
-  assign ready_stored = (count != 2'd0) && (done[head] || (combining_head && (combine_index > {send_beat, 1'b1})));
+  assign ready_stored = (count != 2'd0) && done[head];
   assign ready_bypass = (count != 2'd0) && combining_head && (combine_index == {send_beat, 1'b1});
   assign take_beat = (ready_stored || ready_bypass) && (!m_axis_tvalid || m_axis_tready);
   assign last_beat = take_beat && (send_beat == 3'd7);
 
-  // slot bookkeeping
+  // count slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
@@ -169,7 +187,7 @@ module cfr_output_stage (
     end
   end
 
-  // output register
+  // drive the output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
@@ -182,14 +200,20 @@ module cfr_output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_beat) begin
-      m_axis_tdata[31:0] <= slot[head][{send_beat, 1'b0}];
-      if (ready_bypass) begin
-        m_axis_tdata[63:32] <= result;
-      end else begin
-        m_axis_tdata[63:32] <= slot[head][{send_beat, 1'b1}];
-      end
+  cfr_clock_gate u_tdata_gate (
+    .clk       (clk),
+    .enable    (take_beat),
+    .scan_en   (scan_en),
+    .gated_clk (tdata_clk)
+  );
+
+  assign head_vector = slot[head];
+
+  always_ff @(posedge tdata_clk) begin
+    if (ready_bypass) begin
+      m_axis_tdata <= {result, head_vector[15]};
+    end else begin
+      m_axis_tdata <= {head_vector[{send_beat, 1'b1}], head_vector[{send_beat, 1'b0}]};
     end
   end
 

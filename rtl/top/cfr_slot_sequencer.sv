@@ -38,21 +38,22 @@ module cfr_slot_sequencer
   output logic [MATRIX_SETS-1:0] set_in_flight
 );
 
-  // offsets from the launch cycle (slot phase 0)
-  // Element 0 of bc_x passes the input stage register and the column foot register.
+  // count offsets from the launch cycle
+  // The launch cycle is slot phase 0. Element 0 of bc_x then passes the input stage register and the column foot register.
   localparam int X_AT_TILE = 2;
   localparam int GA_E1 = X_AT_TILE + TILE_GA_E1;
   localparam int GA_Y1 = GA_E1 + TOP_TURN + TILE_GA_Y1;
   localparam int GA_E2 = GA_Y1 + TOP_TURN + TILE_GA_E2;
   localparam int GA_CORR = GA_E2 + TOP_TURN + TILE_GA_CORR;
 
-  // delay line read, kept off phase 1 where the launched vector is written
-  localparam int READ_AT = ((GA_CORR % SLOT_CYCLES) == 1) ? GA_CORR - 1 : GA_CORR;
+  // combine f(0) from its column foot register
+  localparam int COMBINE_AT = GA_CORR + 1;
 
-  // f(0) in the output stage's gather register
-  localparam int COMBINE_AT = GA_CORR + 2;
+  // place the delay line read
+  // The read moves one cycle earlier if it would land on phase 1, where the launched vector is written.
+  localparam int READ_AT = (((COMBINE_AT - 2) % SLOT_CYCLES) == 1) ? COMBINE_AT - 3 : COMBINE_AT - 2;
 
-  // launch history, one entry per slot
+  // keep one history entry per slot
   localparam int DEPTH = (COMBINE_AT + SLOT_CYCLES - 2) / SLOT_CYCLES + 1;
   localparam int FLIGHT = (GA_CORR - 1) / SLOT_CYCLES + 1;
 
@@ -68,17 +69,17 @@ module cfr_slot_sequencer
   logic                           launch;
   logic [MATRIX_SETS-1:0]         flight;
 
-  // element index of a window starting at offset
+  // index elements of a window
   function automatic logic [3:0] element_index(input logic [3:0] phase_now, input logic [3:0] offset);
     return phase_now - offset;
   endfunction
 
-  // history entry that holds the launch of a window starting at offset
+  // find the launch of a window
   function automatic int history_index(input logic [3:0] phase_now, input int offset);
     return (offset - 1 + int'(element_index(phase_now, 4'(offset)))) / SLOT_CYCLES;
   endfunction
 
-  // free-running slot grid
+  // run the slot grid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
@@ -89,7 +90,7 @@ module cfr_slot_sequencer
 
   assign slot_start = (phase == 4'd0);
 
-  // launch decision
+  // decide the launch
   // Fills go out only while the last real vector still lacks seven followers and its burst has ended.
   assign launch_real = slot_start && vector_ready;
   assign launch_fill = slot_start && !vector_ready && (fills_due != 3'd0) && burst_ended;
@@ -131,7 +132,7 @@ module cfr_slot_sequencer
     end
   end
 
-  // gather and broadcast windows
+  // schedule gathers and broadcasts
   // Tile j is sampled at its column foot in element j of a gather window, and its column is picked one cycle later.
   assign e1_row = 2'(element_index(phase, 4'(GA_E1)) >> 2);
   assign y1_row = 2'(element_index(phase, 4'(GA_Y1)) >> 2);
@@ -147,7 +148,7 @@ module cfr_slot_sequencer
   assign y1_turn_valid = history_launched[history_index(phase, GA_Y1 + 1)];
   assign e2_turn_valid = history_launched[history_index(phase, GA_E2 + 1)];
 
-  // output schedule
+  // schedule the output
   assign combine_index = element_index(phase, 4'(COMBINE_AT));
   assign combine_valid = history_due[history_index(phase, COMBINE_AT)];
 
@@ -159,7 +160,8 @@ module cfr_slot_sequencer
     end
   end
 
-  // sets in use from first beat to the end of phase 4
+  // collect sets in flight
+  // A vector holds its set from its first beat until its f appears at the tile ports, which is after phase 4.
   always_comb begin
     flight = pending_sets;
     for (int r = 0; r < MATRIX_SETS; r++) begin

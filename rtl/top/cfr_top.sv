@@ -39,7 +39,10 @@ module cfr_top
 
   input  logic        scan_en,
   input  logic        test_mode,
+  // The AXI4-Lite chain input stays open until the flow stitches that domain's flops.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [16:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [16:0] scan_out
 );
 
@@ -75,7 +78,7 @@ module cfr_top
   logic [15:0][19:0]            ld_data;
   logic [15:0]                  chain_middle;
 
-  // reset synchronizers
+  // synchronize resets
   cfr_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
@@ -90,7 +93,7 @@ module cfr_top
     .rst_sync_n  (axil_rst_sync_n)
   );
 
-  // registers, loader and matrix store
+  // add registers and loader
   cfr_host u_host (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
@@ -125,10 +128,11 @@ module cfr_top
     .ld_data         (host_ld_data)
   );
 
-  // streams, buses, delay line
+  // add the stream datapath
   cfr_datapath u_datapath (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
@@ -165,7 +169,7 @@ module cfr_top
     .ld_data        (ld_data)
   );
 
-  // tile array, tile k in column k mod 4
+  // place the tile array
   // Each compute chain k runs through both chains of tile k, and the flow adds the top's own flops later.
   for (genvar k = 0; k < 16; k++) begin : gen_tile
     cfr_tile u_tile (
@@ -196,7 +200,7 @@ module cfr_top
     );
   end
 
-  // AXI4-Lite domain chain, stitched by the flow
+  // leave the AXI4-Lite chain open
   assign scan_out[16] = 1'b0;
 
 endmodule

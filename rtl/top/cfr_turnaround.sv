@@ -13,13 +13,14 @@ module cfr_turnaround
   output logic [31:0]     bc_data
 );
 
-  // stages between the gather and broadcast column feet
+  // fill the turnaround with stages
+  // Two of the TOP_TURN cycles are the column-foot registers of the gather and broadcast buses.
   localparam int STAGES = TOP_TURN - 2;
 
   logic [STAGES-1:0]       valid_pipe;
   logic [STAGES-1:0][31:0] data_pipe;
 
-  // pick the column of tile j, then delay to the broadcast foot
+  // pick tile j and delay it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
