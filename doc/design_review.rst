@@ -100,7 +100,7 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - The clip unit compares squared values and forms ``T / |z|`` from a
        reciprocal square root table after normalization, with a multiply and
        a shift, in 10 stages. The plan's latency table is 301 cycles.
-     - tile-place-1 (clip unit timing), function-1 (``test=latency``)
+     - tile-place-1 (clip unit timing), function-2 (``test=latency``)
    * - R8
      - medium
      - The path from the clock port to a tile pin is about 287 ps at SS and
@@ -150,7 +150,7 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        burst and shift its filter taps.
      - Once a vector of the next burst has launched, empty slots pass as
        bubbles. The latency table gains one possible slot of 16 cycles, which
-       gives 317 of the 320 allowed in the plan and 319 in the count from the
+       gives 317 of the 320 allowed in the plan and 318 in the count from the
        RTL.
      - ``test=bursts``, ``test=latency``
    * - R13

@@ -146,11 +146,11 @@ parasitics.
      - 488.6 by 550.5 um
      - top-place-2
    * - latency, ``FIGURE latency_cycles``
-     - 302 cycles, against 319 at worst by the count in the specification
-     - function-1
+     - 301 cycles, against 318 at worst by the count in the specification
+     - function-2
    * - cycles per output vector, ``FIGURE vector_cycles``
      - 16.00
-     - function-1
+     - function-2
    * - worst slack of register file read ports 0 to 3, placed
      - +378.4, +373.2, +206.8 and +354.5 ps
      - tile-place-1

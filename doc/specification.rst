@@ -508,12 +508,12 @@ three gather registers and turnarounds              15      RTL
 two subtractions and the correction                 3       RTL
 filter, serial over 8 tap pairs                     10      RTL
 gather register of ``ga_corr``                      1       RTL
-gather of ``f``, combine, output register           4       RTL
-total                                               303     counted
+column foot of ``f``, combine, output register      3       RTL
+total                                               302     counted
 one more slot after a burst restart                 16      from the fill rule
-worst case                                          319     counted
+worst case                                          318     counted
 bound                                               320     requirement
-measured, ``FIGURE latency_cycles``                 302     function-1
+measured, ``FIGURE latency_cycles``                 301     function-2
 ==================================================  ======  ======================
 
 A vector whose eighth beat is accepted in a launch cycle is launched in that
@@ -521,22 +521,22 @@ cycle, so the wait for the slot boundary is 0 to 15 cycles. The launch reaches
 the tile's ports through the input stage's register and the column foot
 register. Each of the three turnarounds takes the tile's gather register and
 ``TOP_TURN``, 5 cycles in all. After ``ga_corr`` shows ``f`` for tile 0, the
-column foot register and the output stage's gather register take a cycle each,
-element 1 of the beat is combined one cycle after element 0 and goes straight
-into the output register, and the beat is valid in the cycle after that. From
-the launch to the output beat the rows add up to 159 cycles.
+column foot register, the combine straight from the column foot and the output
+register take 3 cycles. From the launch to the output beat the rows add up to
+158 cycles.
 
-The count is 2 cycles over the plan's 301. The multiply-accumulator's extra
+The count is 1 cycle over the plan's 301. The multiply-accumulator's extra
 stage costs 4 cycles, the launch reaches the tile's ports 1 cycle earlier than
-planned, and the gather of ``f`` takes 5 cycles with the tile's gather register
+planned, and the gather of ``f`` takes 4 cycles with the tile's gather register
 against 6 planned.
 
-The bench measures 302 cycles (function-1), with the input paced at 61.44 Msps
-and with burst ends and restarts. The count and the measurement differ. The
-count takes every row at its maximum and leaves 1 cycle of reserve after a
-burst restart and 17 otherwise. The bench's largest figure is 1 cycle under
-the count without a restart and leaves 18, and none of its restarts reached
-the counted worst case of 319.
+The bench measures 301 cycles (function-2), with the input paced at 61.44 Msps
+and with burst ends and restarts. The count takes every row at its maximum and
+leaves 2 cycles of reserve after a burst restart and 18 otherwise. The bench's
+largest figure is 1 cycle under the count without a restart, and none of its
+restarts reached the counted worst case of 318. The datapath's development
+testbench (``tb/top_dev``), whose stand-in tiles follow the same schedule,
+swept 64 restart phases and reached 313.
 
 At the end of a burst, fill vectors take the place of the seven further
 vectors and the last vector leaves within the same total. The extra slot

@@ -53,9 +53,9 @@ figure does not exist at that stage.
    * - top-place-2
      - ``cfr_top``
      - placement
-     - +3.4
      - 0.0
-     - -1.7
+     - 0.0
+     - -8.4
      - not run
      - \-
      - die 488.6 x 550.5 um, 26,701 own cells
@@ -70,3 +70,13 @@ figure does not exist at that stage.
      - \-
      - \-
      - function-1
+   * - function-2
+     - ``cfr_top``
+     - RTL bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - function-2

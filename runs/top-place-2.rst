@@ -10,8 +10,9 @@ synthesized ``cfr_top`` with the tile as a black box, read the tile's
 abstract and SS/FF timing views written from the placed tile
 (tile-place-1), and placed 16 tiles in a 4 by 4 array over the south
 spine, five ``fakeram_256x64`` and two ``fakeram7_64x256``, with 17 scan
-chains and timing-driven placement. It repeats top-place-1 on the committed
-RTL, with signal and clock routing set to M2 to M7 in the placement script.
+chains and timing-driven placement. It repeats top-place-1 on the RTL of
+commit 5018d07, with signal and clock routing set to M2 to M7 in the
+placement script.
 
 Floorplan
 =========
@@ -19,7 +20,7 @@ Floorplan
 The tile from tile-place-1 is 112.05 um square, so the die comes out at
 488.6 by 550.5 um with a spine 67.0 um tall, against the plan's 420 by
 485 um for 95 um tiles. Every channel between tiles is 10.000 um (12 along
-each axis). The channels hold only bus buffers (6,009) and ties.
+each axis). The channels hold only bus buffers (6,044) and ties.
 
 Results
 =======
@@ -28,16 +29,17 @@ From ``build/cfr_top/reports/placed_func.txt`` (func mode, SS for setup and
 FF for hold, estimated parasitics, ideal clocks)::
 
    group           setup_wns    setup_tns  failing   hold_wns     hold_tns  failing
-   clk                   3.4          0.0        0       -1.7         -5.4        6
-   axil_clk            326.6          0.0        0       13.9          0.0        0
-   max      3.4 ps  u_datapath/u_input_stage/bc_x_data[9]$_SDFF_PN0_/D
-   min     -1.7 ps  u_host/u_matrix_store/gen_ram[1].u_ram/u_macro/wd_in[12]
-   core 264514 um2, 38736 cells 6530 um2, 21938 taps 640 um2, 23 macros 207507 um2
+   clk                   0.0          0.0        0       -8.4        -88.8       32
+   axil_clk            327.8          0.0        0       13.6          0.0        0
+   max      0.0 ps  u_datapath/u_input_stage/bc_x_data[16]$_SDFF_PN0_/D
+   max      2.2 ps  u_datapath/u_output_stage/gen_slot[1].contents[493]$_DFF_P_/D
+   min     -7.0 ps  u_datapath/u_delay_line/u_ram_high/u_macro/wd_in[213]
+   core 264514 um2, 38348 cells 6523 um2, 21938 taps 640 um2, 23 macros 207507 um2
 
-The worst setup path now ends at the ``bc_x`` launch register of the input
-stage, +3.4 ps. The hold misses are on SRAM write-data pins, which the plan
-budgets hold buffers for at the pin edges (R9); the flow has no hold repair
-before the clock tree. In shift mode every path meets setup by over 7 ns and
+The worst setup path ends at the ``bc_x`` launch register of the input
+stage, with 0.0 ps to spare. The hold misses (32 endpoints) are on the delay
+line SRAMs' write-data pins, which the plan budgets hold buffers for at the
+pin edges (R9); the flow has no hold repair before the clock tree. In shift mode every path meets setup by over 7 ns and
 hold by at least 5.6 ps.
 
 Own cells per unit (``build/cfr_top/reports/unit_cells.txt``):
@@ -79,7 +81,7 @@ Own cells per unit (``build/cfr_top/reports/unit_cells.txt``):
      - 26,701
      - 4,745
 
-SLVT cells are 6,791 of the 38,736 placed cells (17.5%), counted from the
+SLVT cells are 6,692 of the 38,348 placed cells (17.5%), counted from the
 database. The top's own logic is 2.0 times the plan's 13,500 cells. The 512-bit
 vector buffers of the input and output stages and the column-foot
 registers of every bus dominate.

@@ -18,19 +18,19 @@ trees, routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from commit `beaec8f` and the runs named (records in `runs/`).
+Figures come from commit `5018d07` and the runs named (records in `runs/`).
 Timing is at SS with 5% OCV and the specification's uncertainty, on
 estimated parasitics with ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | WNS +1.2 ps, TNS 0 (placed) | tile-place-1 |
-| compute clock, top | 1.0 GHz | WNS +3.4 ps, TNS 0 (placed) | top-place-2 |
-| AXI4-Lite clock | 500 MHz | WNS +326.6 ps (placed) | top-place-2 |
-| hold, top, FF | 0 ps | -1.7 ps at SRAM inputs, before repair | top-place-2 |
+| compute clock, top | 1.0 GHz | WNS 0.0 ps, TNS 0 (placed) | top-place-2 |
+| AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
+| hold, top, FF | 0 ps | -8.4 ps at SRAM inputs, before repair | top-place-2 |
 | register file read ports, worst slack | 0 ps | +378.4, +373.2, +206.8, +354.5 ps | tile-place-1 |
-| throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-1 |
-| latency, `FIGURE latency_cycles` | 320 cycles | 302 | function-1 |
+| throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-2 |
+| latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-2 |
 | tile utilization | 52% | 52.0% at floorplan, 55.0% placed | tile-place-1 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
 | channels between tiles | at most 10 um | 10.000 um, all 24 | top-place-2 |
@@ -39,7 +39,7 @@ estimated parasitics with ideal clocks.
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
 | insertion delay, skew | 590 ps, 80 / 100 ps | not measured (no clock tree) | |
 | static IR drop | 3% (1% tile, 2% top) | not measured | |
-| mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-1 |
+| mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-2 |
 
 ## What is closed and what is open
 
@@ -52,10 +52,10 @@ Open, with the reason for each in `signoff/pending` and the run records:
 
 - The tile is 49,462 cells and the top's own logic 26,701, against the
   planned 28,000 and 13,500. `MATRIX_SETS` stays at 2 (tile-synth-1).
-- Hold at the store SRAMs' write-data pins is -1.7 ps before any hold repair.
-- The counted worst-case latency after a burst restart is 319 cycles
+- Hold at the delay line SRAMs' write-data pins is -8.4 ps before any hold repair.
+- The counted worst-case latency after a burst restart is 318 cycles
   against the bound of 320, so no pipeline stage can be added without
-  starting `bc_x` before the eighth beat (the bench measures 302).
+  starting `bc_x` before the eighth beat (the bench measures 301).
 - Clock trees, routing, GDS, the hand-off views and the whole sign-off run.
 
 ## Using the repository
