@@ -921,7 +921,11 @@ Design for test
 
 The design is full scan, and all flops are scan flops. Clock gates sit behind
 the ``cfr_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with the test
-enable on ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed by
+enable on ``scan_en``. The RTL places them where a register group is written
+rarely: 77 in a tile (one for each register file entry, and the sample
+store's entries) and 52 in the top (the host's registers, the input buffers
+and the output slots), as the synthesized netlists of tile-synth-1 and
+top-place-2 count them. In ``test_mode`` the reset synchronizers are bypassed by
 the reset ports, and each tile takes its ``rst_n`` port directly instead of its
 edge register, so that test patterns control all resets. No chain crosses a
 clock domain.
