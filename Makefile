@@ -102,6 +102,9 @@ bench:
 	@mkdir -p build/logs
 	signoff run signoff/cfr_top.toml --only lock,design,bench 2>&1 | tee build/logs/bench.log
 
+# tile clock tree and routing
+include flow/tile/route.mk
+
 # top flow
 include flow/top/top.mk
 
