@@ -40,6 +40,16 @@ figure does not exist at that stage.
      - \-
      - core 12,076 um2, 55.0%
      - tile-place-1
+   * - tile-cts-1
+     - ``cfr_tile``
+     - clock tree; detailed route stopped
+     - -8.7 (global route)
+     - -36.8
+     - +8.7
+     - 0
+     - 1,323 after iteration 2
+     - 49,668 cells
+     - tile-cts-1
    * - top-place-1
      - ``cfr_top``
      - placement, earlier RTL

@@ -13,8 +13,9 @@ AXI4-Lite registers.
 
 ![cfr_top placed: 16 tiles over the spine with its seven SRAMs](runs/top-place-2.png)
 
-The design is not signed off. Both levels are placed at full size; clock
-trees, routing, GDS and the whole sign-off run are still to come.
+The design is not signed off. Both levels are placed at full size and the
+tile has a clock tree; routing, GDS and the whole sign-off run are still to
+come.
 
 ## Targets and results
 
@@ -37,7 +38,8 @@ estimated parasitics with ideal clocks.
 | SLVT share | at most 28% | 4.0% of the tile's cells, 17.5% of the top's own, 4.7% in all (placed) | tile-place-1, top-place-2 |
 | tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
-| insertion delay, skew | 590 ps, 80 / 100 ps | not measured (no clock tree) | |
+| insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | 204.4 to 274.2 ps at SS from the port, skew 35.4 ps (estimated) | tile-cts-1 |
+| insertion delay, skew, block | 590 ps, 100 ps | not measured (no top clock tree) | |
 | static IR drop | 3% (1% tile, 2% top) | not measured | |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-2 |
 
@@ -56,7 +58,9 @@ Open, with the reason for each in `signoff/pending` and the run records:
 - The counted worst-case latency after a burst restart is 318 cycles
   against the bound of 320, so no pipeline stage can be added without
   starting `bc_x` before the eighth beat (the bench measures 301).
-- Clock trees, routing, GDS, the hand-off views and the whole sign-off run.
+- The tile's clock tree is built (tile-cts-1) and its detailed routing was
+  stopped with 1,323 violations left; the top's clock tree, routing, GDS,
+  the hand-off views and the whole sign-off run are still to come.
 
 ## Using the repository
 
