@@ -19,7 +19,7 @@ come.
 
 ## Targets and results
 
-Figures come from commit `5018d07` and the runs named (records in `runs/`).
+Figures come from commit `5018d07` (tile-cts-1 from `5d09c83`, on the same RTL) and the runs named (records in `runs/`).
 Timing is at SS with 5% OCV and the specification's uncertainty, on
 estimated parasitics with ideal clocks.
 
