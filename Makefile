@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD := openroad -threads 4 -no_splash -exit
+OPENROAD8 := openroad -threads 8 -no_splash -exit
 
 .PHONY: all bench tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-report tile-early tile-cells FORCE
 all: tile-report

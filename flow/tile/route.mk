@@ -11,9 +11,34 @@ $(TILE)/5_cts.odb: $(TILE_STAMPS)/cts
 	@mkdir -p $(TILE_LOGS)
 	timeout 3600 $(OPENROAD) flow/tile/5_cts.tcl 2>&1 | tee $(TILE_LOGS)/5_cts.log
 
-$(TILE_STAMPS)/route: $(TILE)/5_cts.odb flow/tile/6_route.tcl constraints/cfr_tile.func.sdc FORCE
+$(TILE_STAMPS)/groute: $(TILE)/5_cts.odb flow/tile/6_1_groute.tcl constraints/cfr_tile.func.sdc FORCE
 	$(call stamp)
 
-$(TILE)/6_route.odb: $(TILE_STAMPS)/route
+$(TILE)/6_1_groute.odb: $(TILE_STAMPS)/groute
 	@mkdir -p $(TILE_LOGS) $(TILE)/reports
-	timeout 7200 $(OPENROAD) flow/tile/6_route.tcl 2>&1 | tee $(TILE_LOGS)/6_route.log
+	timeout 3600 $(OPENROAD) flow/tile/6_1_groute.tcl 2>&1 | tee $(TILE_LOGS)/6_1_groute.log
+
+# Detailed routing runs on eight threads, the only stage that does.
+$(TILE_STAMPS)/droute: $(TILE)/6_1_groute.odb flow/tile/6_2_droute.tcl FORCE
+	$(call stamp)
+
+$(TILE)/6_route.odb: $(TILE_STAMPS)/droute
+	@mkdir -p $(TILE_LOGS) $(TILE)/reports
+	timeout 10800 $(OPENROAD8) flow/tile/6_2_droute.tcl 2>&1 | tee $(TILE_LOGS)/6_2_droute.log
+
+# final database, parasitics and GDS
+.PHONY: tile-final tile-gds
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
+
+$(TILE_STAMPS)/final: $(TILE)/6_route.odb flow/tile/7_final.tcl constraints/cfr_tile.func.sdc FORCE
+	$(call stamp)
+
+$(TILE)/6_final.odb: $(TILE_STAMPS)/final
+	@mkdir -p $(TILE_LOGS) $(TILE)/reports
+	timeout 3600 $(OPENROAD) flow/tile/7_final.tcl 2>&1 | tee $(TILE_LOGS)/7_final.log
+
+# The platform's merge streams the DEF with the cells' GDS.
+$(TILE)/6_final.gds: $(TILE)/6_final.odb
+	timeout 3600 $(MAKE) $(TILE_ORFS) do-gds
+	cp $(TILE)/results/asap7/cfr_tile/base/6_final.gds $@

@@ -3,56 +3,21 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
 set view $::env(TILE_VIEW)
-set tile_build $top_root/build/cfr_tile
 file mkdir $tile_views
 
-# Find the tile's databases, latest stage first
-set databases {}
-foreach path [glob -nocomplain $tile_build/*.odb] {
-  if {[regexp {^(\d+)_} [file tail $path] -> stage]} {
-    lappend databases [list [scan $stage %d] $path]
-  }
+# The hand-off views come from the routed tile and its extracted SPEF.
+# TILE_VIEW_DB and TILE_VIEW_SPEF name an earlier stage while the tile is
+# still being routed. With no SPEF, wires are estimated from placement.
+set source $top_root/build/cfr_tile/6_final.odb
+set spef $top_root/build/cfr_tile/6_final.spef
+if {[info exists ::env(TILE_VIEW_DB)]} {
+  set source $::env(TILE_VIEW_DB)
+  set spef [expr {[info exists ::env(TILE_VIEW_SPEF)] ? $::env(TILE_VIEW_SPEF) : ""}]
 }
-set databases [lmap entry [lsort -integer -decreasing -index 0 $databases] {lindex $entry 1}]
-if {[llength $databases] == 0} {
-  error "no stage database under $tile_build"
+if {![file exists $source]} {
+  error "tile views: $source does not exist"
 }
-
-# Tell whether every cell of a database is placed
-proc cells_placed {path} {
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $path
-  set unplaced 0
-  set cells 0
-  foreach inst [[[$db getChip] getBlock] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    incr cells
-    if {![$inst isPlaced]} {
-      incr unplaced
-    }
-  }
-  odb::dbDatabase_destroy $db
-  return [expr {$cells > 0 && $unplaced == 0}]
-}
-
-# Pins stay where the floorplan put them, so any stage serves the LEF.
-if {$view eq "lef"} {
-  set source [lindex $databases 0]
-} else {
-  set source {}
-  foreach path $databases {
-    if {[cells_placed $path]} {
-      set source $path
-      break
-    }
-  }
-  if {$source eq {}} {
-    error "no placed tile database under $tile_build, only [lmap p $databases {file tail $p}]"
-  }
-}
-puts "tile views: $view from [file tail $source]"
+puts "tile views: $view from $source"
 
 read_db $source
 
@@ -93,11 +58,19 @@ close $sdc_file
 
 # Keep the shift arcs in the model, so that the top can repair its chains.
 set ::scan_free 1
+set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# Estimate wires from the placement
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# read the parasitics
+if {$spef ne ""} {
+  read_spef $spef
+  puts "tile views: parasitics from $spef"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "tile views: parasitics estimated from placement"
+}
 
 write_timing_model -library_name cfr_tile_$view -cell_name cfr_tile $tile_views/cfr_tile_$view.lib
 puts "tile views: wrote $tile_views/cfr_tile_$view.lib"

@@ -41,15 +41,14 @@ $(TOP)/reports/unit_cells.txt: $(TOP_NETLIST) flow/top/unit_cells.tcl
 	@mkdir -p $(dir $@)
 	tclsh flow/top/unit_cells.tcl $(TOP_NETLIST) cfr_top 2 | tee $@
 
-# tile abstract
-# The tile's databases are hashed here rather than named as prerequisites,
-# so that a top target never starts the tile's flow. Run the tile's stages
-# first.
+# tile views from the routed tile
 top-tile-lef: $(TOP_TILE_LEF)
 top-tile-libs: $(TOP_TILE_LIBS)
 
-$(TOP_STAMPS)/tile: constraints/cfr_tile.func.sdc flow/top/tile_views.tcl $(TOP_COMMON) FORCE
-	$(call stamp,$(shell sha256sum $(sort $(wildcard build/cfr_tile/*.odb)) /dev/null))
+$(TILE)/6_final.spef: $(TILE)/6_final.odb ;
+
+$(TOP_STAMPS)/tile: $(TILE)/6_final.odb $(TILE)/6_final.spef constraints/cfr_tile.func.sdc flow/top/tile_views.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
 
 $(TOP_TILE_LEF): $(TOP_STAMPS)/tile
 	@mkdir -p $(TOP_LOGS)
@@ -102,3 +101,46 @@ $(TOP_STAMPS)/report: $(TOP)/4_place.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/re
 $(TOP)/reports/placed_%.txt: $(TOP_STAMPS)/report
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	TOP_MODE=$* timeout 3600 $(OPENROAD) flow/top/report.tcl 2>&1 | tee $(TOP_LOGS)/report_$*.log
+
+# clock trees, routing and final views
+.PHONY: top-cts top-groute top-route top-final top-gds
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_1_groute.odb
+top-route: $(TOP)/6_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+
+$(TOP_STAMPS)/cts: $(TOP)/4_place.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/5_cts.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/5_cts.odb: $(TOP_STAMPS)/cts
+	@mkdir -p $(TOP_LOGS)
+	timeout 3600 $(OPENROAD) flow/top/5_cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
+
+$(TOP_STAMPS)/groute: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_1_groute.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_1_groute.odb: $(TOP_STAMPS)/groute
+	@mkdir -p $(TOP_LOGS)
+	timeout 3600 $(OPENROAD) flow/top/6_1_groute.tcl 2>&1 | tee $(TOP_LOGS)/6_1_groute.log
+
+$(TOP_STAMPS)/droute: $(TOP)/6_1_groute.odb flow/top/6_2_droute.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_route.odb: $(TOP_STAMPS)/droute
+	@mkdir -p $(TOP_LOGS)
+	timeout 10800 $(OPENROAD8) flow/top/6_2_droute.tcl 2>&1 | tee $(TOP_LOGS)/6_2_droute.log
+
+$(TOP_STAMPS)/final: $(TOP)/6_route.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_final.odb: $(TOP_STAMPS)/final
+	@mkdir -p $(TOP_LOGS)
+	timeout 3600 $(OPENROAD) flow/top/7_final.tcl 2>&1 | tee $(TOP_LOGS)/7_final.log
+
+$(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb ;
+
+# The merge streams the DEF with the cells' GDS and the tile's.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds
+	timeout 3600 $(MAKE) $(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TILE)/6_final.gds) do-gds
+	cp $(TOP)/results/asap7/cfr_top/base/6_final.gds $@

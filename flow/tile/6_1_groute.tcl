@@ -1,4 +1,4 @@
-# cfr_tile routing
+# cfr_tile global route
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
@@ -68,50 +68,3 @@ set slvt [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]
 puts [format "route: SLVT %.1f%% of %d cells" [expr {100.0 * [llength $slvt] / [llength $cells]}] [llength $cells]]
 write_db build/cfr_tile/6_1_groute.odb
 puts "route: wrote build/cfr_tile/6_1_groute.odb"
-
-# route in detail
-detailed_route \
-  -output_drc build/cfr_tile/reports/6_route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-# Write the database before extraction, which drops the router's patches.
-write_db build/cfr_tile/6_route.odb
-puts "route: wrote build/cfr_tile/6_route.odb"
-
-# extract and read the parasitics into each corner
-# The kit has one set of extraction rules, so both corners read the same
-# SPEF. Reading it once annotates only the first corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/cfr_tile/6_route.spef
-read_spef -corner slow build/cfr_tile/6_route.spef
-read_spef -corner fast build/cfr_tile/6_route.spef
-
-# report extracted timing
-foreach corner {slow fast} {
-  puts "route: extracted, worst paths at $corner"
-  report_checks -scenes $corner -path_delay max -format end -group_path_count 5 -digits 1
-  report_checks -scenes $corner -path_delay min -format end -group_path_count 5 -digits 1
-  report_clock_latency -scenes $corner -digits 1
-  report_clock_skew -setup -scenes $corner -digits 1
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-
-# measure wire length
-set block [ord::get_db_block]
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set length [expr {$length + [$wire getLength]}]
-  }
-}
-puts [format "route: signal wire length %.0f um" [ord::dbu_to_microns $length]]
-puts "route: done"

@@ -1,0 +1,584 @@
+# Top clock trees
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $top_build/4_place.odb
+read_top_liberty {SS FF}
+set ::clock_tree_built 0
+read_sdc $top_root/constraints/cfr_top.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M7
+set_top_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc dbu {microns} {
+  global dbu
+  return [expr {round($microns * $dbu)}]
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+
+# Add a clock buffer at a point, driven by a net, and give it a new net
+proc add_clock_buffer {name x y input_net} {
+  global block clock_master
+  set inst [odb::dbInst_create $block $clock_master $name]
+  set width [$clock_master getWidth]
+  $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+# swap the clock gates to LVT
+# Their enables need the LVT gate's setup time, about 17 ps shorter at SS,
+# because every gate is clocked ahead of its registers.
+set gates [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_R"]
+foreach gate $gates {
+  replace_cell $gate [regsub {_R$} [get_property $gate ref_name] _L]
+}
+puts "cts: [llength $gates] clock gates now LVT"
+
+# Find the tiles and their clock pins
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cfr_tile"} {
+    lappend tiles $inst
+  }
+}
+if {[llength $tiles] != 16} {
+  error "cts: [llength $tiles] tiles found, expected 16"
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]]]
+}
+
+# Take every sink off the clock port's net
+# The tiles go on the H-tree, the top's registers and gates on the spine
+# branch, and the SRAMs wait for the spine's tree to be built.
+set port_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+set sram_pins {}
+set spine_sinks {}
+foreach iterm [$port_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "cfr_tile"} {
+    lappend tile_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend sram_pins $iterm
+  } else {
+    lappend spine_sinks $iterm
+  }
+}
+foreach iterm [concat $tile_pins $sram_pins $spine_sinks] {
+  $iterm disconnect
+}
+puts "cts: [llength $tile_pins] tile pins, [llength $sram_pins] SRAM pins, [llength $spine_sinks] spine sinks"
+
+# Lay out the H-tree from the pins
+# Pins stand on a grid of one tile pitch. Every leaf buffer sits 3.5 um below
+# its pin, in the channel or at the top of the spine. The quadrant and middle
+# points are centred between the leaves, so every path from the centre is
+# 122.05 + 122.05 + 122.05 um long, with its horizontal runs over the tiles.
+set pin_xs {}
+set pin_ys {}
+foreach iterm $tile_pins {
+  lassign [pin_center $iterm] x y
+  lappend pin_xs $x
+  lappend pin_ys $y
+}
+set pin_xs [lsort -unique -real $pin_xs]
+set pin_ys [lsort -unique -real $pin_ys]
+if {[llength $pin_xs] != 4 || [llength $pin_ys] != 4} {
+  error "cts: tile pins are not on a 4 by 4 grid: x $pin_xs y $pin_ys"
+}
+set leaf_drop 3.5
+set leaf_ys [lmap y $pin_ys {expr {$y - $leaf_drop}}]
+set quadrant_xs [list [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}] [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2}]]
+set quadrant_ys [list [expr {([lindex $leaf_ys 0] + [lindex $leaf_ys 1]) / 2}] [expr {([lindex $leaf_ys 2] + [lindex $leaf_ys 3]) / 2}]]
+set center_x [expr {([lindex $quadrant_xs 0] + [lindex $quadrant_xs 1]) / 2}]
+set center_y [expr {([lindex $quadrant_ys 0] + [lindex $quadrant_ys 1]) / 2}]
+
+# Run the trunk from the port to the centre in two equal legs
+lassign [pin_center [$block findBTerm clk]] port_x port_y
+set port_x [microns [expr {([[[$block findBTerm clk] getBBox] xMin] + [[[$block findBTerm clk] getBBox] xMax]) / 2}]]
+set trunk_y 6.0
+set trunk_net [add_clock_buffer clk_trunk_0 $port_x $trunk_y $port_net]
+set leg [expr {($center_y - $trunk_y) / 2}]
+set trunk_net_1 [add_clock_buffer clk_trunk_1 $port_x [expr {$trunk_y + $leg}] $trunk_net]
+set center_net [add_clock_buffer clk_center $center_x $center_y $trunk_net_1]
+puts [format "cts: trunk legs %.2f um, centre at %.2f %.2f" $leg $center_x $center_y]
+
+# Branch to the middles, quadrants and leaves
+set tree_nets [list $trunk_net $trunk_net_1 $center_net]
+foreach side {0 1} {
+  set quadrant_x [lindex $quadrant_xs $side]
+  set middle_net [add_clock_buffer clk_middle_$side $quadrant_x $center_y $center_net]
+  lappend tree_nets $middle_net
+  foreach level {0 1} {
+    set quadrant_y [lindex $quadrant_ys $level]
+    set quadrant_net [add_clock_buffer clk_quadrant_${side}_$level $quadrant_x $quadrant_y $middle_net]
+    lappend tree_nets $quadrant_net
+    foreach iterm $tile_pins {
+      lassign [pin_center $iterm] x y
+      set column [lsearch -real $pin_xs $x]
+      set row [lsearch -real $pin_ys $y]
+      if {$column / 2 != $side || $row / 2 != $level} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      regexp {\[(\d+)\\?\]} $name -> index
+      set leaf_net [add_clock_buffer clk_leaf_$index $x [expr {$y - $leaf_drop}] $quadrant_net]
+      $iterm connect $leaf_net
+      lappend tree_nets $leaf_net
+    }
+  }
+}
+
+# Copy a tile's path for the spine
+# The branch leaves the first trunk buffer and passes as many buffers, with
+# the same wire lengths, as the path to a tile pin: 120.5 um twice, then
+# 122.05 um three times. It winds through the spine west of the host strip
+# and ends east of the matrix store.
+set spine_points [list \
+  [list [expr {$port_x - 100.0}] [expr {$trunk_y + $leg - 100.0}]] \
+  [list [expr {$port_x - 100.0 - $leg}] [expr {$trunk_y + $leg - 100.0}]] \
+  [list [expr {$port_x - 100.0 - $leg + 92.05}] [expr {$trunk_y + $leg - 70.0}]] \
+  [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05}] [expr {$trunk_y + $leg - 70.0}]] \
+  [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05 + 101.05}] [expr {$trunk_y + $leg - 91.0}]]]
+set spine_net $trunk_net
+set index 1
+foreach point $spine_points {
+  lassign $point x y
+  set spine_net [add_clock_buffer clk_spine_$index $x $y $spine_net]
+  lappend tree_nets $spine_net
+  puts [format "cts: spine copy buffer %d at %.2f %.2f" $index $x $y]
+  incr index
+}
+foreach iterm $spine_sinks {
+  $iterm connect $spine_net
+}
+$spine_net setSigType CLOCK
+
+# Run the host clock beside the spine branch
+# Its first buffer sits at its port and the next five beside the spine
+# branch's buffers, so both clocks reach the spine through the same cells
+# and wires and track each other across corners.
+set host_port [$block findBTerm axil_clk]
+set host_port_net [$host_port getNet]
+set host_sinks [$host_port_net getITerms]
+foreach iterm $host_sinks {
+  $iterm disconnect
+}
+set host_x [microns [expr {([[$host_port getBBox] xMin] + [[$host_port getBBox] xMax]) / 2}]]
+set host_net [add_clock_buffer axil_clk_trunk $host_x $trunk_y $host_port_net]
+set index 1
+foreach point $spine_points {
+  lassign $point x y
+  set host_net [add_clock_buffer axil_clk_copy_$index $x [expr {$y + 1.0}] $host_net]
+  incr index
+}
+foreach iterm $host_sinks {
+  $iterm connect $host_net
+}
+lappend tree_nets $host_net
+
+# Fix the designed buffers in legal sites
+# The legalizer moves each by at most a few sites, inside its channel.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]] || [string match clk_center [$inst getName]] ||
+      [string match clk_middle_* [$inst getName]] || [string match clk_quadrant_* [$inst getName]] ||
+      [string match clk_leaf_* [$inst getName]] || [string match clk_spine_* [$inst getName]] ||
+      [string match axil_clk_trunk [$inst getName]] || [string match axil_clk_copy_* [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+puts "cts: [llength $tree_buffers] designed buffers"
+detailed_placement
+foreach inst $tree_buffers {
+  $inst setPlacementStatus FIRM
+}
+foreach inst $tree_buffers {
+  lassign [$inst getLocation] x y
+  puts [format "cts:   %-18s at %8.2f %8.2f" [$inst getName] [microns $x] [microns $y]]
+}
+
+# Build the spine's tree and the host clock's tree
+# The spine branch is listed with the nets behind its clock gates, so each
+# gated group gets a tree of its own. The designed nets are left alone.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set clk_nets [list [$spine_net getName] [$host_net getName]]
+foreach net $gated_nets {
+  lappend clk_nets [$net getName]
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+clock_tree_synthesis \
+  -clk_nets [join $clk_nets " "] \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+# legalize the new buffers
+estimate_parasitics -placement
+detailed_placement
+
+# Hang each SRAM on the register tree
+# Each SRAM clock pin gets a buffer of its own on the net that feeds the
+# leaf buffer nearest to it. A lone load makes that buffer faster than a
+# leaf, so the SRAM is clocked a little ahead of the registers around it and
+# its inputs need fewer hold buffers. The builder would otherwise put the
+# SRAMs on a macro tree of their own, clocked well ahead of those registers.
+set leaf_nets {}
+set pending [list $spine_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [string match BUF* $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match SDF* $master]} {
+      incr flops
+    }
+  }
+  if {$flops > 0} {
+    lappend leaf_nets [list $net [net_driver $net]]
+  }
+}
+puts "cts: [llength $leaf_nets] leaf nets under the spine branch"
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set best {}
+  set best_distance {}
+  foreach entry $leaf_nets {
+    lassign $entry net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  # drive the pin from the leaf buffer's input net by a buffer of its own
+  set parent [[[net_driver $best] findITerm A] getNet]
+  set name [string map {/ _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_clk
+  set sram_net [add_clock_buffer $name [microns [$box xMin]] [microns [$box yMin]] $parent]
+  $iterm connect $sram_net
+  puts [format "cts: [[$iterm getInst] getName] on its own buffer from [$parent getName], %.1f um from the leaf buffer" [microns $best_distance]]
+}
+
+# time with the built trees
+set ::clock_tree_built 1
+set ::scan_free 1
+read_sdc $top_root/constraints/cfr_top.func.sdc
+estimate_parasitics -placement
+
+# Read the tile's own insertion from its model, midway between min and max
+proc tile_insertion {corner} {
+  global tile_views
+  set file [open $tile_views/cfr_tile_$corner.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin] ||
+      ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $clock_pin -> early] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $clock_pin -> late]} {
+    error "cts: no clock tree path in cfr_tile_$corner.lib"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Rising arrivals in ps at a set of pins for one clock and corner
+proc arrivals {pins clock corner} {
+  sta::worst_slack_cmd max
+  set found_all {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise 1]
+    if {[dict exists $found $clock $corner]} {
+      lappend found_all [expr {1e12 * [dict get $found $clock $corner]}]
+    }
+  }
+  if {[llength $found_all] == 0} {
+    error "cts: no arrival of $clock at $corner"
+  }
+  return $found_all
+}
+
+proc mean_arrival {pins clock corner} {
+  set values [arrivals $pins $clock $corner]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc report_arrivals {corner} {
+  global tile_clock_pins spine_pins host_pins
+  sta::worst_slack_cmd max
+  set tiles [expr {[mean_arrival $tile_clock_pins clk $corner] + [tile_insertion $corner]}]
+  set spine [mean_arrival $spine_pins clk $corner]
+  set host [mean_arrival $host_pins axil_clk $corner]
+  puts [format "cts: %s mean arrival: tile registers %.1f ps, spine registers %.1f ps, host registers %.1f ps" $corner $tiles $spine $host]
+  return [list $tiles $spine $host]
+}
+
+# Delay a tree's root by one buffer
+# The buffer goes beside the root's first load and takes all its loads.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc delay_root {net name} {
+  global block delay_master
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set inst [odb::dbInst_create $block $delay_master $name]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+# Move each clock gate to the tree level that suits its subtree
+# The builder balances every gate's subtree against the deepest one, so the
+# registers behind a small gate arrive up to 100 ps before the others. Each
+# gate is moved to the net, within 80 um, whose arrival brings the mean of
+# its own registers to the mean of the ungated registers of its clock. The
+# wire to the new net is taken as 0.15 ps a micron. The gate takes the
+# latest net that does not overshoot, and buffers after it make up the rest.
+proc tree_nets {root} {
+  set nets [list $root]
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        lappend nets $next
+        lappend pending $next
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc rehang_gates {root clock corner} {
+  global dbu
+  set added 0
+  set nets [tree_nets $root]
+  set ungated {}
+  set gates {}
+  foreach net $nets {
+    lappend ungated {*}[net_registers $net]
+    foreach iterm [$net getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  set reference [mean_arrival $ungated $clock $corner]
+  set driver_arrivals {}
+  foreach net $nets {
+    set driver [net_driver $net]
+    lassign [$driver getLocation] x y
+    lappend driver_arrivals [list $net [mean_arrival [list [get_pins [$driver getName]/Y]] $clock $corner] $x $y]
+  }
+  foreach gate $gates {
+    set gated {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+      lappend gated {*}[net_registers $net]
+    }
+    set gate_arrival [mean_arrival [list [get_pins [$gate getName]/CLK]] $clock $corner]
+    set target [expr {$gate_arrival + $reference - [mean_arrival $gated $clock $corner]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best {}
+    set best_error {}
+    foreach entry $driver_arrivals {
+      lassign $entry net arrival x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$distance > 80.0} {
+        continue
+      }
+      set estimate [expr {$arrival + 0.15 * $distance}]
+      if {$estimate > $target + 5.0} {
+        continue
+      }
+      if {$best_error eq {} || $target - $estimate < $best_error} {
+        set best $net
+        set best_error [expr {$target - $estimate}]
+      }
+    }
+    if {$best eq {}} {
+      puts "cts: no tree net within 80 um of [$gate getName]"
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+
+    # make up the rest with buffers after the gate, 25 ps each
+    set count [expr {int(floor($best_error / 25.0 + 0.5))}]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      set gated_net [delay_root $gated_net [string map {/ _ \\ {} [ {} ] {}} [$gate getName]]_delay_$i]
+    }
+    incr added $count
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %d gates of %s moved towards %.1f ps, %d buffers after them" [llength $gates] $clock $reference $added]
+}
+
+rehang_gates $spine_net clk SS
+rehang_gates $host_net axil_clk SS
+
+# Split the top's registers by clock
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cfr_tile"] -filter "name == clk"]
+set spine_pins {}
+set host_pins {}
+foreach pin [register_clock_pins clk] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  if {[get_name $clocks] eq "clk"} {
+    lappend spine_pins $pin
+  } else {
+    lappend host_pins $pin
+  }
+}
+puts "cts: [llength $spine_pins] spine registers, [llength $host_pins] host registers"
+
+# Balance the spine to the tiles and the host clock to the spine at SS
+# Each root gets a chain of buffers. The first pass adds one buffer to
+# measure its delay, and each later pass adds as many as the gap holds.
+set roots [dict create spine $spine_net host $host_net]
+set stage_delay [dict create spine 1e9 host 1e9]
+set added [dict create spine 0 host 0]
+lassign [report_arrivals SS] tiles spine host
+for {set pass 0} {$pass < 8} {incr pass} {
+  set gaps [dict create spine [expr {$tiles - $spine}] host [expr {$spine - $host}]]
+  set counts {}
+  dict for {tree gap} $gaps {
+    set count [expr {max(0, int(floor($gap / [dict get $stage_delay $tree] + 0.5)))}]
+    if {$gap > 8.0 && $count == 0} {
+      set count 1
+    }
+    dict set counts $tree $count
+    for {set i 0} {$i < $count} {incr i} {
+      set name [expr {$tree eq "spine" ? "clk_spine_delay" : "axil_clk_delay"}]_[dict get $added $tree]
+      dict set roots $tree [delay_root [dict get $roots $tree] $name]
+      dict incr added $tree
+    }
+  }
+  if {[dict get $counts spine] == 0 && [dict get $counts host] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [report_arrivals SS] tiles new_spine new_host
+  foreach tree {spine host} old [list $spine $host] new [list $new_spine $new_host] {
+    set count [dict get $counts $tree]
+    if {$count > 0 && $new > $old} {
+      dict set stage_delay $tree [expr {($new - $old) / $count}]
+    }
+  }
+  set spine $new_spine
+  set host $new_host
+}
+puts "cts: [dict get $added spine] delay buffers on the spine root, [dict get $added host] on the host root"
+report_arrivals SS
+report_arrivals FF
+
+# show the worst paths on the bare trees
+report_checks -corner SS -path_delay max -group_path_count 2 -digits 1 -format full_clock_expanded
+report_checks -corner FF -path_delay min -group_path_count 2 -digits 1 -format full_clock_expanded
+write_db $top_build/5_cts_trees.odb
+
+# repair with the trees in place, setup first
+# The SRAM inputs need the most hold buffers, so hold repair runs with a
+# margin above the sign-off uncertainty.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# report insertion at every tile, the spread of arrivals and the worst paths
+# A tile's registers lie between its pin arrival plus the model's min and
+# max clock tree paths.
+foreach corner {SS FF} {
+  set internal [tile_insertion $corner]
+  set spine_values [arrivals $spine_pins clk $corner]
+  set host_values [arrivals $host_pins axil_clk $corner]
+  puts [format "cts: %s spine registers %.1f to %.1f ps, host registers %.1f to %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$spine_values] [tcl::mathfunc::max {*}$spine_values] \
+    [tcl::mathfunc::min {*}$host_values] [tcl::mathfunc::max {*}$host_values]]
+  foreach pin $tile_clock_pins {
+    set arrival [mean_arrival [list $pin] clk $corner]
+    puts [format "cts: %s %-24s pin %.1f ps, registers about %.1f ps" $corner [get_full_name $pin] $arrival [expr {$arrival + $internal}]]
+  }
+  report_arrivals $corner
+  report_checks -corner $corner -path_delay max -format end -group_path_count 5 -digits 1
+  report_checks -corner $corner -path_delay min -format end -group_path_count 5 -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+
+write_db $top_build/5_cts.odb
+puts "cts: wrote $top_build/5_cts.odb"

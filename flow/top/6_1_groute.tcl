@@ -1,0 +1,55 @@
+# Top global route
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $top_build/5_cts.odb
+read_top_liberty {SS FF}
+set ::clock_tree_built 1
+set ::scan_free 1
+read_sdc $top_root/constraints/cfr_top.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M7
+set_top_dont_use
+set_max_transition 320 [current_design]
+
+# route M2 to M7, clocks on M4 to M7
+# The spine holds most of the demand on M2 and M3, so those layers give up
+# more of their tracks.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# route globally
+file mkdir $top_build/reports
+pin_access
+global_route -verbose -congestion_report_file $top_build/reports/6_congestion.rpt
+estimate_parasitics -global_routing
+puts "route: global route, before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair with global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_repaired.rpt
+
+# report timing after global route
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  puts "route: global route, worst paths at $corner"
+  report_checks -corner $corner -path_delay max -format end -group_path_count 5 -digits 1
+  report_checks -corner $corner -path_delay min -format end -group_path_count 5 -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+write_db $top_build/6_1_groute.odb
+puts "route: wrote $top_build/6_1_groute.odb"

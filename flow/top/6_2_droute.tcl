@@ -1,0 +1,42 @@
+# Top detailed route
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $top_build/6_1_groute.odb
+if {![grt::have_routes]} {
+  error "droute: $top_build/6_1_groute.odb holds no global route"
+}
+
+# route in detail
+file mkdir $top_build/reports
+detailed_route \
+  -output_drc $top_build/reports/6_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# check antennas
+# The kit's technology LEF carries no antenna rules, so the check is run and
+# its count recorded, and no diodes can be placed.
+check_antennas -report_file $top_build/reports/6_antennas.rpt
+
+# write the routed database before the fill
+write_db $top_build/6_2_droute.odb
+puts "droute: wrote $top_build/6_2_droute.odb"
+
+# fill rows with decaps and fillers
+# Each threshold flavour has its own implant layer, so every row gap takes
+# fill of its neighbours' flavour.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $top_build/6_route.odb
+puts "droute: wrote $top_build/6_route.odb"
