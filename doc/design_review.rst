@@ -6,7 +6,8 @@ The plan was reviewed before design work, with only the requirements beside
 it. Each finding below is a fault shown with a concrete failing case, and the
 plan was changed for each of them. Findings R1 to R10 come from that review.
 Findings R11 to R16 were found afterwards by reading the plan against the
-requirements, and are held against the plan in the same way. Any later change
+requirements, and are held against the plan in the same way. R17 was found
+while raising the testbench's coverage. Any later change
 to the architecture is reviewed the same way and added here.
 
 Bench runs are named by their plusarg (``test=...``). Flow runs are named by
@@ -186,3 +187,13 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        synchronized reset, on a timed synchronous path. The one-register copy
        is kept for clearing the toggle ends.
      - ``test=resets`` at both clock phases, and the host unit testbench
+   * - R17
+     - low
+     - A command write accepted while the synchronized compute reset was still
+       asserted returned ``OKAY`` and took effect when the reset ended before
+       the next ``axil_clk`` edge, against the interface's ``SLVERR``. The
+       slave checked the reset one cycle after accepting the write.
+     - The slave samples the synchronized reset at the edge that accepts a
+       command and answers ``SLVERR`` without issuing it.
+     - ``test=resets`` (``rst_n`` released 0.3 ns and 1.3 ns after an
+       ``axil_clk`` edge with ARM presented, and a write one cycle later)

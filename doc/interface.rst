@@ -540,7 +540,10 @@ a testbench must accept either.
      - A command issued in the first ``axil_clk`` cycle after the compute
        domain's synchronized reset has ended completes normally, and a LOAD
        or APPLY waits for the rewrite of the thresholds and filter. A command
-       issued earlier completes with ``SLVERR``. Reads always complete.
+       issued earlier completes with ``SLVERR``. The slave samples the
+       synchronized reset at the edge that accepts the write, so a write
+       accepted on the edge where the reset ends also completes with
+       ``SLVERR``. Reads always complete.
    * - stream and strobe in the first cycle after a compute reset
      - ``s_axis_tready`` is low because no set is loaded, and
        ``m_axis_tvalid`` is low. A strobe finds nothing armed and sets

@@ -77,6 +77,8 @@ H_PRINT = 0x2E
 H_POLL = 0x2F
 R_READY = 0x30
 R_WAIT_FLAG = 0x31
+H_PRESENT = 0x40
+H_TEST_MODE = 0x41
 
 # Expected-output segments
 EXACT = 0
@@ -178,17 +180,24 @@ class Run:
 
     # Host accesses
 
-    def write(self, address, data, strobe=0xF, response=OKAY, wait_b=True):
-        flags = strobe | (response << 4) | (0 if wait_b else 1 << 8)
-        self.emit(H_WRITE, address, data, 0, flags, cycles=12)
+    def write(self, address, data, strobe=0xF, response=OKAY, wait_b=True, hold=0):
+        flags = strobe | (response << 4) | (0 if wait_b else 1 << 8) | (hold << 16)
+        self.emit(H_WRITE, address, data, 0, flags, cycles=12 + 2 * hold)
         if response == OKAY:
             self.write_effect(address, data, strobe)
 
     def wait_b(self, response=OKAY):
         self.emit(H_WAIT_B, d=response << 4, cycles=40)
 
-    def read(self, address, expected=0, mask=0xFFFFFFFF, response=OKAY):
-        self.emit(H_READ, address, expected, mask, response << 4, cycles=10)
+    def read(self, address, expected=0, mask=0xFFFFFFFF, response=OKAY, hold=0):
+        self.emit(H_READ, address, expected, mask, (response << 4) | (hold << 16), cycles=10 + 2 * hold)
+
+    def present(self, address, data=0, read=False):
+        # drive an access without waiting, for a reset to meet it
+        self.emit(H_PRESENT, address, data, 0, 0xF | (1 << 12 if read else 0))
+
+    def test_mode(self, level):
+        self.emit(H_TEST_MODE, b=level, cycles=2)
 
     def poll(self, address, expected, mask, timeout=2000):
         self.emit(H_POLL, address, expected, mask, timeout, cycles=80)
@@ -230,6 +239,8 @@ class Run:
     # Register effects
 
     def write_effect(self, address, data, strobe):
+        address &= ~3
+
         def merged(old, width):
             value = old
             for byte in range(4):
@@ -946,11 +957,61 @@ def resets():
     run.read(STORE_RDATA0, old_word & 0xFFFFFFFF)
     run.read(STORE_RDATA1, old_word >> 32)
 
-    # stream again, with a strobe that finds nothing armed
-    final_ready = run.flag()
+    # The port rises 0.3 ns after an axil_clk edge and the ARM waits on the bus from before that edge, so
+    # the slave takes it at the next axil_clk edge, one clk cycle before the synchronized reset ends.
+    run.say("arm on release")
+    run.emit(H_RESET, 0, 0, 300, cycles=2)
+    run.reset_compute_state()
+    run.wait(RESET_HOLD)
+    run.present(ARM, 1)
+    run.emit(H_RESET, 0, 1, 300, cycles=2)
+    run.release_compute_state()
+    run.write(ARM, 1, response=SLVERR)
+    run.wait(40)
+    run.check_status()
+
+    # The port rises 1.3 ns after an axil_clk edge, so the slave takes the ARM at the axil_clk edge that
+    # ends the synchronized reset.
+    run.emit(H_RESET, 0, 0, 300, cycles=2)
+    run.reset_compute_state()
+    run.wait(RESET_HOLD)
+    run.emit(H_RESET, 0, 1, 1300, cycles=2)
+    run.release_compute_state()
+    run.write(ARM, 1, response=SLVERR)
+    run.wait(40)
+    run.check_status()
+
+    # Hold the ARM back for one clk cycle, so the slave takes it one axil_clk edge after the release edge.
+    run.emit(H_RESET, 0, 0, 300, cycles=2)
+    run.reset_compute_state()
+    run.wait(RESET_HOLD)
+    run.emit(H_RESET, 0, 1, 1300, cycles=2)
+    run.release_compute_state()
+    run.wait(1)
+    run.arm(1)
+    run.wait(40)
+    run.check_status()
+
+    # The port falls 1.3 ns after an axil_clk edge and the ARM waits on the bus from before that edge, so
+    # the slave takes it one clk cycle before the synchronized reset is asserted, and the reset stops it.
+    run.say("arm on assert")
+    run.present(ARM, 0)
+    run.emit(H_RESET, 0, 0, 1300, cycles=2)
+    run.reset_compute_state()
+    run.write(ARM, 0, response=SLVERR)
+    run.wait(RESET_HOLD)
+
+    # The port rises 0.3 ns after an axil_clk edge, so the synchronized reset ends on a clk edge between
+    # two axil_clk edges and the LOAD is taken at the first axil_clk edge after it.
+    run.say("load on release")
+    run.emit(H_RESET, 0, 1, 300, cycles=2)
+    run.release_compute_state()
     run.load(0, 0)
     run.load_done(0)
     run.check_status()
+
+    # stream again, with a strobe that finds nothing armed
+    final_ready = run.flag()
     run.host_post(final_ready)
     run.stream_wait_flag(final_ready)
     strobe_flag = run.flag()
@@ -962,6 +1023,40 @@ def resets():
     run.host_wait_flag(strobe_flag)
     run.strobe(switch=False)
     run.wait_outputs(24)
+    run.check_status()
+    run.segment_break()
+
+    # In test mode both resets come straight from their ports, so the ready outputs fall at once.
+    run.say("test mode")
+    run.test_mode(1)
+    run.present(STATUS, read=True)
+    run.axil_reset(300, 1300)
+    run.read(ID, ID_VALUE)
+    run.program(threshold, limit, coefficients, apply=False)
+
+    # compute reset in mid-traffic
+    test_flag = run.flag()
+    after_test_reset = run.flag()
+    run.host_post(test_flag)
+    run.stream_wait_flag(test_flag)
+    for samples in signal.take(40):
+        run.stream_vector(samples)
+    run.idle(20)
+    run.stream_wait_flag(after_test_reset)
+    run.wait_outputs(12)
+    run.segment_mode(PREFIX)
+    run.compute_reset(1300, 300, post=after_test_reset)
+    run.check_status(settled=False)
+    run.segment_break()
+    run.test_mode(0)
+
+    # back in functional mode the stream runs as before
+    run.load(0, 0)
+    run.load_done(0)
+    for samples in signal.take(12):
+        run.stream_vector(samples)
+    run.idle(40)
+    run.wait_outputs(12)
     run.check_status()
     return run.finish()
 
@@ -1450,6 +1545,16 @@ def registers():
     run.write(STORE_WDATA1, 0xCAFEF00D, strobe=0b1010)
     run.read(STORE_WDATA1, run.wdata[1])
 
+    # address bits 1:0 select nothing
+    run.write(FILTER + 4 * 5 + 2, 0x1357)
+    run.read(FILTER + 4 * 5 + 3, 0x1357, 0xFFFF)
+    run.read(FILTER + 4 * 5, 0x1357, 0xFFFF)
+
+    # B and R wait for a slow master
+    run.write(BOUND, 0x0F0F, hold=3)
+    run.read(BOUND, 0x0F0F, 0xFFFF, hold=4)
+    run.read(ID + 1, ID_VALUE, hold=1)
+
     # read-only registers ignore writes
     run.write(ID, 0)
     run.read(ID, ID_VALUE)
@@ -1504,7 +1609,7 @@ def registers():
     threshold, limit = limits_for(signal.take(32), matrix)
     run.write_matrix(3, matrix)
     run.write_matrix(4, [[(-w[0], w[1]) for w in row] for row in matrix])
-    run.arm(1)
+    run.write(ARM, 1, strobe=0)
     run.check_status()
     run.closed(0)
     run.load(3, 0)
@@ -1513,13 +1618,17 @@ def registers():
     run.strobe(switch=False)
     run.wait(8)
     run.check_status()
-    run.write(STATUS, STROBE_IGNORED)
+    run.write(STATUS, STROBE_IGNORED, hold=5)
     run.check_status()
     run.load(4, 1)
     run.load_done(1)
     run.strobe(switch=True)
     run.wait(8)
     run.check_status()
+
+    # write-only registers read 0 while STATUS and the read data are not 0
+    for address in (LOAD, ARM, APPLY, STORE_CMD):
+        run.read(address, 0)
 
     # written thresholds act only after APPLY
     ready = run.flag()
@@ -1551,6 +1660,16 @@ def registers():
         run.read(FILTER + 4 * k, 0, 0xFFFF)
     run.read(STORE_ADDR, 0, 0x7FF)
     run.read(ID, ID_VALUE)
+    run.check_status()
+
+    # The master drops a write and a read that the slave has not taken when the reset is asserted.
+    run.say("reset on access")
+    run.present(ARM, 0)
+    run.axil_reset(300, 1300)
+    run.read(ID, ID_VALUE)
+    run.present(THRESHOLD, read=True)
+    run.axil_reset(1300, 300)
+    run.write(ARM, 0)
     run.check_status()
     return run.finish()
 

@@ -35,6 +35,8 @@ module cfr_top_tb;
   localparam logic [7:0] H_POLL = 8'h2F;
   localparam logic [7:0] R_READY = 8'h30;
   localparam logic [7:0] R_WAIT_FLAG = 8'h31;
+  localparam logic [7:0] H_PRESENT = 8'h40;
+  localparam logic [7:0] H_TEST_MODE = 8'h41;
 
   localparam int EXACT = 0;
   localparam int PREFIX = 1;
@@ -50,6 +52,10 @@ module cfr_top_tb;
   localparam int RESET_SETTLE = 5;
   localparam int AXIL_RESET_SETTLE = 3;
   localparam int AXIL_TIMEOUT = 4000;
+
+  // In test mode the ports drive the resets directly, so only the registered stream outputs lag.
+  localparam int TEST_RESET_SETTLE = 1;
+  localparam int TEST_AXIL_RESET_SETTLE = 0;
 
   // ports
   logic clk;
@@ -177,6 +183,11 @@ module cfr_top_tb;
   logic stall_last;
   bit write_outstanding;
   bit read_outstanding;
+  bit b_stalled;
+  logic [1:0] b_stalled_resp;
+  bit r_stalled;
+  logic [31:0] r_stalled_data;
+  logic [1:0] r_stalled_resp;
 
   assign slot_strobe = stream_strobe | host_strobe;
 
@@ -347,7 +358,7 @@ module cfr_top_tb;
       // compute reset holds both stream ports
       if (!rst_n) reset_low_cycles++;
       else reset_low_cycles = 0;
-      if (reset_low_cycles > RESET_SETTLE) begin
+      if (reset_low_cycles > (test_mode ? TEST_RESET_SETTLE : RESET_SETTLE)) begin
         if (s_axis_tready) fail("s_axis_tready high during compute reset");
         if (m_axis_tvalid) fail("m_axis_tvalid high during compute reset");
       end
@@ -383,12 +394,23 @@ module cfr_top_tb;
     if (started && !failed) begin
       if (!axil_rst_n) axil_reset_low_cycles++;
       else axil_reset_low_cycles = 0;
-      if (axil_reset_low_cycles > AXIL_RESET_SETTLE) begin
+      if (axil_reset_low_cycles > (test_mode ? TEST_AXIL_RESET_SETTLE : AXIL_RESET_SETTLE)) begin
         if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI4-Lite ready high during its reset");
         if (s_axil_bvalid || s_axil_rvalid) fail("AXI4-Lite response valid during its reset");
       end
       if (axil_rst_n && s_axil_bvalid && !s_axil_bready && !write_outstanding) fail("bvalid with no write outstanding");
       if (axil_rst_n && s_axil_rvalid && !s_axil_rready && !read_outstanding) fail("rvalid with no read outstanding");
+
+      // a response waits unchanged for its ready
+      if (axil_rst_n && b_stalled && (!s_axil_bvalid || s_axil_bresp != b_stalled_resp))
+        fail("B response changed before bready");
+      if (axil_rst_n && r_stalled && (!s_axil_rvalid || s_axil_rdata != r_stalled_data || s_axil_rresp != r_stalled_resp))
+        fail("R response changed before rready");
+      b_stalled = axil_rst_n && s_axil_bvalid && !s_axil_bready;
+      b_stalled_resp = s_axil_bresp;
+      r_stalled = axil_rst_n && s_axil_rvalid && !s_axil_rready;
+      r_stalled_data = s_axil_rdata;
+      r_stalled_resp = s_axil_rresp;
     end
   end
 
@@ -419,7 +441,7 @@ module cfr_top_tb;
   endtask
 
   task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            input bit wait_b, output logic [1:0] response);
+                            input bit wait_b, input int hold, output logic [1:0] response);
     bit address_done;
     bit data_done;
     int waited;
@@ -445,11 +467,14 @@ module cfr_top_tb;
     end
     write_outstanding = 1;
     response = 2'b00;
-    if (wait_b) axil_take_b(response);
+    if (wait_b) axil_take_b(hold, response);
   endtask
 
-  task automatic axil_take_b(output logic [1:0] response);
+  task automatic axil_take_b(input int hold, output logic [1:0] response);
     int waited;
+
+    // keep bready low for a while first
+    repeat (hold) axil_edge();
     s_axil_bready = 1'b1;
     waited = 0;
     do begin
@@ -461,7 +486,8 @@ module cfr_top_tb;
     write_outstanding = 0;
   endtask
 
-  task automatic axil_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic axil_read(input logic [15:0] address, input int hold, output logic [31:0] data,
+                           output logic [1:0] response);
     int waited;
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
@@ -471,8 +497,11 @@ module cfr_top_tb;
       if (++waited > AXIL_TIMEOUT) fail($sformatf("read of 0x%03h not taken", address));
     end while (!axil_arready_seen);
     s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b1;
     read_outstanding = 1;
+
+    // keep rready low for a while first
+    repeat (hold) axil_edge();
+    s_axil_rready = 1'b1;
     waited = 0;
     do begin
       axil_edge();
@@ -657,18 +686,18 @@ module cfr_top_tb;
       if (op == OP_END) break;
       case (op)
         H_WRITE: begin
-          axil_write(address, b_field, d_field[3:0], !d_field[8], response);
+          axil_write(address, b_field, d_field[3:0], !d_field[8], int'(d_field[23:16]), response);
           if (!d_field[8] && response != d_field[5:4])
             fail($sformatf("write 0x%08h to 0x%03h: response %0d, expected %0d", b_field, address, response, d_field[5:4]));
           if (!d_field[8] && response == 2'b00 && address == STATUS && b_field[1]) drops = 0;
         end
         H_WAIT_B: begin
-          axil_take_b(response);
+          axil_take_b(0, response);
           if (response != d_field[5:4])
             fail($sformatf("command response %0d, expected %0d", response, d_field[5:4]));
         end
         H_READ: begin
-          axil_read(address, data, response);
+          axil_read(address, int'(d_field[23:16]), data, response);
           if (response != d_field[5:4])
             fail($sformatf("read of 0x%03h: response %0d, expected %0d", address, response, d_field[5:4]));
           if ((data & c_field) != (b_field & c_field))
@@ -677,7 +706,7 @@ module cfr_top_tb;
         H_POLL: begin
           deadline = cycle + d_field;
           do begin
-            axil_read(address, data, response);
+            axil_read(address, 0, data, response);
             if (cycle > deadline)
               fail($sformatf("0x%03h still 0x%08h, waiting for 0x%08h under mask 0x%08h", address, data, b_field, c_field));
           end while ((data & c_field) != (b_field & c_field));
@@ -732,7 +761,12 @@ module cfr_top_tb;
             $display("%s: compute reset %s at %0t", test_name, b_field[0] ? "released" : "asserted", $time);
           end else begin
             axil_rst_n = b_field[0];
+
+            // drop the valids, as an AXI master does in reset
             if (!b_field[0]) begin
+              s_axil_awvalid = 1'b0;
+              s_axil_wvalid = 1'b0;
+              s_axil_arvalid = 1'b0;
               write_outstanding = 0;
               read_outstanding = 0;
             end
@@ -748,10 +782,10 @@ module cfr_top_tb;
           closed_until = (b_field == 32'hFFFF_FFFF) ? 0 : cycle + b_field;
         end
         H_DROPS: begin
-          axil_read(OVERFLOW_COUNT, data, response);
+          axil_read(OVERFLOW_COUNT, 0, data, response);
           if (response != 0 || data[15:0] != drops[15:0])
             fail($sformatf("OVERFLOW_COUNT %0d, but %0d vectors were dropped", data[15:0], drops));
-          axil_read(STATUS, data, response);
+          axil_read(STATUS, 0, data, response);
           if (data[1] != (drops != 0)) fail($sformatf("STATUS.overflow %0d with %0d drops", data[1], drops));
           $display("%s: %0d dropped vectors counted", test_name, drops);
         end
@@ -766,6 +800,25 @@ module cfr_top_tb;
           end
         end
         H_PRINT: $display("%s: %s", test_name, command_text(line));
+        H_PRESENT: begin
+          // drive an access and leave it to the next access or reset
+          if (d_field[12]) begin
+            s_axil_araddr = address;
+            s_axil_arvalid = 1'b1;
+          end else begin
+            s_axil_awaddr = address;
+            s_axil_awvalid = 1'b1;
+            s_axil_wdata = b_field;
+            s_axil_wstrb = d_field[3:0];
+            s_axil_wvalid = 1'b1;
+          end
+        end
+        H_TEST_MODE: begin
+          @(posedge clk);
+          #(skew);
+          test_mode = b_field[0];
+          $display("%s: test_mode %0d at %0t", test_name, test_mode, $time);
+        end
         default: ;
       endcase
       host_pc++;
@@ -827,6 +880,8 @@ module cfr_top_tb;
     stall_pending = 0;
     write_outstanding = 0;
     read_outstanding = 0;
+    b_stalled = 0;
+    r_stalled = 0;
     out_beat = 0;
     segment_base = 0;
     segment_number = 0;

@@ -64,7 +64,7 @@ module cfr_axil_regs (
   localparam logic [31:0] ID_VALUE = 32'h43465201;
 
   // order threshold, bound, then the eight filters
-  localparam logic [9:0][15:0] CONFIG_RESET = {{8{16'h0000}}, 16'hFFFF, 16'hFFFF};
+  wire logic [9:0][15:0] CONFIG_RESET = {{8{16'h0000}}, 16'hFFFF, 16'hFFFF};
 
   typedef enum logic [2:0] {
     SLAVE_IDLE,
@@ -156,8 +156,8 @@ module cfr_axil_regs (
         end
         SLAVE_WRITE: begin
           if (write_fire) begin
-            response_error <= !write_mapped || argument_error;
-            if (write_command && !argument_error)
+            response_error <= !write_mapped || argument_error || (write_command && !compute_rst_sync_n);
+            if (write_command && !argument_error && compute_rst_sync_n)
               state <= SLAVE_ISSUE;
             else
               state <= SLAVE_WRITE_RESPONSE;
