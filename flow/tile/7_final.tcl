@@ -18,14 +18,12 @@ read_db build/cfr_tile/6_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/cfr_tile.func.sdc
 
-# extract and read the parasitics into each corner
-# The kit has one set of extraction rules, so both corners read the same
-# SPEF. Reading it once annotates only the first corner.
+# extract parasitics
+# Timing in the session that extracted crashed in find_timing_paths, so the
+# reports run in a session of their own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/cfr_tile/6_final.spef
-read_spef -corner slow build/cfr_tile/6_final.spef
-read_spef -corner fast build/cfr_tile/6_final.spef
 
 # write the hand-off database, netlist and DEF
 write_db build/cfr_tile/6_final.odb
@@ -33,69 +31,3 @@ write_verilog build/cfr_tile/6_final.v
 file mkdir $results
 write_def $results/6_final.def
 puts "final: wrote 6_final.odb, 6_final.v, 6_final.spef and the DEF for the GDS"
-
-# report extracted timing
-file mkdir build/cfr_tile/reports
-set report [open build/cfr_tile/reports/final.txt w]
-proc say {line} {
-  global report
-  puts $line
-  puts $report $line
-}
-say "cfr_tile routed, func mode, extracted parasitics, 5% OCV"
-foreach corner {slow fast} {
-  set setup [find_timing_paths -scenes $corner -path_delay max -sort_by_slack -group_path_count 1]
-  set hold [find_timing_paths -scenes $corner -path_delay min -sort_by_slack -group_path_count 1]
-  say [format "%s: setup WNS %.1f ps at %s" $corner [get_property $setup slack] [get_full_name [get_property $setup endpoint]]]
-  say [format "%s: hold WNS %.1f ps at %s" $corner [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
-  report_checks -scenes $corner -path_delay max -format end -group_path_count 5 -digits 1
-  report_checks -scenes $corner -path_delay min -format end -group_path_count 5 -digits 1
-  report_checks -scenes $corner -path_delay max -digits 1 -fields {slew cap fanout}
-  report_clock_latency -scenes $corner -digits 1
-}
-say [format "setup TNS %.1f ps, hold TNS %.1f ps" \
-  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-
-# check slew, capacitance and fanout
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# worst slack of each register-file read port
-for {set port 0} {$port < 4} {incr port} {
-  set registers [get_cells -quiet -filter "ref_name =~ SDF*" u_regfile/port${port}_data*]
-  if {[llength $registers] == 0} {
-    error "final: no data registers found for read port $port"
-  }
-  set path [find_timing_paths -scenes slow -to [get_pins -of_objects $registers -filter "direction == input"] \
-    -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-  say [format "read port %d (%d registers): setup %.1f ps at SS, from %s" $port [llength $registers] \
-    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
-}
-
-# count cells, Vt mix and wire length
-set block [ord::get_db_block]
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || ![string match CORE* [$master getType]]} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set length [expr {$length + [$wire getLength]}]
-  }
-}
-say [format "cells %d (fill and taps excluded), SLVT %.1f%%, signal wire %.0f um" \
-  $cells [expr {100.0 * $slvt / $cells}] [ord::dbu_to_microns $length]]
-close $report
-puts "final: wrote build/cfr_tile/reports/final.txt"

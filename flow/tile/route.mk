@@ -42,3 +42,13 @@ $(TILE)/6_final.odb: $(TILE_STAMPS)/final
 $(TILE)/6_final.gds: $(TILE)/6_final.odb
 	timeout 3600 $(MAKE) $(TILE_ORFS) do-gds
 	cp $(TILE)/results/asap7/cfr_tile/base/6_final.gds $@
+
+# final reports
+.PHONY: tile-final-report
+tile-final-report: $(TILE)/reports/final.txt
+
+$(TILE_STAMPS)/final_report: $(TILE)/6_final.odb flow/tile/8_report.tcl constraints/cfr_tile.func.sdc FORCE
+	$(call stamp)
+
+$(TILE)/reports/final.txt: $(TILE_STAMPS)/final_report
+	timeout 1800 $(OPENROAD) flow/tile/8_report.tcl 2>&1 | tee $(TILE_LOGS)/8_report.log

@@ -34,9 +34,10 @@ proc say {line} {
 }
 say "cfr_top routed, func mode, extracted parasitics, 5% OCV, tiles by their timing models"
 foreach corner {SS FF} {
+  # read each path before the next search, which frees it
   set setup [find_timing_paths -corner $corner -path_delay max -sort_by_slack -group_path_count 1]
-  set hold [find_timing_paths -corner $corner -path_delay min -sort_by_slack -group_path_count 1]
   say [format "%s: setup WNS %.1f ps at %s" $corner [get_property $setup slack] [get_full_name [get_property $setup endpoint]]]
+  set hold [find_timing_paths -corner $corner -path_delay min -sort_by_slack -group_path_count 1]
   say [format "%s: hold WNS %.1f ps at %s" $corner [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
   report_checks -corner $corner -path_delay max -format end -group_path_count 10 -digits 1
   report_checks -corner $corner -path_delay min -format end -group_path_count 10 -digits 1
@@ -46,7 +47,7 @@ say [format "setup TNS %.1f ps, hold TNS %.1f ps" \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# count cells, Vt mix and wire length
+# count cells and the Vt mix
 set block [ord::get_db_block]
 set cells 0
 set slvt 0
@@ -60,17 +61,7 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set length [expr {$length + [$wire getLength]}]
-  }
-}
-say [format "own cells %d (fill and taps excluded), SLVT %.1f%%, signal wire %.0f um" \
-  $cells [expr {100.0 * $slvt / $cells}] [ord::dbu_to_microns $length]]
+say [format "own cells %d (fill and taps excluded), SLVT %.1f%%" \
+  $cells [expr {100.0 * $slvt / $cells}]]
 close $report
 puts "final: wrote $top_build/reports/final.txt"
