@@ -43,8 +43,11 @@ report_worst_slack -min -digits 1
 # repair with global-route parasitics
 # Wires found by the router put setup 50 to 60 ps behind the tree's estimate
 # at SS, so the repairs of the tree stage run once more here.
+# Slew is repaired with a margin, because four select nets of the register
+# file, each a BUFx24 with about 125 loads, came out of extraction at up to
+# 392 ps against the 320 ps limit after passing here without one.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

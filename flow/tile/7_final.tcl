@@ -14,20 +14,22 @@ foreach {corner lib_corner} {slow SS fast FF} {
   }
 }
 
-read_db build/cfr_tile/6_route.odb
+read_db build/cfr_tile/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/cfr_tile.func.sdc
 
-# extract parasitics
-# Timing in the session that extracted crashed in find_timing_paths, so the
-# reports run in a session of their own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/cfr_tile/6_final.spef
-
 # write the hand-off database, netlist and DEF
+# They are written ahead of extraction, which drops the router's patch
+# wires from the database.
 write_db build/cfr_tile/6_final.odb
 write_verilog build/cfr_tile/6_final.v
 file mkdir $results
 write_def $results/6_final.def
-puts "final: wrote 6_final.odb, 6_final.v, 6_final.spef and the DEF for the GDS"
+puts "final: wrote 6_final.odb, 6_final.v and the DEF for the GDS"
+
+# extract parasitics
+# The reports read them in a session of their own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/cfr_tile/6_final.spef
+puts "final: wrote build/cfr_tile/6_final.spef"

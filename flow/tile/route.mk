@@ -26,12 +26,26 @@ $(TILE)/6_route.odb: $(TILE_STAMPS)/droute
 	@mkdir -p $(TILE_LOGS) $(TILE)/reports
 	timeout 10800 $(OPENROAD8) flow/tile/6_2_droute.tcl 2>&1 | tee $(TILE_LOGS)/6_2_droute.log
 
+# ECO on the routed database
+.PHONY: tile-eco
+tile-eco: $(TILE)/6_3_eco.odb
+
+$(TILE)/6_route.spef: $(TILE)/6_route.odb flow/tile/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 1800 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TILE_LOGS)/6_route_extract.log
+
+$(TILE_STAMPS)/eco: $(TILE)/6_route.odb $(TILE)/6_route.spef flow/tile/6_3_eco.tcl constraints/cfr_tile.func.sdc FORCE
+	$(call stamp)
+
+$(TILE)/6_3_eco.odb: $(TILE_STAMPS)/eco
+	@mkdir -p $(TILE_LOGS) $(TILE)/reports
+	timeout 7200 $(OPENROAD8) flow/tile/6_3_eco.tcl 2>&1 | tee $(TILE_LOGS)/6_3_eco.log
+
 # final database, parasitics and GDS
 .PHONY: tile-final tile-gds
 tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE)/6_final.gds
 
-$(TILE_STAMPS)/final: $(TILE)/6_route.odb flow/tile/7_final.tcl constraints/cfr_tile.func.sdc FORCE
+$(TILE_STAMPS)/final: $(TILE)/6_3_eco.odb flow/tile/7_final.tcl constraints/cfr_tile.func.sdc FORCE
 	$(call stamp)
 
 $(TILE)/6_final.odb: $(TILE_STAMPS)/final

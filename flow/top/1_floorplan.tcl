@@ -96,8 +96,13 @@ set halo 2.0
 set foot_band 16.0
 set core_margin 2.16
 set array_x [snap 5.0 0.432]
+
+# Step the columns by a multiple of 0.432 um, the common grid of the sites
+# and the M5 tracks, so that every tile's pins land on the top's tracks. The
+# channels between columns are then 9.774 um wide.
+set column_pitch [expr {floor(($tile_width + $channel) / 0.432 + 1e-6) * 0.432}]
 set spine_top [snap [expr {$core_margin + max($store_height, $delay_height) + $halo + $foot_band}] 2.16]
-set die_width [snap [expr {2 * $array_x + 4 * $tile_width + 3 * $channel}] 0.054]
+set die_width [snap [expr {2 * $array_x + 3 * $column_pitch + $tile_width}] 0.054]
 set die_height [snap [expr {$spine_top + 4 * $tile_height + 3 * $channel + $array_x}] 0.27]
 puts [format "floorplan: die %.3f x %.3f um, spine %.3f um tall" $die_width $die_height $spine_top]
 
@@ -125,7 +130,7 @@ foreach tile $tiles {
   if {$id < 0} {
     puts "floorplan: [$tile getName] has no tied tile_id to check its index"
   }
-  set x [expr {$array_x + ($k % 4) * ($tile_width + $channel)}]
+  set x [expr {$array_x + ($k % 4) * $column_pitch}]
   set y [expr {$spine_top + ($k / 4) * ($tile_height + $channel)}]
   place_macro -macro_name [$tile getName] -location [list $x $y] -orientation R0 -exact
   puts [format "floorplan: tile %2d at %8.3f %8.3f" $k $x $y]
@@ -192,7 +197,7 @@ tapcell -distance 25 \
 # legalized, so that repair can still put bus repeaters there.
 set tile_xs {}
 for {set column 0} {$column < 4} {incr column} {
-  lappend tile_xs [expr {$array_x + $column * ($tile_width + $channel)}]
+  lappend tile_xs [expr {$array_x + $column * $column_pitch}]
 }
 set west 0.0
 foreach x [concat $tile_xs $die_width] {

@@ -147,16 +147,17 @@ foreach side {0 1} {
 }
 
 # Copy a tile's path for the spine
-# The branch leaves the first trunk buffer and passes as many buffers, with
-# the same wire lengths, as the path to a tile pin: 120.5 um twice, then
-# 122.05 um three times. It winds through the spine west of the host strip
-# and ends east of the matrix store.
+# The branch leaves the first trunk buffer and passes buffers of the same
+# kind with the same wire lengths as the path to a tile pin: 120.27 um twice,
+# then 122.05 um. It stops one buffer short of a tile pin, because the
+# spine's own tree, behind its clock gates, is about one buffer deeper than
+# a tile's. It winds through the spine west of the host strip and ends at
+# the middle of the spine, above the host strip.
 set spine_points [list \
   [list [expr {$port_x - 100.0}] [expr {$trunk_y + $leg - 100.0}]] \
   [list [expr {$port_x - 100.0 - $leg}] [expr {$trunk_y + $leg - 100.0}]] \
   [list [expr {$port_x - 100.0 - $leg + 92.05}] [expr {$trunk_y + $leg - 70.0}]] \
-  [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05}] [expr {$trunk_y + $leg - 70.0}]] \
-  [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05 + 101.05}] [expr {$trunk_y + $leg - 91.0}]]]
+  [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05}] [expr {$trunk_y + $leg - 70.0}]]]
 set spine_net $trunk_net
 set index 1
 foreach point $spine_points {

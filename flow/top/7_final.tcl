@@ -8,6 +8,15 @@ read_top_liberty {SS FF}
 set ::clock_tree_built 1
 read_sdc $top_root/constraints/cfr_top.func.sdc
 
+# write the hand-off database, netlist and DEF
+# They are written ahead of extraction, which drops the router's patch
+# wires from the database.
+write_db $top_build/6_final.odb
+write_verilog $top_build/6_final.v
+file mkdir $results
+write_def $results/6_final.def
+puts "final: wrote 6_final.odb, 6_final.v and the DEF for the GDS"
+
 # extract and read the parasitics into each corner
 # The kit has one set of extraction rules, so both corners read the same
 # SPEF. Reading it once annotates only the first corner.
@@ -17,12 +26,6 @@ write_spef $top_build/6_final.spef
 read_spef -corner SS $top_build/6_final.spef
 read_spef -corner FF $top_build/6_final.spef
 
-# write the hand-off database, netlist and DEF
-write_db $top_build/6_final.odb
-write_verilog $top_build/6_final.v
-file mkdir $results
-write_def $results/6_final.def
-puts "final: wrote 6_final.odb, 6_final.v, 6_final.spef and the DEF for the GDS"
 
 # report extracted timing
 file mkdir $top_build/reports
