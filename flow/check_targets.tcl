@@ -30,6 +30,8 @@ if {$level eq "cfr_tile"} {
   set top_layer M7
   set chain_count 17
   set place_script flow/top/4_place.tcl
+  set channel_max 10.0
+  set channel_count 24
 } else {
   error "check: unknown level $level"
 }
@@ -185,6 +187,54 @@ if {$level eq "cfr_top"} {
   judge [expr {$tiles == 16}] tiles "$tiles tiles placed (16)"
   set tile_orients [lsort -unique [dict get $orientations tile]]
   judge [expr {$tile_orients eq "R0"}] tile_orientation "tile orientations: $tile_orients (all R0, pins south)"
+}
+
+# channels between tiles
+# A channel is the gap from a tile to its nearest tile to the east, or to
+# the north, among the tiles that overlap it across that gap. A 4 by 4
+# array has 12 channels along each axis.
+if {$level eq "cfr_top"} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cfr_tile"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set widths {}
+  foreach a $boxes {
+    lassign $a a_left a_bottom a_right a_top
+    set east ""
+    set north ""
+    foreach b $boxes {
+      lassign $b b_left b_bottom b_right b_top
+      if {$b_bottom < $a_top && $b_top > $a_bottom && $b_left >= $a_right} {
+        set gap [expr {$b_left - $a_right}]
+        if {$east eq "" || $gap < $east} {
+          set east $gap
+        }
+      }
+      if {$b_left < $a_right && $b_right > $a_left && $b_bottom >= $a_top} {
+        set gap [expr {$b_bottom - $a_top}]
+        if {$north eq "" || $gap < $north} {
+          set north $gap
+        }
+      }
+    }
+    foreach gap [list $east $north] {
+      if {$gap ne ""} {
+        lappend widths [ord::dbu_to_microns $gap]
+      }
+    }
+  }
+  if {[llength $widths] == 0} {
+    judge 0 channels "no channels between tiles found"
+  } else {
+    set widest [tcl::mathfunc::max {*}$widths]
+    set narrowest [tcl::mathfunc::min {*}$widths]
+    judge [expr {[llength $widths] == $channel_count && $widest <= $channel_max}] channels \
+      [format "%d channels (%d expected), %.3f to %.3f um wide (at most %.1f)" [llength $widths] $channel_count $narrowest $widest $channel_max]
+  }
 }
 
 # scan chains

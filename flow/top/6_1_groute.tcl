@@ -35,7 +35,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
-detailed_placement
+# Repair buffers on nets that cross a tile land over it, where no row is
+# free: the default search (27 um) failed on 40 of them, so the search
+# reaches the nearest channel as placement's does.
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_repaired.rpt
 

@@ -13,9 +13,12 @@ AXI4-Lite registers.
 
 ![cfr_top placed: 16 tiles over the spine with its seven SRAMs](runs/top-place-2.png)
 
-The design is not signed off. Both levels are placed at full size and the
-tile has a clock tree; routing, GDS and the whole sign-off run are still to
-come.
+The design is not signed off. `cfr_tile` is routed, extracted and streamed
+to GDS, and `signoff run signoff/cfr_tile.toml` passed whole (SIGNOFF PASS,
+tile-route-2). The top has its clock tree and a global route; its detailed
+route, GDS, views and sign-off run are still to come.
+
+![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-2.png)
 
 ## Targets and results
 
@@ -25,17 +28,17 @@ estimated parasitics with ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| compute clock, tile | 1.0 GHz | WNS +1.2 ps, TNS 0 (placed) | tile-place-1 |
+| compute clock, tile | 1.0 GHz | setup WNS +5.7 ps SS, hold WNS +4.1 ps FF (routed, extracted); signoff hold +3.0 ps | tile-route-2 |
 | compute clock, top | 1.0 GHz | WNS 0.0 ps, TNS 0 (placed) | top-place-2 |
 | AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
 | hold, top, FF | 0 ps | -8.4 ps at SRAM inputs, before repair | top-place-2 |
-| register file read ports, worst slack | 0 ps | +378.4, +373.2, +206.8, +354.5 ps | tile-place-1 |
+| register file read ports, worst slack | 0 ps | +338.0, +334.6, +279.2, +282.9 ps (routed, `make tile-metrics`) | tile-route-2 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-2 |
 | latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-2 |
 | tile utilization | 52% | 52.0% at floorplan, 55.0% placed | tile-place-1 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
 | channels between tiles | at most 10 um | 10.000 um, all 24 | top-place-2 |
-| SLVT share | at most 28% | 4.0% of the tile's cells, 17.5% of the top's own, 4.7% in all (placed) | tile-place-1, top-place-2 |
+| SLVT share | at most 28% | 4.1% of the routed tile's 49,773 cells (tile-route-2); 4.0% of the tile's cells, 17.5% of the top's own, 4.7% in all (placed) | tile-place-1, top-place-2 |
 | tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
 | insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | 204.4 to 274.2 ps at SS from the port, skew 35.4 ps (estimated) | tile-cts-1 |
@@ -58,9 +61,11 @@ Open, with the reason for each in `signoff/pending` and the run records:
 - The counted worst-case latency after a burst restart is 318 cycles
   against the bound of 320, so no pipeline stage can be added without
   starting `bc_x` before the eighth beat (the bench measures 301).
-- The tile's clock tree is built (tile-cts-1) and its detailed routing was
-  stopped with 1,323 violations left; the top's clock tree, routing, GDS,
-  the hand-off views and the whole sign-off run are still to come.
+- The tile is signed off alone (tile-route-2). The top's global route
+  after repair missed setup by 115.4 ps at SS and hold by 30.0 ps at FF on
+  global-route parasitics; its detailed route, GDS, views, sign-off run,
+  flat timing and block insertion and skew are still to come.
+- Tile mutant 97 survives; it is equivalent under legal inputs.
 
 ## Using the repository
 
@@ -76,6 +81,10 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make tile-place`, `make tile-report` | tile synthesis, floorplan, grid, scan and placement |
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS |
+| `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | both `signoff run`s and the project's own checks |
 
 Build output goes to `build/`. Documents are in `doc/`: the specification,
 the interface, the design review and the integration notes.
