@@ -67,6 +67,18 @@ Open, with the reason for each in `signoff/pending` and the run records:
   flat timing and block insertion and skew are still to come.
 - Tile mutant 97 survives; it is equivalent under legal inputs.
 
+## RTL freeze
+
+The RTL is frozen at commit `3bffc9c`, the last one that changed `rtl/`.
+The runs of this pass so far (tile-route-2 and the top's global route) call for no RTL
+change. CI runs line and branch coverage of both levels' benches through
+`signoff run --only coverage`: 99.8% of the top's lines (1,074 of 1,076)
+and 99.6% of its branches (551 of 553), and all 565 lines and 308 branches
+of the tile (bar 90%). The top's uncovered points are the AXI4-Lite slave's
+unreachable `default` state and the `SLAVE_ISSUE` state's wait for the
+link, which no bench run holds off. From the freeze on, an RTL change names
+in its commit the report, review finding or failing test that calls for it.
+
 ## Using the repository
 
 Required tools: `signoff` (the sign-off command of this machine, which
