@@ -49,3 +49,8 @@ flat-timing:
 # tile read ports and SLVT share at SS
 tile-metrics:
 	$(call run_check,flow/checks/tile_metrics.tcl,$(CHECK_OUT)/tile_metrics.log,tile,)
+
+# each check above, and the channel item of the targets check, once on a bad input
+.PHONY: bad-inputs
+bad-inputs:
+	bash flow/checks/bad_inputs.sh

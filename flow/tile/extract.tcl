@@ -1,4 +1,4 @@
-# cfr_tile parasitics of a routed database
+# Parasitics of a routed database, for the tile and the top alike
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $::env(EXTRACT_DB)

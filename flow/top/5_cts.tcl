@@ -7,7 +7,10 @@ read_top_liberty {SS FF}
 set ::clock_tree_built 0
 read_sdc $top_root/constraints/cfr_top.func.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M7
+# Clock wires are estimated as M5: with the M7 estimate, the clock tree's
+# gated branches came out up to 86 ps later on global-route parasitics, and
+# hold at FF fell from +14 to -72 ps (output-stage scan inputs).
+set_wire_rc -clock -layer M5
 set_top_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 set ::scan_free 1
 read_sdc $top_root/constraints/cfr_top.func.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M7
+set_wire_rc -clock -layer M5
 set_top_dont_use
 set_max_transition 320 [current_design]
 
@@ -34,7 +34,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Hold is left to the ECO stage on extracted parasitics: under incremental
+# global routing, repair_timing -hold sat over 15 minutes on its first
+# iteration (792 endpoints) and inserted nothing.
 # Repair buffers on nets that cross a tile land over it, where no row is
 # free: the default search (27 um) failed on 40 of them, so the search
 # reaches the nearest channel as placement's does.
@@ -49,6 +51,9 @@ foreach corner {SS FF} {
   report_checks -corner $corner -path_delay max -format end -group_path_count 5 -digits 1
   report_checks -corner $corner -path_delay min -format end -group_path_count 5 -digits 1
 }
+# the worst paths in full, to read the cause
+report_checks -corner SS -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout input_pin}
+report_checks -corner FF -path_delay min -group_path_count 3 -digits 1 -fields {slew cap fanout input_pin}
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -74,3 +74,44 @@ proc read_top_liberty {corners} {
 proc set_top_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 }
+
+# mend the hold misses that repair leaves (RSZ-0064)
+# Each round puts one buffer in front of every register pin still missing
+# hold at FF by less than the limit (ps), beside the pin, where its setup
+# slack at SS has room for it. New cells and nets are named from prefix.
+proc mend_hold {prefix rounds {limit 0.0}} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -corner FF -path_delay min -sort_by_slack \
+      -group_path_count 500 -endpoint_path_count 1 -slack_max $limit]
+    # Each search frees the paths of the one before, so the endpoints are
+    # read out first.
+    set endpoints [lmap path $paths {get_property $path endpoint}]
+    set pins {}
+    foreach pin $endpoints {
+      if {[$pin is_top_level_port]} {
+        puts "hold: [get_full_name $pin] is a port, left"
+        continue
+      }
+      set setup [find_timing_paths -corner SS -path_delay max -to $pin]
+      if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 60.0} {
+        puts [format "hold: %s left, setup slack %.1f ps" [get_full_name $pin] [get_property [lindex $setup 0] slack]]
+        continue
+      }
+      lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_${added}_net
+      incr added
+    }
+    puts "hold: round $round, [llength $pins] buffers"
+  }
+  puts "hold: $added buffers put by hand"
+}

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Run each of the project's own checks once on a bad input
+# Every case must fail, and fail on the item that the bad input breaks; a
+# case that passes, or fails for another reason, fails this script. The
+# inputs are the routed databases and netlists of both levels.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+out=build/checks/bad
+mkdir -p "$out"
+misses=0
+
+# expect: NAME PATTERN COMMAND...
+# The command must exit non-zero and its output must hold PATTERN.
+expect() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -Eq "$pattern" "$out/$name.log"; then
+    echo "bad-inputs: failed as expected  $name: $(grep -Em1 "$pattern" "$out/$name.log")"
+  else
+    echo "bad-inputs: MISS  $name: status $status, '$pattern' not found (see $out/$name.log)"
+    misses=$((misses + 1))
+  fi
+}
+
+# targets with limits that the design cannot meet
+sed -e 's/^slvt_max .*/slvt_max 1/' flow/checks/targets.txt > "$out/targets_slvt.txt"
+sed -e 's/^insertion_max .*/insertion_max 100/' flow/checks/targets.txt > "$out/targets_insertion.txt"
+
+expect tile_metrics_slvt 'tile: FAIL SLVT' \
+  make --no-print-directory tile-metrics CHECK_TARGETS="$out/targets_slvt.txt" CHECK_OUT="$out/tile_slvt"
+expect flat_timing_spef 'flat: FAIL .*missing.spef' \
+  make --no-print-directory flat-timing-func-SS CHECK_TILE_SPEF="$out/missing.spef" CHECK_OUT="$out/flat_spef"
+expect flat_timing_insertion 'flat: FAIL insertion' \
+  make --no-print-directory flat-timing-func-SS CHECK_TARGETS="$out/targets_insertion.txt" CHECK_OUT="$out/flat_insertion"
+
+# a tile moved 1 um east widens a channel past 10 um
+CHECK_DB=build/cfr_top/6_final.odb BAD_DB="$out/top_channel.odb" \
+  openroad -threads 4 -no_splash -exit flow/checks/widen_channel.tcl > "$out/widen.log" 2>&1 \
+  || { echo "bad-inputs: MISS  channel: the bad database was not written (see $out/widen.log)"; misses=$((misses + 1)); }
+expect channel 'check: FAIL  channels' \
+  env CHECK_LEVEL=cfr_top CHECK_DB="$out/top_channel.odb" openroad -threads 4 -no_splash -exit flow/check_targets.tcl
+
+if [ $misses -eq 0 ]; then
+  echo "bad-inputs: PASS, every case failed as expected"
+else
+  echo "bad-inputs: FAIL, $misses cases did not fail as expected"
+  exit 1
+fi

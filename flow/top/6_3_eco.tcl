@@ -1,0 +1,100 @@
+# Top ECO on the routed database
+# Repairs slew, setup and hold on the routed wires' extracted parasitics,
+# places the new cells, and reroutes only the nets whose cells changed.
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $top_build/6_route.odb
+read_top_liberty {SS FF}
+set ::clock_tree_built 1
+set ::scan_free 1
+read_sdc $top_root/constraints/cfr_top.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_top_dont_use
+set_max_transition 320 [current_design]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# read the routed wires' parasitics, extracted in a session of their own
+# Extraction drops the router's patch wires from the database, so it never
+# runs in a session that writes one. The kit has one set of rules, so both
+# corners read the same SPEF.
+read_spef -corner SS $top_build/6_route.spef
+read_spef -corner FF $top_build/6_route.spef
+proc eco_report {label} {
+  puts "eco: $label"
+  foreach corner {SS FF} {
+    report_checks -corner $corner -path_delay max -format end -group_path_count 5 -digits 1
+    report_checks -corner $corner -path_delay min -format end -group_path_count 5 -digits 1
+  }
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+eco_report "before repair"
+
+# note every cell's master and place
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair on the extracted parasitics
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+# repair_timing -hold stalls under incremental global routing, so hold
+# buffers are put by hand, with 3 ps over the limit.
+mend_hold eco_hold 8 3.0
+# New buffers on nets over a tile find rows only in the channels.
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+
+# reroute every net on a new, resized or moved cell
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: $changed cells new, resized or moved"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to reroute"
+global_route -end_incremental -verbose
+detailed_route -output_drc $top_build/reports/6_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $top_build/reports/6_3_eco_antennas.rpt
+
+# fill again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $top_build/6_3_eco.odb
+puts "eco: wrote $top_build/6_3_eco.odb"

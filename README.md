@@ -93,8 +93,9 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make tile-place`, `make tile-report` | tile synthesis, floorplan, grid, scan and placement |
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS, through an ECO stage on the routed wires' extracted parasitics (`make tile-eco`, `make top-eco`) |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
+| `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both `signoff run`s and the project's own checks |
 
