@@ -48,7 +48,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 # repair_timing -hold stalls under incremental global routing, so hold
-# buffers are put by hand, with 3 ps over the limit.
+# buffers are put by hand, with 3 ps over the limit. insert_buffer stops
+# with a floating-point fault until the detailed placer has run once.
+detailed_placement -max_displacement {100 100}
 mend_hold eco_hold 8 3.0
 # New buffers on nets over a tile find rows only in the channels.
 detailed_placement -max_displacement {100 100}

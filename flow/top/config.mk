@@ -34,15 +34,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# Take the tile as a macro once it has views, from its own flow or else
-# from the top's abstract of its placed database. Without views it is a
-# black box declared by its RTL.
-TILE_LEF = $(firstword $(wildcard $(TOP_ROOT)/build/cfr_tile/cfr_tile.lef $(TOP_ROOT)/build/cfr_top/tile/cfr_tile.lef))
-TILE_LIB = $(firstword $(wildcard $(TOP_ROOT)/build/cfr_tile/cfr_tile_slow.lib $(TOP_ROOT)/build/cfr_top/tile/cfr_tile_SS.lib))
-ifneq ($(and $(TILE_LEF),$(TILE_LIB)),)
-export ADDITIONAL_LEFS += $(TILE_LEF)
-export ADDITIONAL_LIBS += $(TILE_LIB)
-else
+# The tile is a black box declared by its RTL, whatever views the build
+# folder holds, so that the top netlist does not depend on build order.
 export VERILOG_FILES += $(sort $(wildcard $(TOP_ROOT)/rtl/tile/*.sv))
 export SYNTH_BLACKBOXES = cfr_tile
-endif

@@ -183,12 +183,24 @@ module cfr_filter (
     end
   end
 
-  // Check the launch spacing
+  // Check the launch spacing, from the first reset on
+  // A gate-level run starts its registers at 0, 1 or random values, so the
+  // check waits until this unit has been held in reset once.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && in_valid) begin
       assert (step[7:1] == '0)
         else $error("cfr_filter: in_valid less than eight cycles after the previous one");
     end
   end
+`endif
 
 endmodule

@@ -190,13 +190,25 @@ module cfr_tile_ctrl
                    | ({32{clip_request[TAG_E2]}} & mac_data[2])
                    | ({32{clip_request[TAG_Y2]}} & second_diff_q);
 
-  // Check that no two operations meet at the clip unit
+  // Check that no two operations meet at the clip unit, from the first reset on
+  // A gate-level run starts its registers at 0, 1 or random values, so the
+  // check waits until this unit has been held in reset once.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((clip_request & (clip_request - 4'd1)) == 4'd0)
       else $error("clip unit requested by more than one operation: %b", clip_request);
     end
   end
+`endif
 
   // Route the clip results
   always_comb begin

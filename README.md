@@ -69,9 +69,13 @@ Open, with the reason for each in `signoff/pending` and the run records:
 
 ## RTL freeze
 
-The RTL is frozen at commit `3bffc9c`, the last one that changed `rtl/`.
-The runs of this pass so far (tile-route-2 and the top's global route) call for no RTL
-change. CI runs line and branch coverage of both levels' benches through
+The RTL was frozen at commit `3bffc9c`. One change has come since, for a
+failing test: the top's gate-level simulation starts the top's reset
+synchronizer from random values, so the tiles saw `rst_n` high before any
+reset, and the launch-spacing and clip-unit assertions of `cfr_filter` and
+`cfr_tile_ctrl` failed at 1,000 ps in every test. Both assertions now wait
+until their unit has been held in reset once; the flag that says so is
+simulation-only (outside `SYNTHESIS`), so the synthesized logic is the same. CI runs line and branch coverage of both levels' benches through
 `signoff run --only coverage`: 99.8% of the top's lines (1,074 of 1,076)
 and 99.6% of its branches (551 of 553), and all 565 lines and 308 branches
 of the tile (bar 90%). The top's uncovered points are the AXI4-Lite slave's
