@@ -42,18 +42,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Legalize with every unchanged cell locked, so that only new and resized
+# cells move and fewer nets need new wires. Fixed cells stay as they are.
+proc legalize_changed {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {100 100}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: legalized with [llength $locked] unchanged cells locked"
+}
+
 # repair on the extracted parasitics
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 # repair_timing -hold stalls under incremental global routing, so hold
-# buffers are put by hand, with 3 ps over the limit. insert_buffer stops
-# with a floating-point fault until the detailed placer has run once.
-detailed_placement -max_displacement {100 100}
-mend_hold eco_hold 8 3.0
+# buffers are put by hand, with 3 ps over the limit, where setup at SS has
+# 30 ps of room: a BUFx2 beside the pin takes under 20 ps there. insert_buffer
+# stops with a floating-point fault until the detailed placer has run once.
+legalize_changed
+mend_hold eco_hold 8 3.0 30.0
 # New buffers on nets over a tile find rows only in the channels.
-detailed_placement -max_displacement {100 100}
+legalize_changed
 check_placement -verbose
 
 # reroute every net on a new, resized or moved cell

@@ -78,8 +78,8 @@ proc set_top_dont_use {} {
 # mend the hold misses that repair leaves (RSZ-0064)
 # Each round puts one buffer in front of every register pin still missing
 # hold at FF by less than the limit (ps), beside the pin, where its setup
-# slack at SS has room for it. New cells and nets are named from prefix.
-proc mend_hold {prefix rounds {limit 0.0}} {
+# slack at SS is at least room (ps). New cells and nets are named from prefix.
+proc mend_hold {prefix rounds {limit 0.0} {room 60.0}} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set paths [find_timing_paths -corner FF -path_delay min -sort_by_slack \
@@ -94,7 +94,7 @@ proc mend_hold {prefix rounds {limit 0.0}} {
         continue
       }
       set setup [find_timing_paths -corner SS -path_delay max -to $pin]
-      if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 60.0} {
+      if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < $room} {
         puts [format "hold: %s left, setup slack %.1f ps" [get_full_name $pin] [get_property [lindex $setup 0] slack]]
         continue
       }
