@@ -5,6 +5,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD := openroad -threads 4 -no_splash -exit
 OPENROAD8 := openroad -threads 8 -no_splash -exit
+# The top's detailed routes run alone, on twelve threads.
+OPENROAD12 := openroad -threads 12 -no_splash -exit
 
 .PHONY: all bench tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-report tile-early tile-cells FORCE
 all: tile-report

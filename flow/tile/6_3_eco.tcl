@@ -1,6 +1,7 @@
 # cfr_tile ECO on the routed database
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] .. eco_reroute.tcl]
 source $platform/liberty_suppressions.tcl
 
 # read SS for setup and FF for hold
@@ -105,34 +106,11 @@ puts "eco: $added buffers added"
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
-detailed_placement
+eco_legalize $block $before
 check_placement -verbose
 
-# reroute every net on a new, resized or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to reroute"
+# reroute every net on a new, resized or moved cell, or on a cell beside one
+eco_destroy_wires $block $before
 global_route -end_incremental -verbose
 detailed_route -output_drc build/cfr_tile/reports/6_3_eco_drc.rpt -verbose 1
 check_antennas -report_file build/cfr_tile/reports/6_3_eco_antennas.rpt

@@ -33,7 +33,7 @@ tile-eco: $(TILE)/6_3_eco.odb
 $(TILE)/6_route.spef: $(TILE)/6_route.odb flow/tile/extract.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 1800 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TILE_LOGS)/6_route_extract.log
 
-$(TILE_STAMPS)/eco: $(TILE)/6_route.odb $(TILE)/6_route.spef flow/tile/6_3_eco.tcl constraints/cfr_tile.func.sdc FORCE
+$(TILE_STAMPS)/eco: $(TILE)/6_route.odb $(TILE)/6_route.spef flow/tile/6_3_eco.tcl flow/eco_reroute.tcl constraints/cfr_tile.func.sdc FORCE
 	$(call stamp)
 
 $(TILE)/6_3_eco.odb: $(TILE_STAMPS)/eco

@@ -3,6 +3,7 @@
 # places the new cells, and reroutes only the nets whose cells changed.
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. eco_reroute.tcl]
 
 read_db $top_build/6_route.odb
 read_top_liberty {SS FF}
@@ -42,28 +43,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Legalize with every unchanged cell locked, so that only new and resized
-# cells move and fewer nets need new wires. Fixed cells stay as they are.
-proc legalize_changed {} {
-  global block before
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-      continue
-    }
-    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {100 100}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "eco: legalized with [llength $locked] unchanged cells locked"
-}
-
 # repair on the extracted parasitics
 remove_fillers
 global_route -start_incremental
@@ -73,37 +52,14 @@ repair_timing -setup -repair_tns 100
 # buffers are put by hand, with 3 ps over the limit, where setup at SS has
 # 30 ps of room: a BUFx2 beside the pin takes under 20 ps there. insert_buffer
 # stops with a floating-point fault until the detailed placer has run once.
-legalize_changed
+eco_legalize $block $before
 mend_hold eco_hold 8 3.0 30.0
 # New buffers on nets over a tile find rows only in the channels.
-legalize_changed
+eco_legalize $block $before
 check_placement -verbose
 
-# reroute every net on a new, resized or moved cell
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "eco: $changed cells new, resized or moved"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to reroute"
+# reroute every net on a new, resized or moved cell, or on a cell beside one
+eco_destroy_wires $block $before
 global_route -end_incremental -verbose
 detailed_route -output_drc $top_build/reports/6_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $top_build/reports/6_3_eco_antennas.rpt

@@ -129,7 +129,7 @@ $(TOP_STAMPS)/droute: $(TOP)/6_1_groute.odb flow/top/6_2_droute.tcl $(TOP_COMMON
 
 $(TOP)/6_route.odb: $(TOP_STAMPS)/droute
 	@mkdir -p $(TOP_LOGS)
-	timeout 10800 $(OPENROAD8) flow/top/6_2_droute.tcl 2>&1 | tee $(TOP_LOGS)/6_2_droute.log
+	timeout 14400 $(OPENROAD12) flow/top/6_2_droute.tcl 2>&1 | tee $(TOP_LOGS)/6_2_droute.log
 
 # ECO on the routed database, on its extracted parasitics
 .PHONY: top-eco
@@ -138,12 +138,12 @@ top-eco: $(TOP)/6_3_eco.odb
 $(TOP)/6_route.spef: $(TOP)/6_route.odb flow/tile/extract.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_route_extract.log
 
-$(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
-	timeout 10800 $(OPENROAD8) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco.log
+	timeout 10800 $(OPENROAD12) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco.log
 
 $(TOP_STAMPS)/final: $(TOP)/6_3_eco.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)

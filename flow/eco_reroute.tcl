@@ -1,0 +1,120 @@
+# Wires to destroy before an ECO's detailed route, for both levels
+#
+# A net is rerouted when one of its cells is new, resized or moved, or when
+# one of its cells stands beside such a cell. The neighbours count because a
+# changed cell can take the access point of a pin next to it: the router
+# then stopped with DRT-1231 on an untouched net (a tile ECO, 95 nets
+# rerouted, stopped on a register's SI pin beside a moved cell).
+
+# Signal nets of one instance
+proc eco_signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Destroy the wires of the nets to reroute and return how many there are
+# before: dict of instance name to {master x y} read before the changes.
+# margin: how far beside a changed cell a neighbour may stand, in um.
+proc eco_destroy_wires {block before {margin 1.0}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($margin * $dbu)}]
+  set bin [expr {4 * $dbu}]
+
+  # changed cells, and every placed cell by 4 um bins
+  set changed {}
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $inst
+      }
+    }
+  }
+
+  # nets of the changed cells and of their neighbours
+  set touched [dict create]
+  set neighbours [dict create]
+  foreach inst $changed {
+    foreach net [eco_signal_nets $inst] {
+      dict set touched [$net getName] $net
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} {
+          continue
+        }
+        foreach other [dict get $bins "$bx,$by"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+              [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+          }
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+  dict for {name other} $neighbours {
+    foreach net [eco_signal_nets $other] {
+      dict set touched [$net getName] $net
+    }
+  }
+
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells new, resized or moved, [dict size $neighbours] cells beside them, [dict size $touched] nets to reroute"
+  return [dict size $touched]
+}
+
+# Legalize with every unchanged cell locked, so that only new and resized
+# cells move. Letting the legalizer shift old cells aside moved a tile
+# register beside new slew buffers to a site where the router found no
+# access point for its SI pin (DRT-1231). Fixed cells stay as they are.
+proc eco_legalize {block before {displacement 100}} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement [list $displacement $displacement]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: legalized with [llength $locked] unchanged cells locked"
+}
