@@ -118,3 +118,42 @@ proc eco_legalize {block before {displacement 100}} {
   }
   puts "eco: legalized with [llength $locked] unchanged cells locked"
 }
+
+# Detailed route, and again after a pin without access point
+# The router can stop with DRT-1231 on a pin of a net it was not asked to
+# reroute: a tile ECO stopped three times on one register's SI pin, 14 um
+# from any changed cell, though pin access alone found points for every
+# pin. The nets on that pin's cell lose their wires and the route runs
+# again, at most four times. args go to detailed_route.
+proc eco_detailed_route {block args} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      puts "eco: detailed route done at attempt $attempt"
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set destroyed 0
+      foreach net [eco_signal_nets $inst] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr destroyed
+        }
+      }
+      puts "eco: attempt $attempt stopped at $pin, $destroyed wires of [$inst getName] destroyed"
+    }
+  }
+  error "eco: detailed route still stopped after four attempts"
+}

@@ -61,7 +61,7 @@ check_placement -verbose
 # reroute every net on a new, resized or moved cell, or on a cell beside one
 eco_destroy_wires $block $before
 global_route -end_incremental -verbose
-detailed_route -output_drc $top_build/reports/6_3_eco_drc.rpt -verbose 1
+eco_detailed_route $block -output_drc $top_build/reports/6_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $top_build/reports/6_3_eco_antennas.rpt
 
 # fill again
