@@ -90,3 +90,33 @@ figure does not exist at that stage.
      - \-
      - \-
      - function-2
+   * - tile-route-2
+     - ``cfr_tile``
+     - route, ECO, GDS, views, sign-off
+     - +5.7
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 49,773 cells
+     - tile-route-2
+   * - top-cts-1
+     - ``cfr_top``
+     - clock trees
+     - +0.8
+     - \-
+     - +14.0
+     - not run
+     - \-
+     - 4,965 hold buffers
+     - top-cts-1
+   * - top-route-1
+     - ``cfr_top``
+     - detailed route; ECO cut off
+     - -41.6 (extracted)
+     - -586.8
+     - -39.7
+     - 0
+     - 0 before the ECO
+     - database lost
+     - top-route-1

@@ -13,25 +13,30 @@ AXI4-Lite registers.
 
 ![cfr_top placed: 16 tiles over the spine with its seven SRAMs](runs/top-place-2.png)
 
-The design is not signed off. `cfr_tile` is routed, extracted and streamed
-to GDS, and `signoff run signoff/cfr_tile.toml` passed whole (SIGNOFF PASS,
-tile-route-2). The top has its clock tree and a global route; its detailed
-route, GDS, views and sign-off run are still to come.
+The design is not signed off. `cfr_tile` was routed, extracted and
+streamed to GDS, and `signoff run signoff/cfr_tile.toml` passed whole
+(SIGNOFF PASS, tile-route-2). The top's first detailed route reached zero
+violations at -41.6 ps of setup and -39.7 ps of hold on extracted
+parasitics, and its ECO stage was under way (top-route-1), when the build
+machine was replaced and every database was lost. The rebuild on the new
+machine, with the RTL's assertion fix, has reached the tile's ECO stage
+(tile-route-3); the top's route, GDS, views and sign-off run are still to
+come.
 
 ![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-2.png)
 
 ## Targets and results
 
-Figures come from commit `5018d07` (tile-cts-1 from `5d09c83`, on the same RTL) and the runs named (records in `runs/`).
+Figures come from commit `5018d07` (tile-cts-1 from `5d09c83`, top-route-1 from `34768b9`, on the same RTL) and the runs named (records in `runs/`).
 Timing is at SS with 5% OCV and the specification's uncertainty, on
 estimated parasitics with ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | setup WNS +5.7 ps SS, hold WNS +4.1 ps FF (routed, extracted); signoff hold +3.0 ps | tile-route-2 |
-| compute clock, top | 1.0 GHz | WNS 0.0 ps, TNS 0 (placed) | top-place-2 |
+| compute clock, top | 1.0 GHz | WNS 0.0 ps, TNS 0 (placed, top-place-2); -41.6 ps, TNS -586.8 ps on the extracted route before the ECO, whose estimate reached +0.1 ps before the database was lost (top-route-1) | top-place-2, top-route-1 |
 | AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
-| hold, top, FF | 0 ps | -8.4 ps at SRAM inputs, before repair | top-place-2 |
+| hold, top, FF | 0 ps | -8.4 ps at SRAM inputs, before repair (top-place-2); -39.7 ps on the extracted route, 12 endpoints left after the ECO's hold buffers (top-route-1) | top-place-2, top-route-1 |
 | register file read ports, worst slack | 0 ps | +338.0, +334.6, +279.2, +282.9 ps (routed, `make tile-metrics`) | tile-route-2 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-2 |
 | latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-2 |
@@ -42,7 +47,7 @@ estimated parasitics with ideal clocks.
 | tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
 | insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | 204.4 to 274.2 ps at SS from the port, skew 35.4 ps (estimated) | tile-cts-1 |
-| insertion delay, skew, block | 590 ps, 100 ps | not measured (no top clock tree) | |
+| insertion delay, skew, block | 590 ps, 100 ps | not measured on a routed top; at global route the spine's registers spread 147 ps (547 to 694 ps) | top-route-1 |
 | static IR drop | 3% (1% tile, 2% top) | not measured | |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-2 |
 
@@ -61,10 +66,18 @@ Open, with the reason for each in `signoff/pending` and the run records:
 - The counted worst-case latency after a burst restart is 318 cycles
   against the bound of 320, so no pipeline stage can be added without
   starting `bc_x` before the eighth beat (the bench measures 301).
-- The tile is signed off alone (tile-route-2). The top's global route
-  after repair missed setup by 115.4 ps at SS and hold by 30.0 ps at FF on
-  global-route parasitics; its detailed route, GDS, views, sign-off run,
-  flat timing and block insertion and skew are still to come.
+- The tile is signed off alone (tile-route-2); its rebuild (tile-route-3)
+  has not been through `signoff run` yet. The top's first detailed route
+  (top-route-1) missed setup by 41.6 ps and hold by 39.7 ps before its ECO;
+  its database was lost with the build machine. The top's GDS, views,
+  sign-off run, flat timing and block insertion are still to come.
+- The spine's registers spread 147 ps at the top's global route
+  (top-route-1), over the block skew limit of 100 ps.
+- The tile's ECO repairs setup on placement estimates after its slew
+  buffers, not on the extracted wires (tile-route-3).
+- The top's synthesis now always takes the tile as a black box declared by
+  its RTL; before, it took the tile's views when the build folder held them,
+  so its netlist depended on build order.
 - Tile mutant 97 survives; it is equivalent under legal inputs.
 
 ## RTL freeze
@@ -76,9 +89,9 @@ reset, and the launch-spacing and clip-unit assertions of `cfr_filter` and
 `cfr_tile_ctrl` failed at 1,000 ps in every test. Both assertions now wait
 until their unit has been held in reset once; the flag that says so is
 simulation-only (outside `SYNTHESIS`), so the synthesized logic is the same. CI runs line and branch coverage of both levels' benches through
-`signoff run --only coverage`: 99.8% of the top's lines (1,074 of 1,076)
-and 99.6% of its branches (551 of 553), and all 565 lines and 308 branches
-of the tile (bar 90%). The top's uncovered points are the AXI4-Lite slave's
+`signoff run --only coverage`: 99.8% of the top's lines (1,082 of 1,084)
+and 99.6% of its branches (555 of 557), and all 573 lines and 312 branches
+of the tile (bar 90%), on commit `f91364f`. The top's uncovered points are the AXI4-Lite slave's
 unreachable `default` state and the `SLAVE_ISSUE` state's wait for the
 link, which no bench run holds off. From the freeze on, an RTL change names
 in its commit the report, review finding or failing test that calls for it.
@@ -97,7 +110,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make tile-place`, `make tile-report` | tile synthesis, floorplan, grid, scan and placement |
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS, through an ECO stage on the routed wires' extracted parasitics (`make tile-eco`, `make top-eco`) |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS, through an ECO stage on the routed wires' extracted parasitics (`make tile-eco`, `make top-eco`); the top's detailed routes take twelve threads, the tile's eight |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
