@@ -120,3 +120,13 @@ figure does not exist at that stage.
      - 0 before the ECO
      - database lost
      - top-route-1
+   * - tile-route-3
+     - ``cfr_tile``
+     - ECO's detailed route, cut off
+     - +12.7 (extracted, before the ECO)
+     - \-
+     - +5.7
+     - 0
+     - 0 before the ECO
+     - 49,651 cells after the tree
+     - tile-route-3

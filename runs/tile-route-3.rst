@@ -66,7 +66,20 @@ estimates in place of the extracted wires. It reported -13.8 ps at
 ``u_ctrl/u_store/sample_slot[3].u_gate/u_icg/ENA`` and swapped four cells to
 a faster threshold; the extracted figure before repair was +12.7 ps.
 
+The second attempt stopped in its third iteration with DRT-1231 on another
+register, ``u_regfile/set_group[1].u_set/entry[12].column_q[3]$_DFF_P_/D``;
+five wires of that cell were destroyed and a third attempt began (3,551
+violations after its first iteration). Each attempt takes 20 to 30 minutes
+here, and each has stopped on a register-file pin that no changed cell
+touches.
+
 Result
 ======
 
-See the closing part below, written when the stage ended.
+The run did not reach the tile's final database within this pass: no GDS,
+views or sign-off of tile-route-3 exist. The layout picture of the signed-off
+tile stays tile-route-2's. What the next run needs: a tile ECO that does not
+hand the whole routed tile back to the router for the two slew nets, such
+as splitting the register file's select nets at global route (before the
+first detailed route), so that the ECO has nothing to route; or destroying
+every wire and routing again from the guides.
