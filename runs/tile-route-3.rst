@@ -76,8 +76,12 @@ touches.
 Result
 ======
 
-The run did not reach the tile's final database within this pass: no GDS,
-views or sign-off of tile-route-3 exist. The layout picture of the signed-off
+The third attempt ran to its end, but its violations stood at 1,407 in
+every late iteration (mostly M1 and M2 metal spacing, 147 M2 end-of-line
+keep-outs, 38 M2 shorts), and the stage wrote ``6_3_eco.odb`` with them, since
+it does not yet check the count. The final stage and GDS ran on that
+database; it is not a clean layout, and no views or sign-off of
+tile-route-3 were made. The stage must fail on a violation count above zero. The layout picture of the signed-off
 tile stays tile-route-2's. What the next run needs: a tile ECO that does not
 hand the whole routed tile back to the router for the two slew nets, such
 as splitting the register file's select nets at global route (before the
