@@ -131,7 +131,17 @@ proc eco_detailed_route {block args} {
     set failed [catch {detailed_route {*}$args} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      puts "eco: detailed route done at attempt $attempt"
+      # The router ends without error however many violations are left, so
+      # the count of its last iteration decides.
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      if {[llength $counts] == 0} {
+        error "eco: detailed route ended without a violation count"
+      }
+      set left [lindex $counts end]
+      if {$left > 0} {
+        error "eco: detailed route ended with $left violations"
+      }
+      puts "eco: detailed route done at attempt $attempt, 0 violations"
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]

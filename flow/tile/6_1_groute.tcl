@@ -46,6 +46,12 @@ report_worst_slack -min -digits 1
 # Slew is repaired with a margin, because four select nets of the register
 # file, each a BUFx24 with about 125 loads, came out of extraction at up to
 # 392 ps against the 320 ps limit after passing here without one.
+# Even with the margin, six select nets of 100 to 111 loads came out of
+# extraction at 281 to 344 ps (tile-route-3), where this stage's estimates
+# of the register file's nets of over 96 loads were up to 2.2 times low.
+# A fanout limit of 96, set here only, splits every such net before the
+# detailed route, so that the ECO on the routed database need not.
+set_max_fanout 96 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -repair_tns 100

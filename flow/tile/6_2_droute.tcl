@@ -13,11 +13,16 @@ if {![grt::have_routes]} {
 }
 
 # route in detail
+# The router ends without error however many violations are left, so the
+# count of its last iteration is kept to decide below.
 file mkdir build/cfr_tile/reports
+utl::teeStringBegin
 detailed_route \
   -output_drc build/cfr_tile/reports/6_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
+set route_log [utl::teeStringEnd]
+set route_counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
 
 # check antennas
 # The kit's technology LEF carries no antenna rules, so the check is run and
@@ -27,6 +32,15 @@ check_antennas -report_file build/cfr_tile/reports/6_antennas.rpt
 # write the routed database before the fill
 write_db build/cfr_tile/6_2_droute.odb
 puts "droute: wrote build/cfr_tile/6_2_droute.odb"
+
+# stop before the fill unless the route ended clean
+# The unfilled database above stays for inspection.
+if {[llength $route_counts] == 0} {
+  error "droute: detailed route ended without a violation count"
+}
+if {[lindex $route_counts end] > 0} {
+  error "droute: detailed route ended with [lindex $route_counts end] violations"
+}
 
 # fill rows with decaps and fillers
 # Each threshold flavour has its own implant layer, so every row gap takes

@@ -24,7 +24,7 @@ $(TILE_STAMPS)/droute: $(TILE)/6_1_groute.odb flow/tile/6_2_droute.tcl FORCE
 
 $(TILE)/6_route.odb: $(TILE_STAMPS)/droute
 	@mkdir -p $(TILE_LOGS) $(TILE)/reports
-	timeout 10800 $(OPENROAD8) flow/tile/6_2_droute.tcl 2>&1 | tee $(TILE_LOGS)/6_2_droute.log
+	timeout 10800 $(OPENROAD12) flow/tile/6_2_droute.tcl 2>&1 | tee $(TILE_LOGS)/6_2_droute.log
 
 # ECO on the routed database
 .PHONY: tile-eco
@@ -38,7 +38,7 @@ $(TILE_STAMPS)/eco: $(TILE)/6_route.odb $(TILE)/6_route.spef flow/tile/6_3_eco.t
 
 $(TILE)/6_3_eco.odb: $(TILE_STAMPS)/eco
 	@mkdir -p $(TILE_LOGS) $(TILE)/reports
-	timeout 7200 $(OPENROAD8) flow/tile/6_3_eco.tcl 2>&1 | tee $(TILE_LOGS)/6_3_eco.log
+	timeout 7200 $(OPENROAD12) flow/tile/6_3_eco.tcl 2>&1 | tee $(TILE_LOGS)/6_3_eco.log
 
 # final database, parasitics and GDS
 .PHONY: tile-final tile-gds
