@@ -14,11 +14,17 @@ set_max_transition 320 [current_design]
 
 # route M2 to M7, clocks on M4 to M7
 # The spine holds most of the demand on M2 and M3, so those layers give up
-# more of their tracks.
+# more of their tracks. M6 and M7 keep all of theirs: over the delay-line
+# SRAM only M6 runs east-west, and the launch vector crosses it to the pins
+# on its east edge. With 15% taken from M6 too, the route overflowed there
+# (111 edges at x 380 to 400 um, y 30 to 70 um) and did not converge in 50
+# extra iterations; with M6 and M7 whole it had no overflow, and M6 carries
+# about 7% of its tracks.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # route globally
 file mkdir $top_build/reports
@@ -34,12 +40,16 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-# Hold is left to the ECO stage on extracted parasitics: under incremental
-# global routing, repair_timing -hold sat over 15 minutes on its first
-# iteration (792 endpoints) and inserted nothing.
 # Repair buffers on nets that cross a tile land over it, where no row is
 # free: the default search (27 um) failed on 40 of them, so the search
 # reaches the nearest channel as placement's does.
+detailed_placement -max_displacement {100 100}
+# Hold is mended here by hand, so that the ECO on the routed database has
+# few cells to add: its detailed route had 4,058 nets to reroute after
+# 1,315 hold buffers (top-route-1). repair_timing -hold sat over 15 minutes
+# on its first iteration (792 endpoints) under incremental global routing
+# and inserted nothing. The limit and setup room are the ECO's.
+mend_hold groute_hold 8 3.0 30.0
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_repaired.rpt
