@@ -62,11 +62,14 @@ if {$level eq "cfr_tile"} {
 # utilization of the tile's core
 # Standard cells and taps over the core, as placed. The floorplan sizes the
 # core at 52% of the synthesized area, and scan, taps and repair add to it.
+# Fill and decap cells (CORE_SPACER) are left out, so that a routed and
+# filled database reads the same: counted, they made the tile's final
+# database 100.0%.
 if {$level eq "cfr_tile"} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
       continue
     }
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

@@ -1,15 +1,15 @@
 name,figure,value
 cfr_tile,bench_latency_cycles,301
 cfr_tile,bench_vector_cycles,16
-cfr_tile,cell_area_um2,6956.83
+cfr_tile,cell_area_um2,6983.19
 cfr_tile,core_area_um2,12075.8
 cfr_tile,die_area_um2,12555.2
 cfr_tile,excepted_endpoints,0
 cfr_tile,exceptions,3
-cfr_tile,hold_slack_ns,0.003044
+cfr_tile,hold_slack_ns,0.00299
 cfr_tile,period_ns,1
-cfr_tile,power_mw,16.2586
-cfr_tile,setup_slack_ns,0.005697
-cfr_tile,synth_cells,49462
+cfr_tile,power_mw,16.5722
+cfr_tile,setup_slack_ns,0.013675
+cfr_tile,synth_cells,49243
 cfr_tile,timed_endpoints,21614
-cfr_tile,wire_length_um,192882
+cfr_tile,wire_length_um,191553
