@@ -130,3 +130,23 @@ figure does not exist at that stage.
      - 0 before the ECO
      - 49,651 cells after the tree
      - tile-route-3
+   * - tile-route-4
+     - ``cfr_tile``
+     - route, GDS, views, sign-off (SIGNOFF PASS)
+     - +10.1 (extracted)
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 49,957 cells
+     - tile-route-4
+   * - top-route-2
+     - ``cfr_top``
+     - global route; detailed route running
+     - +9.7 (global route)
+     - 0.0
+     - -0.6
+     - 0
+     - \-
+     - 4,899 + 124 hold buffers
+     - top-route-2

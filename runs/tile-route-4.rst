@@ -71,3 +71,19 @@ From ``reports/final.txt`` (``make tile-final-report``)::
 
 The layout picture (M3 to M5 of the GDS, ``flow/picture_gds.py``) is
 ``tile-route-4.png``.
+
+Sign-off
+========
+
+``signoff run signoff/cfr_tile.toml --out build/signoff/cfr_tile -j 4
+--record`` (about 25 minutes)::
+
+   SIGNOFF PASS cfr_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=49243 setup_slack_ns=0.013675 hold_slack_ns=0.00299 timed_endpoints=21614
+
+The project's own checks on the final database: ``make tile-metrics``
+passed its six items (read ports as above, SLVT 4.1%), ``make scan-tile``
+flushed both chains (2,656 and 2,657 flops, 0 misses), and ``make
+check-tile-final`` passed its twelve items once fill and decap cells were
+left out of the utilization item (58.2% of the core; counted, they read
+100.0%).

@@ -1,0 +1,66 @@
+===================================================
+top-route-2: the top rebuilt on the tile-route-4 views
+===================================================
+
+The top was taken from its scan database (netlist sha ``131039c6``)
+through placement, the clock trees, global route and detailed route, on
+the views of the tile-route-4 tile (``make top-tile-lef top-tile-libs``,
+one session for each corner). The tile's abstract is the same file as the
+one the top's floorplan was built with. Timing is at SS and FF with 5% OCV
+on estimated parasitics until extraction.
+
+Placement
+=========
+
+From ``logs/4_place.log``: after two rounds of repair, setup -48.4 ps at
+SS (TNS -48.4 ps, one endpoint), with 59 slew violations left on the
+repeaters of column 0's bus pipe (up to 390 ps against 320 ps), which the
+later stages repair.
+
+Clock trees
+===========
+
+From ``logs/5_cts.log``. 21 compute-clock gates and 31 host-clock gates
+were moved on the tree; five buffers delay the host root::
+
+   cts: SS mean arrival: tile registers 577.8 ps, spine registers 579.5 ps, host registers 589.0 ps
+   cts: FF mean arrival: tile registers 387.3 ps, spine registers 389.0 ps, host registers 373.1 ps
+   cts: SS spine registers 553.7 to 608.0 ps, host registers 571.1 to 618.0 ps
+   cts: FF spine registers 369.6 to 414.1 ps, host registers 355.9 to 391.4 ps
+   cts: SS gen_tile[0].u_tile/clk   pin 392.5 ps, registers about 578.5 ps
+
+Tile pins arrive at 391.1 to 392.7 ps at SS. After repair, setup was
+-34.8 ps at the input stage (``gen_buffer[1].gen_beat[7].u_beat_gate``
+enable and ``bc_x_data``, from ``s_axis_tvalid`` with its 400 ps budget)
+and hold +11.4 ps, with 4,899 hold buffers.
+
+Global route
+============
+
+A first global route on a trial placement (the same scripts on views of
+the tile-route-3 tile) overflowed at x 380 to 400 um, y 30 to 70 um,
+where the launch vector crosses the delay line's west SRAM to its pins on
+the east edge: over the SRAM only M6 runs east-west. It ran 48 of its
+50 extra iterations in over an hour and was stopped. A probe on this run's clock
+tree database with the same settings ended at 111 overflowed edges on M2,
+M4, M5 and M6 after five extra iterations; with M6 and M7 kept whole (no
+adjustment) it had none. The stage now keeps them whole, and mends hold by
+hand before the detailed route (``mend_hold``, limit 3 ps, 30 ps of setup
+room).
+
+From ``logs/6_1_groute.log`` (14 minutes)::
+
+   no overflow, 14.40% of the tracks
+   route: global route, before repair
+   worst slack max -20.8, TNS -337.0, worst slack min -39.4
+   repair_design: 16 buffers on 13 nets; repair_timing: 6 cells resized
+   hold: 124 buffers put by hand (86, 36, 2)
+   worst slack max 9.7, TNS 0.0, worst slack min -0.6, TNS -0.6
+
+The worst setup endpoints are the output stage's ``gen_slot[0].contents``
+D pins (+9.7 ps).
+
+Detailed route
+==============
+
+Started at twelve threads.

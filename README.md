@@ -15,39 +15,37 @@ AXI4-Lite registers.
 
 The design is not signed off. `cfr_tile` was routed, extracted and
 streamed to GDS, and `signoff run signoff/cfr_tile.toml` passed whole
-(SIGNOFF PASS, tile-route-2). The top's first detailed route reached zero
-violations at -41.6 ps of setup and -39.7 ps of hold on extracted
-parasitics, and its ECO stage was under way (top-route-1), when the build
-machine was replaced and every database was lost. The rebuild on the new
-machine, with the RTL's assertion fix, has reached the tile's ECO stage
-(tile-route-3); the top's route, GDS, views and sign-off run are still to
-come.
+(SIGNOFF PASS, tile-route-4, on the RTL with the assertion guards). The
+top's first detailed route (top-route-1) was lost with its build machine;
+its rebuild on the tile-route-4 views (top-route-2) reached global route
+with +9.7 ps of setup and -0.6 ps of hold and no overflow, and its
+detailed route, GDS, views and sign-off run are still to come.
 
-![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-2.png)
+![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
 
 ## Targets and results
 
-Figures come from commit `5018d07` (tile-cts-1 from `5d09c83`, top-route-1 from `34768b9`, on the same RTL) and the runs named (records in `runs/`).
+Figures come from the runs named (records in `runs/`): tile-route-4 from commit `541e1d7`, top-route-2 from `96ec53e`, top-route-1 from `34768b9`, the others from `5018d07`; the RTL differs between them only in simulation-only assertion guards.
 Timing is at SS with 5% OCV and the specification's uncertainty, on
 estimated parasitics with ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| compute clock, tile | 1.0 GHz | setup WNS +5.7 ps SS, hold WNS +4.1 ps FF (routed, extracted); signoff hold +3.0 ps | tile-route-2 |
-| compute clock, top | 1.0 GHz | WNS 0.0 ps, TNS 0 (placed, top-place-2); -41.6 ps, TNS -586.8 ps on the extracted route before the ECO, whose estimate reached +0.1 ps before the database was lost (top-route-1) | top-place-2, top-route-1 |
+| compute clock, tile | 1.0 GHz | setup WNS +10.1 ps SS, hold WNS +5.6 ps FF (routed, extracted); signoff setup +13.7 ps, hold +3.0 ps | tile-route-4 |
+| compute clock, top | 1.0 GHz | +9.7 ps, TNS 0 at global route (top-route-2); -41.6 ps, TNS -586.8 ps on the extracted route of the lost top-route-1 | top-route-2, top-route-1 |
 | AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
-| hold, top, FF | 0 ps | -8.4 ps at SRAM inputs, before repair (top-place-2); -39.7 ps on the extracted route, 12 endpoints left after the ECO's hold buffers (top-route-1) | top-place-2, top-route-1 |
-| register file read ports, worst slack | 0 ps | +338.0, +334.6, +279.2, +282.9 ps (routed, `make tile-metrics`) | tile-route-2 |
+| hold, top, FF | 0 ps | -0.6 ps, one endpoint, at global route after 124 hold buffers (top-route-2); -39.7 ps on the extracted route of the lost top-route-1 | top-route-2, top-route-1 |
+| register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps (routed, extracted, `make tile-metrics`) | tile-route-4 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-2 |
 | latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-2 |
-| tile utilization | 52% | 52.0% at floorplan, 55.0% placed | tile-place-1 |
+| tile utilization | 52% | 52.0% at floorplan, 55.0% placed (tile-place-1), 58.2% routed without fill (`make check-tile-final`) | tile-place-1, tile-route-4 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
 | channels between tiles | at most 10 um | 10.000 um, all 24 | top-place-2 |
-| SLVT share | at most 28% | 4.1% of the routed tile's 49,773 cells (tile-route-2); 4.0% of the tile's cells, 17.5% of the top's own, 4.7% in all (placed) | tile-place-1, top-place-2 |
+| SLVT share | at most 28% | 4.1% of the routed tile's 49,957 cells (tile-route-4); 17.5% of the top's own, 4.7% in all (placed, top-place-2) | tile-route-4, top-place-2 |
 | tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
-| insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | 204.4 to 274.2 ps at SS from the port, skew 35.4 ps (estimated) | tile-cts-1 |
-| insertion delay, skew, block | 590 ps, 100 ps | not measured on a routed top; at global route the spine's registers spread 147 ps (547 to 694 ps) | top-route-1 |
+| insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | 204.9 to 285.0 ps at SS from the port, skew 63.8 ps rising and 68.6 ps falling (estimated, after the tree; the tree of tile-route-3 is also tile-route-4's) | tile-route-3 |
+| insertion delay, skew, block | 590 ps, 100 ps | not measured on a routed top; after the clock tree, estimated, tile registers 577.1 to 578.7 ps, spine 553.7 to 608.0 ps, host 571.1 to 618.0 ps at SS (top-route-2); at top-route-1's global route the spine spread 147 ps | top-route-2, top-route-1 |
 | static IR drop | 3% (1% tile, 2% top) | not measured | |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-2 |
 
@@ -66,15 +64,15 @@ Open, with the reason for each in `signoff/pending` and the run records:
 - The counted worst-case latency after a burst restart is 318 cycles
   against the bound of 320, so no pipeline stage can be added without
   starting `bc_x` before the eighth beat (the bench measures 301).
-- The tile is signed off alone (tile-route-2); its rebuild (tile-route-3)
-  has not been through `signoff run` yet. The top's first detailed route
-  (top-route-1) missed setup by 41.6 ps and hold by 39.7 ps before its ECO;
-  its database was lost with the build machine. The top's GDS, views,
-  sign-off run, flat timing and block insertion are still to come.
-- The spine's registers spread 147 ps at the top's global route
-  (top-route-1), over the block skew limit of 100 ps.
-- The tile's ECO repairs setup on placement estimates after its slew
-  buffers, not on the extracted wires (tile-route-3).
+- The tile is signed off alone (tile-route-4). The top's rebuild
+  (top-route-2) has not reached its GDS, views, sign-off run, flat timing
+  or block insertion yet.
+- The spine's registers spread 147 ps at top-route-1's global route, over
+  the block skew limit of 100 ps; top-route-2's clock tree estimate spreads
+  them 54 ps, not yet measured on its route.
+- The tile's ECO would repair setup on placement estimates after any slew
+  buffers, not on the extracted wires; in tile-route-4 it found nothing to
+  repair.
 - The top's synthesis now always takes the tile as a black box declared by
   its RTL; before, it took the tile's views when the build folder held them,
   so its netlist depended on build order.
@@ -110,7 +108,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make tile-place`, `make tile-report` | tile synthesis, floorplan, grid, scan and placement |
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS, through an ECO stage on the routed wires' extracted parasitics (`make tile-eco`, `make top-eco`); the top's detailed routes take twelve threads, the tile's eight |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS, through an ECO stage on the routed wires' extracted parasitics (`make tile-eco`, `make top-eco`); the detailed routes take twelve threads |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
