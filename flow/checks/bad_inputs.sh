@@ -35,6 +35,13 @@ expect flat_timing_spef 'flat: FAIL .*missing.spef' \
 expect flat_timing_insertion 'flat: FAIL insertion' \
   make --no-print-directory flat-timing-func-SS CHECK_TARGETS="$out/targets_insertion.txt" CHECK_OUT="$out/flat_insertion"
 
+# a tile core without its upper half of rows is over its utilization range
+CHECK_DB=build/cfr_tile/6_final.odb BAD_DB="$out/tile_half_core.odb" \
+  openroad -threads 4 -no_splash -exit flow/checks/halve_core.tcl > "$out/halve.log" 2>&1 \
+  || { echo "bad-inputs: MISS  utilization: the bad database was not written (see $out/halve.log)"; misses=$((misses + 1)); }
+expect utilization 'check: FAIL  utilization' \
+  env CHECK_LEVEL=cfr_tile CHECK_DB="$out/tile_half_core.odb" openroad -threads 4 -no_splash -exit flow/check_targets.tcl
+
 # a tile moved 1 um east widens a channel past 10 um
 CHECK_DB=build/cfr_top/6_final.odb BAD_DB="$out/top_channel.odb" \
   openroad -threads 4 -no_splash -exit flow/checks/widen_channel.tcl > "$out/widen.log" 2>&1 \
