@@ -36,6 +36,21 @@ proc eco_report {label} {
 }
 eco_report "before repair"
 
+# pass the routed database on unchanged when there is nothing to mend
+# An ECO that changes nothing still reruns the router's first passes over
+# the whole top, so it is left out when setup, hold, slew and capacitance
+# all pass on the extracted wires.
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $setup_misses setup, $hold_misses hold, $slew_misses slew and $cap_misses capacitance violations"
+if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
+  file copy -force $top_build/6_route.odb $top_build/6_3_eco.odb
+  puts "eco: nothing to repair, copied $top_build/6_route.odb to $top_build/6_3_eco.odb"
+  exit
+}
+
 # note every cell's master and place
 set block [ord::get_db_block]
 set before {}
