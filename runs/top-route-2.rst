@@ -29,7 +29,8 @@ were moved on the tree; five buffers delay the host root::
    cts: FF spine registers 369.6 to 414.1 ps, host registers 355.9 to 391.4 ps
    cts: SS gen_tile[0].u_tile/clk   pin 392.5 ps, registers about 578.5 ps
 
-Tile pins arrive at 391.1 to 392.7 ps at SS. After repair, setup was
+Tile pins arrive at 391.1 to 392.7 ps at SS. Every clock gate found a tree
+net within 80 um. After repair, setup was
 -34.8 ps at the input stage (``gen_buffer[1].gen_beat[7].u_beat_gate``
 enable and ``bc_x_data``, from ``s_axis_tvalid`` with its 400 ps budget)
 and hold +11.4 ps, with 4,899 hold buffers.
@@ -63,4 +64,27 @@ D pins (+9.7 ps).
 Detailed route
 ==============
 
-Started at twelve threads.
+2 hours 36 minutes at twelve threads (``logs/6_2_droute.log``): 12,937
+violations after the first iteration, then 2,536, 1,935, 76, 32, 29, 29
+and 0.
+
+ECO
+===
+
+Extraction took about a minute. On the extracted route, before repair
+(``logs/6_3_eco.log``)::
+
+   eco: 6 setup, 19 hold, 397 slew and 0 capacitance violations
+   worst slack max -27.2, TNS -48.7   gen_tile[15].u_tile/bc_e2_data[30]
+   worst slack min -9.4, TNS -57.2    u_input_stage/gen_buffer[0].gen_beat[6].stored[1]/SI
+   worst slew 454 ps at u_datapath/u_turn_e2/_407_/A2 (limit 320 ps)
+
+The other setup misses were ``gen_column[0].u_bus_pipe/y1_column[31]``
+(-7.2 ps) and three ``bc_x_data`` bits of the input stage (-6.7 to
+-1.0 ps); the hold misses were column 2's ``e2_column`` bits (-7.2 to
+-4.8 ps) and an input-stage scan input.
+
+``repair_design`` put 178 buffers on 174 nets and resized 18 cells;
+``repair_timing`` resized 4 cells and reached -5.7 ps (estimated, at the
+tile pin); ``mend_hold`` put 37 buffers. 236 cells were new, resized or
+moved, and with the 3,138 cells beside them 5,356 nets were rerouted.
