@@ -5,6 +5,13 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. eco_reroute.tcl]
 
+# TOP_ECO = 0 leaves the repairs out (see flow/top/top.mk)
+if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
+  file copy -force $top_build/6_route.odb $top_build/6_3_eco.odb
+  puts "eco: left out (TOP_ECO=0), copied $top_build/6_route.odb to $top_build/6_3_eco.odb unrepaired"
+  exit
+}
+
 read_db $top_build/6_route.odb
 read_top_liberty {SS FF}
 set ::clock_tree_built 1

@@ -138,12 +138,18 @@ top-eco: $(TOP)/6_3_eco.odb
 $(TOP)/6_route.spef: $(TOP)/6_route.odb flow/tile/extract.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_route_extract.log
 
+# TOP_ECO = 0 passes the routed database through this stage unrepaired.
+# It served a first whole sign-off run of the routed top (top-route-2),
+# whose ECO detailed route would not have ended in time; the ECO is the
+# default, and the setting is part of the stage's stamp.
+TOP_ECO ?= 1
+
 $(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
-	$(call stamp)
+	$(call stamp,TOP_ECO=$(TOP_ECO))
 
 $(TOP)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
-	timeout 10800 $(OPENROAD12) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco.log
+	TOP_ECO=$(TOP_ECO) timeout 10800 $(OPENROAD12) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco.log
 
 $(TOP_STAMPS)/final: $(TOP)/6_3_eco.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
