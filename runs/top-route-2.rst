@@ -88,3 +88,16 @@ The other setup misses were ``gen_column[0].u_bus_pipe/y1_column[31]``
 ``repair_timing`` resized 4 cells and reached -5.7 ps (estimated, at the
 tile pin); ``mend_hold`` put 37 buffers. 236 cells were new, resized or
 moved, and with the 3,138 cells beside them 5,356 nets were rerouted.
+
+The ECO's detailed route had reached 80% of its first iteration after
+28 minutes, at 11,857 violations, about where the full detailed route's
+first iteration stood (12,937 at its end), so it was on course to take
+about as long as the full route. It was stopped, and the stage was run with
+``TOP_ECO=0`` (``make top-gds TOP_ECO=0``), which passes the routed
+database through unrepaired, so that the routed top could be streamed out
+and signed off whole in this pass. The final database therefore carries
+the misses listed above. What the next run needs: fewer nets for the ECO
+to reroute (the 3,138 neighbour cells brought most of the 5,356 nets), or
+repairs before the detailed route that leave the ECO nothing to do, such as
+a slew margin at global route like the tile's (the 397 slew misses appeared
+only on the extracted wires).
