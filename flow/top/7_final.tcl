@@ -38,9 +38,10 @@ proc say {line} {
 say "cfr_top routed, func mode, extracted parasitics, 5% OCV, tiles by their timing models"
 foreach corner {SS FF} {
   # read each path before the next search, which frees it
-  set setup [find_timing_paths -corner $corner -path_delay max -sort_by_slack -group_path_count 1]
+  # Each path group gives one path, sorted by slack, so the first is the worst.
+  set setup [lindex [find_timing_paths -corner $corner -path_delay max -sort_by_slack -group_path_count 1] 0]
   say [format "%s: setup WNS %.1f ps at %s" $corner [get_property $setup slack] [get_full_name [get_property $setup endpoint]]]
-  set hold [find_timing_paths -corner $corner -path_delay min -sort_by_slack -group_path_count 1]
+  set hold [lindex [find_timing_paths -corner $corner -path_delay min -sort_by_slack -group_path_count 1] 0]
   say [format "%s: hold WNS %.1f ps at %s" $corner [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
   report_checks -corner $corner -path_delay max -format end -group_path_count 10 -digits 1
   report_checks -corner $corner -path_delay min -format end -group_path_count 10 -digits 1
