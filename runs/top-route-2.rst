@@ -101,3 +101,16 @@ to reroute (the 3,138 neighbour cells brought most of the 5,356 nets), or
 repairs before the detailed route that leave the ECO nothing to do, such as
 a slew margin at global route like the tile's (the 397 slew misses appeared
 only on the extracted wires).
+
+Final
+=====
+
+From ``reports/final.txt`` (the routed database, no ECO; the first run of
+the stage stopped on a report error, STA-2201, fixed in the script)::
+
+   SS: setup WNS -27.2 ps at gen_tile[15].u_tile/bc_e2_data[30]
+   SS: hold WNS 14.7 ps at u_host/u_axil_regs/s_axil_rdata[6]$_SDFF_PN0_/D
+   FF: setup WNS 180.7 ps at u_datapath/u_input_stage/bc_x_data[17]$_SDFF_PN0_/D
+   FF: hold WNS -9.4 ps at u_datapath/u_input_stage/gen_buffer[0].gen_beat[6].stored[1]$_DFF_P_/SI
+   setup TNS -48.7 ps, hold TNS -57.2 ps
+   own cells 42408 (fill and taps excluded), SLVT 15.7%

@@ -16,10 +16,13 @@ AXI4-Lite registers.
 The design is not signed off. `cfr_tile` was routed, extracted and
 streamed to GDS, and `signoff run signoff/cfr_tile.toml` passed whole
 (SIGNOFF PASS, tile-route-4, on the RTL with the assertion guards). The
-top's first detailed route (top-route-1) was lost with its build machine;
-its rebuild on the tile-route-4 views (top-route-2) reached global route
-with +9.7 ps of setup and -0.6 ps of hold and no overflow, and its
-detailed route, GDS, views and sign-off run are still to come.
+top was rebuilt on the tile-route-4 views and routed to zero router
+violations (top-route-2). On its extracted wires it misses setup by
+27.2 ps at SS and hold by 9.4 ps at FF and has 397 pins over the slew
+limit; its ECO, which repairs them, was stopped because its detailed route
+was on course to take as long as the full route, so the final database
+carries these misses. The top's whole sign-off run, views and own checks
+run on that database.
 
 ![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
 
@@ -32,16 +35,16 @@ estimated parasitics with ideal clocks.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | setup WNS +10.1 ps SS, hold WNS +5.6 ps FF (routed, extracted); signoff setup +13.7 ps, hold +3.0 ps | tile-route-4 |
-| compute clock, top | 1.0 GHz | +9.7 ps, TNS 0 at global route (top-route-2); -41.6 ps, TNS -586.8 ps on the extracted route of the lost top-route-1 | top-route-2, top-route-1 |
+| compute clock, top | 1.0 GHz | -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO); +9.7 ps at global route | top-route-2 |
 | AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
-| hold, top, FF | 0 ps | -0.6 ps, one endpoint, at global route after 124 hold buffers (top-route-2); -39.7 ps on the extracted route of the lost top-route-1 | top-route-2, top-route-1 |
+| hold, top, FF | 0 ps | -9.4 ps, TNS -57.2 ps (routed, extracted, no ECO); -0.6 ps at global route after 124 hold buffers | top-route-2 |
 | register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps (routed, extracted, `make tile-metrics`) | tile-route-4 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-2 |
 | latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-2 |
 | tile utilization | 52% | 52.0% at floorplan, 55.0% placed (tile-place-1), 58.2% routed without fill (`make check-tile-final`) | tile-place-1, tile-route-4 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
 | channels between tiles | at most 10 um | 10.000 um, all 24 | top-place-2 |
-| SLVT share | at most 28% | 4.1% of the routed tile's 49,957 cells (tile-route-4); 17.5% of the top's own, 4.7% in all (placed, top-place-2) | tile-route-4, top-place-2 |
+| SLVT share | at most 28% | 4.1% of the routed tile's 49,957 cells (tile-route-4); 15.7% of the routed top's 42,408 own cells (top-route-2) | tile-route-4, top-route-2 |
 | tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
 | insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | 204.9 to 285.0 ps at SS from the port, skew 63.8 ps rising and 68.6 ps falling (estimated, after the tree; the tree of tile-route-3 is also tile-route-4's) | tile-route-3 |
@@ -64,9 +67,11 @@ Open, with the reason for each in `signoff/pending` and the run records:
 - The counted worst-case latency after a burst restart is 318 cycles
   against the bound of 320, so no pipeline stage can be added without
   starting `bc_x` before the eighth beat (the bench measures 301).
-- The tile is signed off alone (tile-route-4). The top's rebuild
-  (top-route-2) has not reached its GDS, views, sign-off run, flat timing
-  or block insertion yet.
+- The tile is signed off alone (tile-route-4). The routed top
+  (top-route-2) misses setup by 27.2 ps (TNS -48.7 ps) and hold by 9.4 ps
+  (TNS -57.2 ps) and has 397 pins over the slew limit on its extracted
+  wires, because its ECO was left out for time (`TOP_ECO=0`): the ECO's
+  reroute of 5,356 nets ran as slowly as the full detailed route.
 - The spine's registers spread 147 ps at top-route-1's global route, over
   the block skew limit of 100 ps; top-route-2's clock tree estimate spreads
   them 54 ps, not yet measured on its route.
