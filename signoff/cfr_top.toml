@@ -57,3 +57,17 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized in its own clock domain by cfr_reset_sync"
+
+# The interface's AXI4-Lite slave answers OKAY (0) or SLVERR (2) only, so
+# bit 0 of each response is always 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the interface specifies only the OKAY and SLVERR responses, whose bit 0 is 0"
+
+# Registers are 32 bits wide at byte addresses, and the interface ignores
+# address bits 1:0.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the interface addresses 32-bit registers and ignores address bits 1:0"
