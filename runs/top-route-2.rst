@@ -114,3 +114,85 @@ the stage stopped on a report error, STA-2201, fixed in the script)::
    FF: hold WNS -9.4 ps at u_datapath/u_input_stage/gen_buffer[0].gen_beat[6].stored[1]$_DFF_P_/SI
    setup TNS -48.7 ps, hold TNS -57.2 ps
    own cells 42408 (fill and taps excluded), SLVT 15.7%
+
+GDS and views
+=============
+
+``make top-gds TOP_ECO=0`` merged the sixteen tiles' GDS (tile-route-4)
+into ``6_final.gds``. The top's views (LEF and Liberty at SS, TT and FF,
+one session each) were written by ``flow/top/views.tcl`` from the final
+database.
+
+A ``make check-top-final`` issued without ``TOP_ECO=0`` found the ECO
+stage's stamp changed and started the ECO again; it was stopped before it
+wrote anything, and the targets check and the views were then run straight
+from their scripts on the unrepaired final database.
+
+Sign-off
+========
+
+``signoff run signoff/cfr_top.toml --out build/signoff/cfr_top -j 8
+--record`` ran whole on the unrepaired final database. Per check, in the
+order printed (figures from its log)::
+
+   PASS lock, placement, size, design, crossings, grid, parasitics, corners,
+        bench, exceptions, constrained, clocks, sdc, coverage, power,
+        macros, gatesim, routing, mutants, ir, lvs
+   N/A  frozen, rebuilt, antenna (the kit has no antenna rules)
+   FAIL structure   constant outputs s_axil_bresp[0], s_axil_rresp[0];
+                    unread inputs s_axil_awaddr[1:0], s_axil_araddr[1:0]
+   FAIL equiv       macros: 16 of 3,705 macro inputs differ from the
+                    synthesized netlist: every tile's scan_in[0]
+   FAIL electrical  slew: 362 pins over at SS (worst 454 ps, u_turn_e2),
+                    142 at TT, 156 at FF (worst 400 ps, u_rotator, behind
+                    the matrix store's typical-only view); capacitance: one
+                    pin at 23.09 fF against 23.04 fF (input stage)
+   FAIL slack       setup/func/SS -27.2 ps (6 endpoints, TNS -48.7 ps), at
+                    tile 15's bc_e2_data[30] from column 3's bus pipe;
+                    hold/func/FF -7.2 ps (19 endpoints, TNS -50.1 ps),
+                    tile 2's ga_e2_data[21] into column 2's bus pipe;
+                    hold/shift at SS, TT and FF -120.2, -91.3 and -79.8 ps
+                    (3, 6 and 29 endpoints), axil_rst_n into the D inputs
+                    of the host's reset synchronizer and registers, which
+                    test mode drives from the port
+   FAIL rtl         macros: the same 16 tile scan inputs against the RTL;
+                    registers: 18 of 4,854 registers' next states undecided
+                    "with differences elsewhere", all bit 1 of a set index
+                    (bc_x_set, vector_set, history_set, last_set), whose
+                    width is 2 while MATRIX_SETS is 2
+
+The structure failure is answered by two ``[[allow]]`` entries committed
+after this run (the interface specifies only OKAY and SLVERR, and ignores
+address bits 1:0); a run of the structure check alone with them passed
+7 of 7. ``[[inserted]]`` takes port names only: listing the tiles' pins
+there stops the equivalence check ("matches no port of the final
+netlist"), so the rewired tile scan inputs stand as a ``tool:`` row in
+``signoff/pending``, with the scan-shift simulation of the top as the
+stand-in.
+
+Flat timing and block clocks
+============================
+
+``make flat-timing``, both netlists with each tile's SPEF, func mode at SS
+(``build/checks/flat_func_SS.log``)::
+
+   flat: FAIL setup slack: WNS -66.4 ps, TNS -87.8 ps
+   flat:   -66.4 ps  gen_column[3].u_bus_pipe/bc_e2_data[30] -> gen_tile[15].u_tile/e2_data_q[30]/D
+   flat: PASS hold slack: WNS 0.0 ps, TNS 0.0 ps
+   flat: insertion, tiles: 548.7 to 592.7 ps; tiles 9 and 13 reach
+         592.7 and 592.2 ps (FAIL, at most 590 ps), the other 14 pass
+   flat: skew inside each tile: 24.2 ps (PASS, at most 80 ps)
+   flat: FAIL insertion top registers: 562.8 to 658.9 ps
+   flat: FAIL insertion SRAMs (estimate): 574.4 to 629.1 ps
+   flat: FAIL skew block: 110.2 ps (548.7 to 658.9 ps, tiles and top)
+   flat: read ports of every tile: +232.5, +240.9, +209.1, +190.4 ps (PASS)
+   flat: SLVT: tile 4.1%, top 15.7%, design 4.7% of 841,720 cells (PASS)
+
+The tile's pins arrive at 360.6 to 380.6 ps at the tile root buffers. The
+top's own registers run up to 68.9 ps past the bound: the spine's tree is
+slower on its routed wires than its M5 estimate after the clock tree stage
+(553.7 to 608.0 ps there).
+
+``check-top-final`` (``flow/check_targets.tcl`` on the final database)
+passed its 27 items: 24 channels of 9.774 to 10.000 um, 16 tiles in R0,
+4,745 scan flops on 17 chains.
