@@ -196,3 +196,17 @@ slower on its routed wires than its M5 estimate after the clock tree stage
 ``check-top-final`` (``flow/check_targets.tcl`` on the final database)
 passed its 27 items: 24 channels of 9.774 to 10.000 um, 16 tiles in R0,
 4,745 scan flops on 17 chains.
+
+Bad inputs
+==========
+
+``make bad-inputs`` on these databases: the SLVT, tile-SPEF, insertion and
+new utilization cases failed as expected; the channel case missed, because
+``flow/checks/widen_channel.tcl`` looked the tile up by its unescaped name
+and could not move a fixed instance. With both fixed, the channel case was
+run alone (its two commands from ``flow/checks/bad_inputs.sh``)::
+
+   widen: moved gen_tile\[1\].u_tile 1 um east, wrote build/checks/bad/top_channel.odb
+   check: FAIL  channels: 24 channels (24 expected), 8.774 to 10.774 um wide (at most 10.0)
+
+The whole script has not been run again since the fix.
