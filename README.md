@@ -16,13 +16,14 @@ AXI4-Lite registers.
 The design is not signed off. `cfr_tile` was routed, extracted and
 streamed to GDS, and `signoff run signoff/cfr_tile.toml` passed whole
 (SIGNOFF PASS, tile-route-4, on the RTL with the assertion guards). The
-top was rebuilt on the tile-route-4 views and routed to zero router
-violations (top-route-2). On its extracted wires it misses setup by
-27.2 ps at SS and hold by 9.4 ps at FF and has 397 pins over the slew
-limit; its ECO, which repairs them, was stopped because its detailed route
-was on course to take as long as the full route, so the final database
-carries these misses. The top's whole sign-off run, views and own checks
-run on that database.
+top was rebuilt on the tile-route-4 views, routed to zero router
+violations and streamed to GDS with its views (top-route-2), but its ECO
+was left out for time, so the final database carries the route's misses:
+setup -27.2 ps at SS, hold -7.2 ps at FF, 362 pins over the slew limit,
+and hold misses in shift mode from `axil_rst_n`. `signoff run
+signoff/cfr_top.toml` ran whole on it and failed structure, equiv,
+electrical, slack and rtl (each in `signoff/pending`); lvs, ir, routing,
+gatesim, clocks and the rest passed.
 
 ![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
 
@@ -35,9 +36,9 @@ estimated parasitics with ideal clocks.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | setup WNS +10.1 ps SS, hold WNS +5.6 ps FF (routed, extracted); signoff setup +13.7 ps, hold +3.0 ps | tile-route-4 |
-| compute clock, top | 1.0 GHz | -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO); +9.7 ps at global route | top-route-2 |
+| compute clock, top | 1.0 GHz | -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO, tile models); -66.4 ps flat into tile 15's register; +9.7 ps at global route | top-route-2 |
 | AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
-| hold, top, FF | 0 ps | -9.4 ps, TNS -57.2 ps (routed, extracted, no ECO); -0.6 ps at global route after 124 hold buffers | top-route-2 |
+| hold, top, FF | 0 ps | sign-off -7.2 ps (func, 19 endpoints), -79.8 ps (shift, from `axil_rst_n`); flat -30.8 ps (TNS -323.5 ps, `scan_in` into SI pins); -0.6 ps at global route after 124 hold buffers | top-route-2 |
 | register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps (routed, extracted, `make tile-metrics`) | tile-route-4 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-2 |
 | latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-2 |
@@ -47,8 +48,8 @@ estimated parasitics with ideal clocks.
 | SLVT share | at most 28% | 4.1% of the routed tile's 49,957 cells (tile-route-4); 15.7% of the routed top's 42,408 own cells (top-route-2) | tile-route-4, top-route-2 |
 | tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
-| insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | 204.9 to 285.0 ps at SS from the port, skew 63.8 ps rising and 68.6 ps falling (estimated, after the tree; the tree of tile-route-3 is also tile-route-4's) | tile-route-3 |
-| insertion delay, skew, block | 590 ps, 100 ps | not measured on a routed top; after the clock tree, estimated, tile registers 577.1 to 578.7 ps, spine 553.7 to 608.0 ps, host 571.1 to 618.0 ps at SS (top-route-2); at top-route-1's global route the spine spread 147 ps | top-route-2, top-route-1 |
+| insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | flat, routed: 188 to 212 ps inside each tile from its root buffers, skew 24.2 ps in every tile (top-route-2); 204.9 to 285.0 ps from the tile's port and 63.8 / 68.6 ps skew estimated after the tree (tile-route-3) | top-route-2, tile-route-3 |
+| insertion delay, skew, block | 590 ps, 100 ps | flat, SS: tile registers 548.7 to 592.7 ps (tiles 9 and 13 over), top registers 562.8 to 658.9 ps, SRAM clock pins 574.4 to 629.1 ps; block skew 110.2 ps at SS, 110.6 ps at FF (`make flat-timing`) | top-route-2 |
 | static IR drop | 3% (1% tile, 2% top) | not measured | |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-2 |
 
@@ -68,13 +69,22 @@ Open, with the reason for each in `signoff/pending` and the run records:
   against the bound of 320, so no pipeline stage can be added without
   starting `bc_x` before the eighth beat (the bench measures 301).
 - The tile is signed off alone (tile-route-4). The routed top
-  (top-route-2) misses setup by 27.2 ps (TNS -48.7 ps) and hold by 9.4 ps
-  (TNS -57.2 ps) and has 397 pins over the slew limit on its extracted
-  wires, because its ECO was left out for time (`TOP_ECO=0`): the ECO's
-  reroute of 5,356 nets ran as slowly as the full detailed route.
-- The spine's registers spread 147 ps at top-route-1's global route, over
-  the block skew limit of 100 ps; top-route-2's clock tree estimate spreads
-  them 54 ps, not yet measured on its route.
+  (top-route-2) misses setup by 27.2 ps (66.4 ps flat) and hold by 7.2 ps
+  in func mode and 120.2 ps in shift mode, and has 362 pins over the slew
+  limit, because its ECO was left out for time (`TOP_ECO=0`): the ECO's
+  reroute of 5,356 nets ran as slowly as the full detailed route. The
+  flow's hold repair times func mode only, so the shift-mode misses from
+  `axil_rst_n` are not repaired by it at all.
+- `signoff`'s equivalence and RTL checks compare each tile's `scan_in[0]`
+  pin as a functional input, though scan stitching rewires it, and
+  `[[inserted]]` accepts only port names: those items stand as `tool:`
+  rows in `signoff/pending`, and `make scan-top`, which shifts through
+  every chain and tile, stands in for them.
+- 18 registers (bit 1 of the 2-bit set indices, which never leaves 0 with
+  two matrix sets) are undecided in the RTL check.
+- On the routed top the spine's registers reach 658.9 ps at SS, so block
+  skew is 110.2 ps against 100 ps and insertion runs 68.9 ps over 590 ps;
+  tiles 9 and 13 reach 592.7 ps.
 - The tile's ECO would repair setup on placement estimates after any slew
   buffers, not on the extracted wires; in tile-route-4 it found nothing to
   repair.
