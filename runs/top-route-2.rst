@@ -210,3 +210,6 @@ run alone (its two commands from ``flow/checks/bad_inputs.sh``)::
    check: FAIL  channels: 24 channels (24 expected), 8.774 to 10.774 um wide (at most 10.0)
 
 The whole script has not been run again since the fix.
+
+The layout picture (M5 to M7 of the top's GDS, ``flow/picture_gds.py``) is
+``top-route-2.png``.

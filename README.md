@@ -11,7 +11,7 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-![cfr_top placed: 16 tiles over the spine with its seven SRAMs](runs/top-place-2.png)
+![cfr_top routed, M5 to M7 of the GDS: the column buses on M7 over the tiles, the spine along the south edge](runs/top-route-2.png)
 
 The design is not signed off. `cfr_tile` was routed, extracted and
 streamed to GDS, and `signoff run signoff/cfr_tile.toml` passed whole
