@@ -142,11 +142,11 @@ figure does not exist at that stage.
      - tile-route-4
    * - top-route-2
      - ``cfr_top``
-     - global route; detailed route running
-     - +9.7 (global route)
-     - 0.0
-     - -0.6
+     - route, GDS, views, whole sign-off (FAIL), ECO left out
+     - -27.2 (extracted)
+     - -48.7
+     - -7.2 (sign-off, func)
      - 0
-     - \-
-     - 4,899 + 124 hold buffers
+     - 0 (router)
+     - 42,408 own cells
      - top-route-2
