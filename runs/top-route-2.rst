@@ -213,3 +213,29 @@ The whole script has not been run again since the fix.
 
 The layout picture (M5 to M7 of the top's GDS, ``flow/picture_gds.py``) is
 ``top-route-2.png``.
+
+Flat timing, other sessions
+===========================
+
+``make flat-timing``, the other three sessions (``build/checks/``)::
+
+   func-FF:   setup +199.0 ps; FAIL hold -30.8 ps (TNS -323.5 ps), scan_in[7]
+              into an input-stage SI pin; FAIL block skew 110.6 ps (356.0 to
+              466.6 ps); 2 of 107 items failed
+   shift-SS:  FAIL hold -94.5 ps, axil_rst_n into u_axil_reset_sync/capture_n/D
+              (rst_n into u_reset_sync -12.9 ps); 36 of 107 items failed
+   shift-FF:  FAIL hold -63.7 ps, the same path; 35 of 107 items failed
+
+In both shift sessions 1,723 registers of every tile and 2,529 of the
+top's have no rising clock edge: they sit behind clock gates whose test
+input test mode holds at 1, which OpenSTA passes no edge through, so the
+insertion and skew items of those sessions fail on registers the check
+cannot time. That is a weakness of the flat check in shift mode, not a
+figure of the design; sign-off's own shift timing clocks them.
+
+Scan shift
+==========
+
+``make scan-top`` (Verilator, 1,025 s) flushed all 17 chains of the flat
+top with the tile netlist in every tile: 0 misses on every chain
+(chain 16: 291 flops, 10,956 bits checked).
