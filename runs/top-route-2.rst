@@ -239,3 +239,8 @@ Scan shift
 ``make scan-top`` (Verilator, 1,025 s) flushed all 17 chains of the flat
 top with the tile netlist in every tile: 0 misses on every chain
 (chain 16: 291 flops, 10,956 bits checked).
+
+The sign-off run's last checks: drc passed 3 of 3 (549 windows, 6,375 s),
+levels 1 of 1, goals 2 of 2. Verdict::
+
+   SIGNOFF FAIL cfr_top (not signed off): 24 passed; failed: equiv, rtl, structure, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record

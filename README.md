@@ -22,8 +22,8 @@ was left out for time, so the final database carries the route's misses:
 setup -27.2 ps at SS, hold -7.2 ps at FF, 362 pins over the slew limit,
 and hold misses in shift mode from `axil_rst_n`. `signoff run
 signoff/cfr_top.toml` ran whole on it and failed structure, equiv,
-electrical, slack and rtl (each in `signoff/pending`); lvs, ir, routing,
-gatesim, clocks and the rest passed.
+electrical, slack and rtl (each in `signoff/pending`); drc, lvs, ir,
+routing, gatesim, clocks and the rest passed (24 checks).
 
 ![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
 
