@@ -64,6 +64,19 @@ judge [expr {[llength $unannotated] == 0}] parasitics "[llength $unannotated] dr
 # time with the tree built
 set ::clock_tree_built 1
 step "reading $sdc_file with propagated clocks" {read_sdc $sdc_file}
+
+# Shift mode holds scan_en at 1, and OpenSTA passes no rising edge through a
+# clock gate whose test input is held at 1, though the gate passes the clock
+# in shift: 1,723 registers of every tile and 2,529 of the top's had no
+# clock edge in this session (top-route-2). scan_en is set free here, as the
+# flow leaves it, and its own paths are not timed, since it holds still
+# while the chains shift. Every register is then clocked, and the D paths
+# are timed beside the scan paths, a superset of shift's paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  say "shift: scan_en set free so that the clock passes the clock gates; D paths are timed beside the scan paths"
+}
 step "updating timing" {
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

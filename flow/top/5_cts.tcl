@@ -149,19 +149,21 @@ foreach side {0 1} {
   }
 }
 
-# Copy a tile's path for the spine
-# The branch leaves the first trunk buffer and passes buffers of the same
-# kind with the same wire lengths as the path to a tile pin: 120.27 um twice,
-# then 122.05 um. It stops one buffer short of a tile pin, because the
-# spine's own tree, behind its clock gates, is about one buffer deeper than
-# a tile's. It winds through the spine west of the host strip and ends at
-# the middle of the spine, above the host strip.
+# Run the spine's branch to the middle of the spine
+# The branch starts at a buffer of its own beside the clock port, of the
+# kind of the trunk's first buffer, which then drives the H-tree alone: on
+# top-route-2 it drove both, and tiles 9 and 13 came out 2.7 ps over the
+# insertion limit. Two buffers of the same kind follow, 176.31 um and
+# 122.05 um apart, above the host strip, and the last stands at the middle
+# of the spine. The branch is two buffers shorter than a tile's path, and
+# the balance below can only add delay: top-route-2's branch copied a tile's
+# path one buffer short, and its registers came out 0 to 96 ps after the
+# tiles' on the routed wires, with nothing to take that back.
 set spine_points [list \
-  [list [expr {$port_x - 100.0}] [expr {$trunk_y + $leg - 100.0}]] \
-  [list [expr {$port_x - 100.0 - $leg}] [expr {$trunk_y + $leg - 100.0}]] \
   [list [expr {$port_x - 100.0 - $leg + 92.05}] [expr {$trunk_y + $leg - 70.0}]] \
   [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05}] [expr {$trunk_y + $leg - 70.0}]]]
-set spine_net $trunk_net
+set spine_net [add_clock_buffer clk_spine_0 [expr {$port_x - 2.0}] $trunk_y $port_net]
+lappend tree_nets $spine_net
 set index 1
 foreach point $spine_points {
   lassign $point x y
@@ -175,8 +177,40 @@ foreach iterm $spine_sinks {
 }
 $spine_net setSigType CLOCK
 
+# Give the spine's clock gates a tree of their own
+# Left among the registers, the input stage's 16 beat gates shared one leaf
+# buffer at the far end of a 69 ps wire, and with the gate and two levels
+# of buffers behind it their registers came out 96 ps after the ungated
+# ones (top-route-2). On a branch of their own from the spine's root, the
+# gates are clocked about two levels earlier than the registers, so that
+# the registers behind them arrive with the rest; the gates are then
+# moved along the tree by their registers' arrival below.
+set gate_sinks {}
+set gate_x 0.0
+set gate_y 0.0
+foreach iterm $spine_sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_sinks $iterm
+    lassign [$inst getLocation] x y
+    set gate_x [expr {$gate_x + [microns $x]}]
+    set gate_y [expr {$gate_y + [microns $y]}]
+  }
+}
+if {[llength $gate_sinks] == 0} {
+  error "cts: no clock gate on the spine"
+}
+set gate_x [expr {$gate_x / [llength $gate_sinks]}]
+set gate_y [expr {$gate_y / [llength $gate_sinks]}]
+set gate_net [add_clock_buffer clk_spine_gates $gate_x $gate_y $spine_net]
+foreach iterm $gate_sinks {
+  $iterm disconnect
+  $iterm connect $gate_net
+}
+puts [format "cts: %d spine clock gates on their own branch from %.2f %.2f" [llength $gate_sinks] $gate_x $gate_y]
+
 # Run the host clock beside the spine branch
-# Its first buffer sits at its port and the next five beside the spine
+# Its first buffer sits at its port and the next two beside the spine
 # branch's buffers, so both clocks reach the spine through the same cells
 # and wires and track each other across corners.
 set host_port [$block findBTerm axil_clk]
@@ -228,7 +262,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set clk_nets [list [$spine_net getName] [$host_net getName]]
+set clk_nets [list [$spine_net getName] [$gate_net getName] [$host_net getName]]
 foreach net $gated_nets {
   lappend clk_nets [$net getName]
 }
@@ -322,10 +356,22 @@ proc tile_insertion {corner} {
 }
 
 # Rising arrivals in ps at a set of pins for one clock and corner
+# At SS the late arrival is read, with the SDC's derates, as the flat check
+# judges insertion and skew by it: the mean of early and late, read before,
+# put the registers behind the input stage's beat gates 45 ps earlier than
+# their late arrival and left them 96 ps after the ungated registers on the
+# routed wires (top-route-2). FF is reported as the mean of both.
 proc arrivals {pins clock corner} {
   sta::worst_slack_cmd max
   set found_all {}
   foreach pin $pins {
+    if {$corner eq "SS"} {
+      set value [get_property $pin arrival_max_rise]
+      if {[string is double -strict $value] && $value < 1e6 && $value > -1e6} {
+        lappend found_all $value
+      }
+      continue
+    }
     set vertex [lindex [$pin vertices] 0]
     set found [::clock_arrival::at_vertex $vertex rise 1]
     if {[dict exists $found $clock $corner]} {
@@ -362,13 +408,16 @@ proc report_arrivals {corner} {
 }
 
 # Delay a tree's root by one buffer
-# The buffer goes beside the root's first load and takes all its loads.
+# The buffer goes beside the net's driver and takes all its loads, so the
+# wires stay as they were. Beside the first load, which on the spine's root
+# net is the clock gates' branch buffer 120 um away, a second buffer added
+# 115 ps where the first had added 53.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc delay_root {net name} {
   global block delay_master
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set inst [odb::dbInst_create $block $delay_master $name]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  lassign [[net_driver $net] getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output_net [odb::dbNet_create $block ${name}_out]
@@ -385,8 +434,9 @@ proc delay_root {net name} {
 # Move each clock gate to the tree level that suits its subtree
 # The builder balances every gate's subtree against the deepest one, so the
 # registers behind a small gate arrive up to 100 ps before the others. Each
-# gate is moved to the net, within 80 um, whose arrival brings the mean of
-# its own registers to the mean of the ungated registers of its clock. The
+# gate is moved to the net, within reach, whose arrival brings the mean of
+# its own registers to the mean of the ungated registers of its clock, plus
+# an offset. The
 # wire to the new net is taken as 0.15 ps a micron. The gate takes the
 # latest net that does not overshoot, and buffers after it make up the rest.
 proc tree_nets {root} {
@@ -418,7 +468,8 @@ proc net_registers {net} {
   return $pins
 }
 
-proc rehang_gates {root clock corner} {
+set ::gate_delays 0
+proc rehang_gates {root clock corner reach offset} {
   global dbu
   set added 0
   set nets [tree_nets $root]
@@ -445,14 +496,14 @@ proc rehang_gates {root clock corner} {
       lappend gated {*}[net_registers $net]
     }
     set gate_arrival [mean_arrival [list [get_pins [$gate getName]/CLK]] $clock $corner]
-    set target [expr {$gate_arrival + $reference - [mean_arrival $gated $clock $corner]}]
+    set target [expr {$gate_arrival + $reference + $offset - [mean_arrival $gated $clock $corner]}]
     lassign [$gate getLocation] gate_x gate_y
     set best {}
     set best_error {}
     foreach entry $driver_arrivals {
       lassign $entry net arrival x y
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-      if {$distance > 80.0} {
+      if {$distance > $reach} {
         continue
       }
       set estimate [expr {$arrival + 0.15 * $distance}]
@@ -465,7 +516,7 @@ proc rehang_gates {root clock corner} {
       }
     }
     if {$best eq {}} {
-      puts "cts: no tree net within 80 um of [$gate getName]"
+      puts "cts: no tree net within $reach um of [$gate getName]"
       continue
     }
     set clock_iterm [$gate findITerm CLK]
@@ -476,16 +527,99 @@ proc rehang_gates {root clock corner} {
     set count [expr {int(floor($best_error / 25.0 + 0.5))}]
     set gated_net [[$gate findITerm GCLK] getNet]
     for {set i 0} {$i < $count} {incr i} {
-      set gated_net [delay_root $gated_net [string map {/ _ \\ {} [ {} ] {}} [$gate getName]]_delay_$i]
+      set gated_net [delay_root $gated_net [string map {/ _ \\ {} [ {} ] {}} [$gate getName]]_delay_[incr ::gate_delays]]
     }
     incr added $count
   }
   estimate_parasitics -placement
-  puts [format "cts: %d gates of %s moved towards %.1f ps, %d buffers after them" [llength $gates] $clock $reference $added]
+  puts [format "cts: %d gates of %s moved towards %.1f ps, %d buffers after them" [llength $gates] $clock [expr {$reference + $offset}] $added]
 }
 
-rehang_gates $spine_net clk SS
-rehang_gates $host_net axil_clk SS
+# The host's gates stay within 80 um: reaching 150 um put their clock pins
+# at the end of long wires, 349 ps of slew against 320 ps.
+rehang_gates $spine_net clk SS 150.0 0.0
+rehang_gates $host_net axil_clk SS 80.0 0.0
+
+# Bring the spine's leaf nets to one arrival
+# After the gates had moved, the registers of the input stage's beat gates
+# still arrived 60 to 70 ps after the ungated ones at SS (late, estimated),
+# 560 to 630 ps in all: no tree net near enough to them was earlier. Each
+# net that clocks registers of clk is given delay buffers beside its
+# driver, so that the mean of its registers comes up to the latest net's
+# mean as it was before any was added, overshooting by 8 ps at most. The
+# spread is so taken out at the leaves, and the root's balance below sets
+# the level. A buffer is taken as 30 ps at first, and each later pass uses
+# the delay that the last one measured. A target that moved with the
+# latest net after each pass overshot pass by pass: 1,341 buffers in three.
+# Aiming the gated registers 30 ps after the rest, with the third quartile
+# of the ungated nets as the target, left the spine at 513 to 633 ps and
+# setup at -142 ps after repair, since the beat gates found no earlier net.
+proc leaf_means {clock corner} {
+  set groups [dict create]
+  foreach pin [register_clock_pins $clock] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set means [dict create]
+  dict for {name pins} $groups {
+    dict set means $name [list [mean_arrival $pins $clock $corner] $pins]
+  }
+  return $means
+}
+
+proc equalize_leaves {clock corner passes} {
+  set step 30.0
+  set added_total 0
+  set target {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set means [leaf_means $clock $corner]
+    set values [lmap entry [dict values $means] {lindex $entry 0}]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    if {$target eq {}} {
+      set target $latest
+    }
+    puts [format "cts: pass %d, %d leaf nets of %s, register means %.1f to %.1f ps, target %.1f ps" \
+      $pass [dict size $means] $clock $earliest $latest $target]
+    set added {}
+    dict for {name entry} $means {
+      lassign $entry mean pins
+      set count [expr {int(floor(($target - $mean + 8.0) / $step))}]
+      if {$count <= 0} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets $name]]
+      for {set i 0} {$i < $count} {incr i} {
+        set net [delay_root $net leaf_delay_[incr ::leaf_delays]]
+      }
+      dict set added $name [list $count $mean $pins]
+      incr added_total $count
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    # measure one buffer's delay from the nets just delayed
+    set gained 0.0
+    set buffers 0
+    dict for {name entry} $added {
+      lassign $entry count old pins
+      set gained [expr {$gained + [mean_arrival $pins $clock $corner] - $old}]
+      incr buffers $count
+    }
+    if {$buffers > 0 && $gained > 0} {
+      set step [expr {$gained / $buffers}]
+    }
+    puts [format "cts: pass %d, %d delay buffers on %d leaf nets, %.1f ps a buffer" $pass $buffers [dict size $added] $step]
+  }
+  puts "cts: $added_total leaf delay buffers on $clock"
+}
+set ::leaf_delays 0
+equalize_leaves clk SS 3
 
 # Split the top's registers by clock
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cfr_tile"] -filter "name == clk"]
@@ -505,20 +639,29 @@ foreach pin [register_clock_pins clk] {
 puts "cts: [llength $spine_pins] spine registers, [llength $host_pins] host registers"
 
 # Balance the spine to the tiles and the host clock to the spine at SS
-# Each root gets a chain of buffers. The first pass adds one buffer to
-# measure its delay, and each later pass adds as many as the gap holds.
+# The spine's mean goes to the tiles' mean, unless its latest register
+# would then pass 575 ps: the specification's 590 ps bounds every
+# register of clk, and the routed wires came out up to 17 ps later than
+# this stage's estimate for the spine (top-route-2). Each root gets a chain
+# of buffers, as many as the gap holds at the last measured delay of one,
+# 50 ps at first. A buffer added whenever the gap was over 8 ps overshot
+# by 46 ps on a 10 ps gap.
+proc spine_target {tiles spine} {
+  global spine_pins
+  set latest [tcl::mathfunc::max {*}[arrivals $spine_pins clk SS]]
+  set target [expr {min($tiles, 575.0 - ($latest - $spine))}]
+  puts [format "cts: spine mean %.1f ps, latest %.1f ps, target mean %.1f ps" $spine $latest $target]
+  return $target
+}
 set roots [dict create spine $spine_net host $host_net]
-set stage_delay [dict create spine 1e9 host 1e9]
+set stage_delay [dict create spine 50.0 host 50.0]
 set added [dict create spine 0 host 0]
 lassign [report_arrivals SS] tiles spine host
 for {set pass 0} {$pass < 8} {incr pass} {
-  set gaps [dict create spine [expr {$tiles - $spine}] host [expr {$spine - $host}]]
+  set gaps [dict create spine [expr {[spine_target $tiles $spine] - $spine}] host [expr {$spine - $host}]]
   set counts {}
   dict for {tree gap} $gaps {
     set count [expr {max(0, int(floor($gap / [dict get $stage_delay $tree] + 0.5)))}]
-    if {$gap > 8.0 && $count == 0} {
-      set count 1
-    }
     dict set counts $tree $count
     for {set i 0} {$i < $count} {incr i} {
       set name [expr {$tree eq "spine" ? "clk_spine_delay" : "axil_clk_delay"}]_[dict get $added $tree]

@@ -58,6 +58,76 @@ if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
   exit
 }
 
+# mend setup alone by threshold-voltage swaps
+# ASAP7's L, R and SL cells of one function and drive share their outline
+# and pin shapes, so a swap needs no new wire and no legalization: only the
+# GDS changes. When setup is the only miss, the cells of the failing paths
+# are moved one flavour faster (R to L, L to SL), a round at a time, and
+# the database is written unrerouted if setup then passes with hold, slew
+# and capacitance still clean; otherwise the full repair below follows. Clock-tree cells, registers and clock gates
+# keep their flavour.
+proc faster_flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+    return [expr {$flavour eq "R" ? "${base}L" : "${base}SL"}]
+  }
+  return ""
+}
+
+proc swap_setup_paths {rounds} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -corner SS -path_delay max -sort_by_slack \
+      -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDF|ICG|DFF|DHL|DLL)} $master] || [regexp {^clk|^clkbuf} [get_full_name $cell]]} {
+          continue
+        }
+        if {[faster_flavour $master] ne ""} {
+          dict set cells [get_full_name $cell] $master
+        }
+      }
+    }
+    if {[dict size $cells] == 0} {
+      puts "eco: no cell left to swap on [llength $paths] failing paths"
+      break
+    }
+    dict for {name master} $cells {
+      replace_cell [get_cells $name] [faster_flavour $master]
+      incr swapped
+    }
+    puts "eco: swap round $round, [llength $paths] failing endpoints, [dict size $cells] cells one flavour faster"
+  }
+  return $swapped
+}
+
+if {$setup_misses > 0 && $hold_misses + $slew_misses + $cap_misses == 0} {
+  set swapped [swap_setup_paths 6]
+  set setup_left [sta::endpoint_violation_count max]
+  set hold_left [sta::endpoint_violation_count min]
+  set slew_left [sta::max_slew_violation_count]
+  set cap_left [sta::max_capacitance_violation_count]
+  puts "eco: after $swapped swaps, $setup_left setup, $hold_left hold, $slew_left slew and $cap_left capacitance violations"
+  eco_report "after threshold-voltage swaps"
+  if {$setup_left + $hold_left + $slew_left + $cap_left == 0} {
+    write_db $top_build/6_3_eco.odb
+    puts "eco: wrote $top_build/6_3_eco.odb with $swapped threshold-voltage swaps and no new wire"
+    exit
+  }
+  # The swaps stay, and the full repair below takes the rest.
+  puts "eco: threshold-voltage swaps left violations, so the full repair runs"
+}
+
 # note every cell's master and place
 set block [ord::get_db_block]
 set before {}
