@@ -150,3 +150,13 @@ figure does not exist at that stage.
      - 0 (router)
      - 42,408 own cells
      - top-route-2
+   * - top-route-3
+     - ``cfr_top``
+     - global route (clock trees rebuilt); detailed route not run
+     - +1.5 (global route)
+     - 0.0
+     - -11.7
+     - 0
+     - \-
+     - \-
+     - top-route-3

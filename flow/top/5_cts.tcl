@@ -727,5 +727,104 @@ report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
 
+# Shift-mode hold on the reset bypass
+# In test mode each reset synchronizer passes its reset port straight to the
+# registers, and shift mode gives the port no hold exception: on top-route-2
+# shift hold was -120.2 ps at SS and -79.8 ps at FF from axil_rst_n into the
+# D inputs of the host's reset synchronizer and registers, which func-mode
+# repair never sees. The func constraints stay loaded, and test mode's
+# differences are laid over them for the measure: test mode held at 1, the
+# reset ports' hold exceptions lifted and their shift input delays set.
+# Scan enable stays free, as the flow leaves it, since OpenSTA passes no
+# rising edge through a clock gate whose test input is held at 1 and would
+# leave the gated registers out. A chain of buffers then goes between each
+# reset port and its loads. In func mode those loads are the first
+# stage of the synchronizer alone, on an asynchronous path under
+# set_max_delay, so only test mode's timing changes. Each round adds as
+# many buffers as the deficit holds at 12 ps each, until the worst hold from
+# the port is 8 ps over the limit at SS and FF. It runs last in the clock
+# tree stage, on placement parasitics, so that global route routes the
+# chains with the rest.
+# the loads of a port's own net, often its input buffer alone
+proc port_loads {port} {
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+proc port_hold_slack {port} {
+  set worst 1e9
+  foreach corner {SS FF} {
+    set paths [find_timing_paths -corner $corner -path_delay min -from [get_ports $port] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+proc mend_shift_hold {} {
+  global top_root
+  set_case_analysis 1 [get_ports test_mode]
+  unset_path_exceptions -hold -from [get_ports rst_n]
+  unset_path_exceptions -hold -from [get_ports axil_rst_n]
+  set compute [at_mean_arrival clk]
+  set host [at_mean_arrival axil_clk]
+  set_input_delay {*}$compute -max 500 [get_ports rst_n]
+  set_input_delay {*}$compute -min 0 [get_ports rst_n]
+  set_input_delay {*}$host -max 1100 [get_ports axil_rst_n]
+  set_input_delay {*}$host -min 0 [get_ports axil_rst_n]
+  foreach port {rst_n axil_rst_n} {
+    set loads [port_loads $port]
+    if {[llength $loads] == 0} {
+      error "hold: $port drives nothing"
+    }
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+      estimate_parasitics -placement
+      set slack [port_hold_slack $port]
+      if {$slack >= 1e9} {
+        error "hold: no hold path from $port in test mode"
+      }
+      puts [format "hold: shift mode, worst hold from %s %.1f ps after %d bypass buffers" $port $slack $added]
+      if {$slack >= 8.0} {
+        break
+      }
+      set count [expr {max(1, int(ceil((8.0 - $slack) / 12.0)))}]
+      set x 0
+      set y 0
+      foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set x [ord::dbu_to_microns [expr {$x / [llength $loads]}]]
+      set y [ord::dbu_to_microns [expr {$y / [llength $loads]}]]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+          -buffer_name ${port}_bypass_$added -net_name ${port}_bypass_${added}_net
+        incr added
+      }
+    }
+    if {$slack < 8.0} {
+      puts [format "hold: shift mode, %s still %.1f ps after %d bypass buffers" $port $slack $added]
+    }
+  }
+  # The constraints are left in test mode: the stage writes its database
+  # next and ends. Putting func's settings back (test mode at 0, the
+  # reset ports false again) stopped the global route stage twice with a
+  # Tcl list error, which this procedure alone on the same database did
+  # not give.
+}
+
+mend_shift_hold
+detailed_placement
+check_placement -verbose
+
 write_db $top_build/5_cts.odb
 puts "cts: wrote $top_build/5_cts.odb"

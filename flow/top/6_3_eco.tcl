@@ -111,6 +111,64 @@ proc swap_setup_paths {rounds} {
   return $swapped
 }
 
+# Drivers of nets over the slew limit are moved one flavour faster too,
+# a round at a time. repair_design leaves clock nets alone, and the host
+# clock's root delay buffers (BUFx4) drove its clock gates at 349 ps after
+# the clock tree stage.
+proc swap_slew_drivers {rounds} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers {}
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set names [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+    if {[llength $names] == 0 && [sta::max_slew_violation_count] > 0} {
+      error "eco: no slew violator read from the report"
+    }
+    foreach {line name} $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        regsub -all {([][])} $name {\\\1} escaped
+        set pin [get_pins -quiet $escaped]
+      }
+      if {$pin eq ""} {
+        error "eco: slew violator $name not found"
+      }
+      foreach pin $pin {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          set cell [get_cells -of_objects $driver]
+          set master [get_property $cell ref_name]
+          if {[faster_flavour $master] ne ""} {
+            dict set drivers [get_full_name $cell] $master
+          }
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {name master} $drivers {
+      replace_cell [get_cells $name] [faster_flavour $master]
+      incr swapped
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers one flavour faster"
+  }
+  return $swapped
+}
+
+if {$slew_misses > 0} {
+  set swapped [swap_slew_drivers 2]
+  set slew_misses [sta::max_slew_violation_count]
+  set setup_misses [sta::endpoint_violation_count max]
+  set hold_misses [sta::endpoint_violation_count min]
+  puts "eco: after $swapped driver swaps, $setup_misses setup, $hold_misses hold, $slew_misses slew violations"
+}
+
 if {$setup_misses > 0 && $hold_misses + $slew_misses + $cap_misses == 0} {
   set swapped [swap_setup_paths 6]
   set setup_left [sta::endpoint_violation_count max]
@@ -126,6 +184,12 @@ if {$setup_misses > 0 && $hold_misses + $slew_misses + $cap_misses == 0} {
   }
   # The swaps stay, and the full repair below takes the rest.
   puts "eco: threshold-voltage swaps left violations, so the full repair runs"
+}
+
+if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
+  write_db $top_build/6_3_eco.odb
+  puts "eco: wrote $top_build/6_3_eco.odb with threshold-voltage swaps alone and no new wire"
+  exit
 }
 
 # note every cell's master and place
