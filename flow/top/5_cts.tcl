@@ -412,11 +412,19 @@ proc report_arrivals {corner} {
 # wires stay as they were. Beside the first load, which on the spine's root
 # net is the clock gates' branch buffer 120 um away, a second buffer added
 # 115 ps where the first had added 53.
+# A leaf net's delay buffer drives a few microns of wire and is a BUFx4.
+# A root's last delay buffer drives the long wire to its tree, where a BUFx4
+# gave 381 ps of slew at the host tree's first buffer (top-route-3, global
+# route), so the roots take the designed buffers' BUFx12f.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-proc delay_root {net name} {
+set root_delay_master [[ord::get_db] findMaster $clock_buffer]
+proc delay_root {net name {master ""}} {
   global block delay_master
+  if {$master eq ""} {
+    set master $delay_master
+  }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set inst [odb::dbInst_create $block $delay_master $name]
+  set inst [odb::dbInst_create $block $master $name]
   lassign [[net_driver $net] getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -644,7 +652,7 @@ puts "cts: [llength $spine_pins] spine registers, [llength $host_pins] host regi
 # register of clk, and the routed wires came out up to 17 ps later than
 # this stage's estimate for the spine (top-route-2). Each root gets a chain
 # of buffers, as many as the gap holds at the last measured delay of one,
-# 50 ps at first. A buffer added whenever the gap was over 8 ps overshot
+# 30 ps at first (a BUFx12f with one short load). A buffer added whenever the gap was over 8 ps overshot
 # by 46 ps on a 10 ps gap.
 proc spine_target {tiles spine} {
   global spine_pins
@@ -654,7 +662,7 @@ proc spine_target {tiles spine} {
   return $target
 }
 set roots [dict create spine $spine_net host $host_net]
-set stage_delay [dict create spine 50.0 host 50.0]
+set stage_delay [dict create spine 30.0 host 30.0]
 set added [dict create spine 0 host 0]
 lassign [report_arrivals SS] tiles spine host
 for {set pass 0} {$pass < 8} {incr pass} {
@@ -665,7 +673,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
     dict set counts $tree $count
     for {set i 0} {$i < $count} {incr i} {
       set name [expr {$tree eq "spine" ? "clk_spine_delay" : "axil_clk_delay"}]_[dict get $added $tree]
-      dict set roots $tree [delay_root [dict get $roots $tree] $name]
+      dict set roots $tree [delay_root [dict get $roots $tree] $name $::root_delay_master]
       dict incr added $tree
     }
   }

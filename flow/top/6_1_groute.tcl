@@ -73,6 +73,19 @@ detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_repaired.rpt
 
+# mend hold again on the repaired global route, with the routed wires' margin
+# The first pass reads the estimates of the incremental route, and after
+# its end the delay line SRAMs' data pins were at -11.7 ps again
+# (top-route-3). On top-route-2 the worst hold slack fell by 8.8 ps from
+# global route (-0.6 ps) to the extracted wires (-9.4 ps), so this pass
+# mends every endpoint under 10 ps, with the same setup room.
+estimate_parasitics -global_routing
+global_route -start_incremental
+mend_hold groute_hold_final 3 10.0 30.0
+detailed_placement -max_displacement {100 100}
+check_placement -verbose
+global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_final.rpt
+
 # report timing after global route
 estimate_parasitics -global_routing
 foreach corner {SS FF} {

@@ -12,6 +12,10 @@ if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
   exit
 }
 
+# TOP_ECO = swap makes only the threshold-voltage swaps below, which need
+# no new wire, and writes the database with whatever misses they leave
+set swap_only [expr {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "swap"}]
+
 read_db $top_build/6_route.odb
 read_top_liberty {SS FF}
 set ::clock_tree_built 1
@@ -169,7 +173,7 @@ if {$slew_misses > 0} {
   puts "eco: after $swapped driver swaps, $setup_misses setup, $hold_misses hold, $slew_misses slew violations"
 }
 
-if {$setup_misses > 0 && $hold_misses + $slew_misses + $cap_misses == 0} {
+if {$setup_misses > 0 && ($swap_only || $hold_misses + $slew_misses + $cap_misses == 0)} {
   set swapped [swap_setup_paths 6]
   set setup_left [sta::endpoint_violation_count max]
   set hold_left [sta::endpoint_violation_count min]
@@ -177,7 +181,7 @@ if {$setup_misses > 0 && $hold_misses + $slew_misses + $cap_misses == 0} {
   set cap_left [sta::max_capacitance_violation_count]
   puts "eco: after $swapped swaps, $setup_left setup, $hold_left hold, $slew_left slew and $cap_left capacitance violations"
   eco_report "after threshold-voltage swaps"
-  if {$setup_left + $hold_left + $slew_left + $cap_left == 0} {
+  if {$swap_only || $setup_left + $hold_left + $slew_left + $cap_left == 0} {
     write_db $top_build/6_3_eco.odb
     puts "eco: wrote $top_build/6_3_eco.odb with $swapped threshold-voltage swaps and no new wire"
     exit
@@ -186,7 +190,8 @@ if {$setup_misses > 0 && $hold_misses + $slew_misses + $cap_misses == 0} {
   puts "eco: threshold-voltage swaps left violations, so the full repair runs"
 }
 
-if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
+if {$swap_only || $setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
+  eco_report "after threshold-voltage swaps"
   write_db $top_build/6_3_eco.odb
   puts "eco: wrote $top_build/6_3_eco.odb with threshold-voltage swaps alone and no new wire"
   exit

@@ -141,7 +141,9 @@ $(TOP)/6_route.spef: $(TOP)/6_route.odb flow/tile/extract.tcl
 # TOP_ECO = 0 passes the routed database through this stage unrepaired.
 # It served a first whole sign-off run of the routed top (top-route-2),
 # whose ECO detailed route would not have ended in time; the ECO is the
-# default, and the setting is part of the stage's stamp.
+# default, and the setting is part of the stage's stamp. TOP_ECO = swap
+# makes only the threshold-voltage swaps, which need no new wire, and
+# passes on what they leave.
 TOP_ECO ?= 1
 
 $(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE

@@ -53,7 +53,7 @@ estimated parasitics with ideal clocks.
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
 | insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | flat, routed: 188 to 212 ps inside each tile from its root buffers, skew 24.2 ps in every tile (top-route-2); 204.9 to 285.0 ps from the tile's port and 63.8 / 68.6 ps skew estimated after the tree (tile-route-3) | top-route-2, tile-route-3 |
 | insertion delay, skew, block | 590 ps, 100 ps | flat, SS: tile registers 548.7 to 592.7 ps (tiles 9 and 13 over), top registers 562.8 to 658.9 ps, SRAM clock pins 574.4 to 629.1 ps; block skew 110.2 ps at SS, 110.6 ps at FF (`make flat-timing`) (top-route-2); estimated at global route with the rebuilt clock trees: top registers 515.9 to 592.4 ps, tile clock pins 380.2 to 393.9 ps, not routed (top-route-3) | top-route-2, top-route-3 |
-| static IR drop | 3% (1% tile, 2% top) | not measured | |
+| static IR drop | 3% (1% tile, 2% top) | tile 0.22% VSS, 0.18% VDD (1.52 mV), fed at its 21 M5 pin shapes (tile-route-4 sign-off `ir`); top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10), fed at its 23 M7 pin shapes (top-route-2 sign-off `ir`); no bump map, so the sources are the pin shapes | tile-route-4, top-route-2 |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-2 |
 
 ## What is closed and what is open
