@@ -138,13 +138,14 @@ top-eco: $(TOP)/6_3_eco.odb
 $(TOP)/6_route.spef: $(TOP)/6_route.odb flow/tile/extract.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_route_extract.log
 
-# TOP_ECO = 0 passes the routed database through this stage unrepaired.
-# It served a first whole sign-off run of the routed top (top-route-2),
-# whose ECO detailed route would not have ended in time; the ECO is the
-# default, and the setting is part of the stage's stamp. TOP_ECO = swap
-# makes only the threshold-voltage swaps, which need no new wire, and
-# passes on what they leave.
-TOP_ECO ?= 1
+# TOP_ECO chooses what this stage does, and is part of its stamp:
+#   swap (the default) makes only threshold-voltage swaps, which need no new
+#        wire, and passes on whatever misses they leave (top-route-4);
+#   1    adds the full repair (buffers, resizing, hold buffers) and reroutes
+#        the nets that it touches; on top-route-2 that reroute ran about as
+#        long as the whole detailed route (2 h 36 min at twelve threads);
+#   0    passes the routed database through unrepaired (top-route-2).
+TOP_ECO ?= swap
 
 $(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp,TOP_ECO=$(TOP_ECO))
