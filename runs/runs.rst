@@ -160,3 +160,13 @@ figure does not exist at that stage.
      - \-
      - \-
      - top-route-3
+   * - top-route-4
+     - ``cfr_top``
+     - detailed route at 356 violations after 4 h, not finished (SRAM channel)
+     - +0.3 (global route)
+     - 0.0
+     - -2.2
+     - 0
+     - 356 (router, not finished)
+     - \-
+     - top-route-4

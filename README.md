@@ -25,21 +25,26 @@ signoff/cfr_top.toml` ran whole on it and failed structure, equiv,
 electrical, slack and rtl (each in `signoff/pending`); drc, lvs, ir,
 routing, gatesim, clocks and the rest passed (24 checks). A third top
 run (top-route-3) rebuilt the clock trees for late arrival and moved slew
-and shift-mode hold repair to global route; it reached global route only,
-so the top's final database is still top-route-2's.
+and shift-mode hold repair to global route, and stopped there. The fourth
+(top-route-4) met setup (+0.3 ps) and nearly hold (-2.2 ps) at global
+route with no overflow, but its detailed route converged too slowly
+(356 violations after twelve iterations, about 4 h) in the channel
+between the delay line's two SRAMs, crowded by hold buffers for their
+inputs, and had not finished when the pass ended; so the top's final
+database is still top-route-2's.
 
 ![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`): top-route-3 from the commit that records it, tile-route-4 from commit `541e1d7`, top-route-2 from `96ec53e`, top-route-1 from `34768b9`, the others from `5018d07`; the RTL differs between them only in simulation-only assertion guards.
+Figures come from the runs named (records in `runs/`): top-route-3 and top-route-4 from the commits that record them, tile-route-4 from commit `541e1d7`, top-route-2 from `96ec53e`, top-route-1 from `34768b9`, the others from `5018d07`; the RTL differs between them only in simulation-only assertion guards.
 Timing is at SS with 5% OCV and the specification's uncertainty, on
 estimated parasitics with ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | setup WNS +10.1 ps SS, hold WNS +5.6 ps FF (routed, extracted); signoff setup +13.7 ps, hold +3.0 ps | tile-route-4 |
-| compute clock, top | 1.0 GHz | -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO, tile models); -66.4 ps flat into tile 15's register; +9.7 ps at global route (top-route-2); +1.5 ps at global route with the rebuilt clock trees, hold -11.7 ps, 37 pins over the slew limit (top-route-3) | top-route-2, top-route-3 |
+| compute clock, top | 1.0 GHz | -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO, tile models); -66.4 ps flat into tile 15's register; +9.7 ps at global route (top-route-2); +1.5 ps at global route with the rebuilt clock trees, hold -11.7 ps, 37 pins over the slew limit (top-route-3); +0.3 ps at global route, hold -2.2 ps, 4 pins over the slew limit, detailed route at 356 violations after 4 h, not finished (top-route-4) | top-route-2, top-route-3, top-route-4 |
 | AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
 | hold, top, FF | 0 ps | sign-off -7.2 ps (func, 19 endpoints), -79.8 ps (shift, from `axil_rst_n`); flat -30.8 ps (TNS -323.5 ps, `scan_in` into SI pins); -0.6 ps at global route after 124 hold buffers | top-route-2 |
 | register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps (routed, extracted, `make tile-metrics`) | tile-route-4 |
@@ -52,7 +57,7 @@ estimated parasitics with ideal clocks.
 | tile size (estimate) | 28,000 cells | 49,462 cells | tile-synth-1 |
 | top's own logic (estimate) | 13,500 cells | 26,701 cells | top-place-2 |
 | insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | flat, routed: 188 to 212 ps inside each tile from its root buffers, skew 24.2 ps in every tile (top-route-2); 204.9 to 285.0 ps from the tile's port and 63.8 / 68.6 ps skew estimated after the tree (tile-route-3) | top-route-2, tile-route-3 |
-| insertion delay, skew, block | 590 ps, 100 ps | flat, SS: tile registers 548.7 to 592.7 ps (tiles 9 and 13 over), top registers 562.8 to 658.9 ps, SRAM clock pins 574.4 to 629.1 ps; block skew 110.2 ps at SS, 110.6 ps at FF (`make flat-timing`) (top-route-2); estimated at global route with the rebuilt clock trees: top registers 515.9 to 592.4 ps, tile clock pins 380.2 to 393.9 ps, not routed (top-route-3) | top-route-2, top-route-3 |
+| insertion delay, skew, block | 590 ps, 100 ps | flat, SS: tile registers 548.7 to 592.7 ps (tiles 9 and 13 over), top registers 562.8 to 658.9 ps, SRAM clock pins 574.4 to 629.1 ps; block skew 110.2 ps at SS, 110.6 ps at FF (`make flat-timing`) (top-route-2); estimated at global route with the rebuilt clock trees: top registers 515.9 to 592.4 ps, tile clock pins 380.2 to 393.9 ps, not routed (top-route-3); 516.3 to 598.9 ps, tile clock pins 365.7 to 379.5 ps (top-route-4) | top-route-2, top-route-3, top-route-4 |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.22% VSS, 0.18% VDD (1.52 mV), fed at its 21 M5 pin shapes (tile-route-4 sign-off `ir`); top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10), fed at its 23 M7 pin shapes (top-route-2 sign-off `ir`); no bump map, so the sources are the pin shapes | tile-route-4, top-route-2 |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-2 |
 
@@ -76,10 +81,10 @@ Open, with the reason for each in `signoff/pending` and the run records:
   in func mode and 120.2 ps in shift mode, and has 362 pins over the slew
   limit, because its ECO was left out for time (`TOP_ECO=0`): the ECO's
   reroute of 5,356 nets ran as slowly as the full detailed route. The
-  global route stage now repairs slew with a 35% margin and mends
-  shift-mode hold on the reset ports (top-route-3), and the ECO first
-  tries threshold-voltage swaps, which need no new wire; none of this has
-  reached a routed database yet.
+  global route stage now repairs slew with a 35% margin, the clock tree
+  stage mends shift-mode hold on the reset ports (top-route-3), and the
+  ECO makes threshold-voltage swaps alone by default (`TOP_ECO=swap`),
+  which need no new wire; none of this has reached a routed database yet.
 - `signoff`'s equivalence and RTL checks compare each tile's `scan_in[0]`
   pin as a functional input, though scan stitching rewires it, and
   `[[inserted]]` accepts only port names (tried again with signoff 1.6d):
@@ -96,11 +101,18 @@ Open, with the reason for each in `signoff/pending` and the run records:
   input stage's beat-gate groups, on one leaf buffer behind a 69 ps wire.
   top-route-3's clock stage judges late arrivals, gives the gates a branch
   of their own and brings every leaf net to one arrival (560 delay
-  buffers): its estimate puts the spine at 531.1 to 564.4 ps, not yet
-  measured on routed wires. Its beat-gate enables then miss setup (by
-  11.3 ps after global route), and its host root's delay buffers drive
-  the host tree's root at 380 ps of slew; both are listed in
-  `signoff/pending`.
+  buffers): its estimate puts the spine at 531.1 to 564.4 ps, but global
+  route's estimate put it at 516.3 to 598.9 ps (top-route-4), since the
+  leaf nets are padded on placement estimates. Its beat-gate enables miss
+  setup by 82.3 ps after the clock tree stage and are met by global
+  route's repair (+0.3 ps). The host root's delay buffers are now
+  BUFx12f, which cleared the host tree's 380 ps of slew at global route.
+- top-route-4's detailed route converged too slowly (356 violations after
+  twelve iterations, about 4 h) in the 36 um channel between the delay line's two
+  SRAMs, where global route had put about 600 hold buffers for the SRAMs'
+  50 ps input hold. Clocking those SRAMs one clock buffer level earlier
+  took only a tenth of the buffers out of the channel and cost their
+  write data 7.7 ps of setup at global route, so it was not kept.
 - The flat check's shift sessions now leave `scan_en` free, as the flow
   does, since OpenSTA passes no rising edge through a clock gate whose
   test input is held at 1: on top-route-2 every register is then clocked
