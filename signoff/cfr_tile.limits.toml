@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: a 112.05 um square at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12560

@@ -80,3 +80,8 @@ max = 16
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 320
+
+# outline at RTL freeze: the 4 by 4 tile array with 10 um channels over the spine
+[[goal]]
+figure = "die_area_um2"
+max = 269000
