@@ -69,6 +69,7 @@ module cfr_datapath
   logic [1:0]            y1_turn_column;
   logic [1:0]            e2_turn_column;
   logic [1:0]            corr_column;
+  logic                  read_request;
   logic                  output_due;
   logic                  combine_valid;
   logic [3:0]            combine_index;
@@ -147,6 +148,7 @@ module cfr_datapath
     .y1_turn_column (y1_turn_column),
     .e2_turn_column (e2_turn_column),
     .corr_column    (corr_column),
+    .read_request   (read_request),
     .output_due     (output_due),
     .combine_valid  (combine_valid),
     .combine_index  (combine_index),
@@ -238,7 +240,7 @@ module cfr_datapath
     .rst_n        (rst_n),
     .store_write  (store_write),
     .store_vector (launch_vector),
-    .load_read    (output_due),
+    .load_read    (read_request),
     .load_vector  (load_vector)
   );
 

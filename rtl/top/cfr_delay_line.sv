@@ -35,6 +35,7 @@ module cfr_delay_line (
 
   cfr_delay_ram u_ram_low (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (enable),
     .write      (store_write),
     .address    (address),
@@ -44,6 +45,7 @@ module cfr_delay_line (
 
   cfr_delay_ram u_ram_high (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (enable),
     .write      (store_write),
     .address    (address),

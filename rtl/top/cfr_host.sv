@@ -175,6 +175,7 @@ module cfr_host (
 
   cfr_matrix_store u_matrix_store (
     .clk        (clk),
+    .rst_n      (rst_sync_n),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

@@ -42,8 +42,11 @@ module cfr_loader (
   load_phase_t       load_phase;
   logic [3:0]        load_store_set;
   logic [4:0]        read_step;
+  logic              read_issue;
+  logic [4:0]        read_issue_step;
   logic              read_valid;
   logic [4:0]        read_valid_step;
+  logic              host_read_issue;
   logic              host_read_valid;
   logic              apply_active;
   logic [3:0]        apply_step;
@@ -63,17 +66,17 @@ module cfr_loader (
 
   // accept commands
   assign in_flight_by_tag = 4'(set_in_flight);
-  assign load_busy = (load_phase != LOAD_IDLE) | read_valid;
+  assign load_busy = (load_phase != LOAD_IDLE) | read_issue | read_valid;
   assign load_start = load_request & !load_busy;
-  assign apply_start = apply_request & !apply_active & (load_phase != LOAD_COPY);
+  assign apply_start = apply_request & !apply_active & (load_phase != LOAD_COPY) & !read_issue;
   assign copy_start = (load_phase == LOAD_WAIT) & !in_flight_by_tag[load_set] & !apply_active & !apply_start;
   assign load_finish = read_valid & (read_valid_step == 5'd31);
 
   // Hold a host write into the store set being copied until the copy's last read, so that every
   // tile takes its row and its column from the same matrix. Every other host access goes first and
-  // the copy slips by one cycle.
+  // the copy slips by one cycle. The store's input registers delay every access by one cycle, in order.
   assign host_blocked = store_write & (load_phase == LOAD_COPY) & (store_address[7:4] == load_store_set);
-  assign host_grant = store_request & !host_blocked & !host_read_valid;
+  assign host_grant = store_request & !host_blocked & !host_read_issue & !host_read_valid;
   assign copy_grant = (load_phase == LOAD_COPY) & !host_grant;
   assign store_done = store_request & ((host_grant & store_write) | host_read_valid);
 
@@ -96,8 +99,11 @@ module cfr_loader (
       load_store_set <= '0;
       load_set <= '0;
       read_step <= '0;
+      read_issue <= 1'b0;
+      read_issue_step <= '0;
       read_valid <= 1'b0;
       read_valid_step <= '0;
+      host_read_issue <= 1'b0;
       host_read_valid <= 1'b0;
       apply_active <= 1'b1;
       apply_step <= '0;
@@ -132,9 +138,12 @@ module cfr_loader (
       if (copy_grant)
         read_step <= read_step + 5'd1;
 
-      read_valid <= copy_grant;
-      read_valid_step <= read_step;
-      host_read_valid <= host_grant & !store_write;
+      read_issue <= copy_grant;
+      read_issue_step <= read_step;
+      read_valid <= read_issue;
+      read_valid_step <= read_issue_step;
+      host_read_issue <= host_grant & !store_write;
+      host_read_valid <= host_read_issue;
 
       if (apply_start)
         apply_active <= 1'b1;

@@ -1,6 +1,7 @@
 // Matrix store
 module cfr_matrix_store (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic [4:0]   enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -16,6 +17,7 @@ module cfr_matrix_store (
       .we_in   (write),
       .wd_in   (write_data),
       .clk     (clk),
+      .rst_n   (rst_n),
       .ce_in   (enable[w])
     );
   end

@@ -31,6 +31,7 @@ module cfr_slot_sequencer
   output logic [1:0]             e2_turn_column,
 
   output logic [1:0]             corr_column,
+  output logic                   read_request,
   output logic                   output_due,
   output logic                   combine_valid,
   output logic [3:0]             combine_index,
@@ -50,8 +51,8 @@ module cfr_slot_sequencer
   localparam int COMBINE_AT = GA_CORR + 1;
 
   // place the delay line read
-  // The read moves one cycle earlier if it would land on phase 1, where the launched vector is written.
-  localparam int READ_AT = (((COMBINE_AT - 2) % SLOT_CYCLES) == 1) ? COMBINE_AT - 3 : COMBINE_AT - 2;
+  // The read moves one cycle earlier if its request would land on phase 1, where the launched vector is written.
+  localparam int READ_AT = (((COMBINE_AT - 3) % SLOT_CYCLES) == 1) ? COMBINE_AT - 3 : COMBINE_AT - 2;
 
   // keep one history entry per slot
   localparam int DEPTH = (COMBINE_AT + SLOT_CYCLES - 2) / SLOT_CYCLES + 1;
@@ -152,11 +153,15 @@ module cfr_slot_sequencer
   assign combine_index = element_index(phase, 4'(COMBINE_AT));
   assign combine_valid = history_due[history_index(phase, COMBINE_AT)];
 
+  // request the read a cycle ahead of the output
+  // The delay line's input registers add that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_request <= 1'b0;
       output_due <= 1'b0;
     end else begin
-      output_due <= (phase == 4'(READ_AT - 1)) && history_due[(READ_AT - 2) / SLOT_CYCLES];
+      read_request <= (phase == 4'(READ_AT - 2)) && history_due[(READ_AT - 3) / SLOT_CYCLES];
+      output_due <= read_request;
     end
   end
 
