@@ -129,30 +129,7 @@ include tests/checks.mk
 include flow/checks/checks.mk
 
 # hand-off views
-HANDOFF := build/handoff
-TOP_VIEWS := $(TOP)/views/cfr_top.lef $(TOP)/views/cfr_top_SS.lib $(TOP)/views/cfr_top_TT.lib $(TOP)/views/cfr_top_FF.lib
-.PHONY: handoff
-
-$(TOP)/views/cfr_top.lef: $(TOP)/6_final.odb flow/top/views.tcl
-	TOP_VIEW=lef timeout 1800 $(OPENROAD) flow/top/views.tcl 2>&1 | tee $(TOP_LOGS)/views_lef.log
-
-# One session for each corner, or the fast view takes the slow clock-to-output.
-$(TOP)/views/cfr_top_%.lib: $(TOP)/6_final.odb $(TOP_TILE_LIBS) flow/top/views.tcl constraints/cfr_top.func.sdc
-	TOP_VIEW=$* timeout 1800 $(OPENROAD) flow/top/views.tcl 2>&1 | tee $(TOP_LOGS)/views_$*.log
-
-handoff: $(TOP)/6_final.gds $(TOP_VIEWS) $(TILE)/6_final.gds $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
-	@mkdir -p $(HANDOFF)/cfr_tile
-	cp $(TOP)/6_final.gds $(HANDOFF)/cfr_top.gds
-	cp $(TOP_VIEWS) $(HANDOFF)/
-	cp $(TOP)/6_final.v $(HANDOFF)/cfr_top.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/cfr_top.spef
-	cp constraints/cfr_top.func.sdc constraints/cfr_top.shift.sdc $(HANDOFF)/
-	cp $(TILE)/6_final.gds $(HANDOFF)/cfr_tile/cfr_tile.gds
-	cp $(TOP_TILE_LEF) $(TOP_TILE_LIBS) $(HANDOFF)/cfr_tile/
-	cp $(TILE)/6_final.v $(HANDOFF)/cfr_tile/cfr_tile.v
-	cp $(TILE)/6_final.spef $(HANDOFF)/cfr_tile/cfr_tile.spef
-	cp constraints/cfr_tile.func.sdc constraints/cfr_tile.shift.sdc $(HANDOFF)/cfr_tile/
-	@echo "handoff: views in $(HANDOFF)"
+include flow/handoff.mk
 
 # whole sign-off of both levels and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails at the

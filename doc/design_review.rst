@@ -10,6 +10,11 @@ requirements, and are held against the plan in the same way. R17 was found
 while raising the testbench's coverage. Any later change
 to the architecture is reviewed the same way and added here.
 
+Findings C1 to C4 come from the review of the changes made after the first
+routed tops, to the sizes, the SRAM interfaces, the scan ports and the clock
+arrival. C5 and C6 record two of those changes with the failures that led to
+them.
+
 Bench runs are named by their plusarg (``test=...``). Flow runs are named by
 their record in ``runs/``, and a run that has not been made yet by its stage.
 
@@ -124,8 +129,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        included.
      - The spine's area includes these buffers at the SRAM pin edges. The
        SRAMs may be clocked up to 50 ps early where their read paths allow.
-     - hold repair after the top's clock tree insertion and hold at FF in
-       the top's sign-off run, not run yet (hold buffer count)
+       This fix was replaced by C5 after the first routed tops.
+     - see C5
    * - R10
      - low
      - The flops for the filter history, coefficients, retained samples and
@@ -197,3 +202,95 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        command and answers ``SLVERR`` without issuing it.
      - ``test=resets`` (``rst_n`` released 0.3 ns and 1.3 ns after an
        ``axil_clk`` edge with ARM presented, and a write one cycle later)
+   * - C1
+     - low
+     - If the registers that split the clip unit's and the filter's
+       multiplies into byte products were new stages, one more clip stage
+       would take the count to 322 cycles and one more stage in every multiply
+       to 331, against the bound of 320.
+     - None needed. They are stages 1, 5 and 9 of the clip unit's ten and lie
+       within the filter's ten cycles, which the latency table already counts
+       from the RTL (318 at worst). The SRAM input registers leave the table
+       unchanged, because the delay line's read request moves one cycle
+       earlier.
+     - ``test=latency`` (``FIGURE latency_cycles``, 301 in function-2, before
+       the SRAM input registers), and the specification's table recounted
+       after the SRAM interface change
+   * - C2
+     - low
+     - The tile synthesized to 49,462 cells against 28,000, and the top's own
+       logic to 26,701 against 13,500. The byte-product registers explain only
+       1,000 to 2,000 of the tile's extra cells, and the top's growth had no
+       stated cause.
+     - The counts become the planned sizes, with the first estimates and the
+       reason beside them. The register file takes 6,185 cells (7,000
+       estimated), the multiply-accumulators 20,216 (16,000), and the clip
+       unit, filter and control 22,722 (5,000), as R10 foresaw. In the top the
+       512-bit vector buffers of the input and output stages and the column
+       foot registers of every bus take 17,726 cells. No logic is added or
+       removed to move the count.
+     - tile-synth-1 and top-place-2 (cells per unit), in the specification's
+       Tile and Top sections
+   * - C3
+     - medium
+     - The plan still gave a 95 um tile and a 420 by 485 um die. Bus repeaters
+       and the 600 ps tile port budget would then be sized for a column about
+       40 um shorter than built.
+     - The specification gives the built sizes, a 112.05 um tile and a 487.9
+       by 550.5 um die (488.6 by 550.5 um in top-place-2, before the columns
+       were put on the 0.432 um grid), and the longest column bus, about
+       370 um from its foot to the pins of the north row.
+     - ``make flat-timing`` on the next routed top at SS, the column buses
+       into tiles 12 to 15, not run yet. On the unrepaired routed top of
+       top-route-2 it missed setup by 66.4 ps on column 3's ``bc_e2`` bus
+       into tile 15.
+   * - C4
+     - medium
+     - A register at 570 ps at SS arrives at 598.5 ps on the clock that
+       sign-off derates by 5% late, over the 590 ps bound, although the plan
+       counted it 20 ps inside.
+     - The 20 ps margin is taken on the arrival that the flat timing reports,
+       which is the late arrival with the SDC's 5% derate. Delay padding on
+       the spine's leaf nets is judged on global route or extracted
+       parasitics, never on placement estimates alone.
+     - ``make flat-timing`` on the next routed top at SS and FF, not run yet
+       (insertion at every tile and at the top's registers). Its limit is
+       590 ps, so the margin is read from the reported arrival.
+   * - C5
+     - high
+     - The SRAM inputs need 55 ps of hold, and the first routed tops launched
+       them from registers far away in the spine, clocked with the macros.
+       In top-route-4 the clock tree stage added 6,593 hold buffers and global
+       route 1,494 more, 601 of them in the 36 um channel between the delay
+       line's two macros, where the detailed route still had 356 violations
+       after about 4 h. Clocking those macros one buffer level earlier took
+       only 67 buffers out of the channel and left write data 7.7 ps short of
+       setup.
+     - Every SRAM wrapper registers the macro's enables, address and write
+       data in flops placed beside its pins, and the macro's clock pin is
+       taken from an earlier point of the tree, targeted at 70 ps at FF in a
+       window of 39.5 to 100.6 ps. The enables take the synchronous compute
+       reset, so a write held in an input register lands when a compute reset
+       follows. The delay line's read request moves one cycle earlier, and
+       the store's extra read cycle stays in the loader behind its single
+       arbiter.
+     - hold buffer count at the clock tree stage and global route of the next
+       top run, not run yet. ``test=resets`` (each reset alone while an input
+       register holds a store write), ``test=loads``, ``test=latency``
+   * - C6
+     - medium
+     - The top's scan step moved each tile's ``scan_in[0]`` from its
+       ``scan_in`` port onto the top's chain, so the final netlist differed
+       from the RTL at 16 tile pins and equivalence failed on them
+       (top-route-2). Putting each tile first on its chain, as the RTL
+       connects it, left the wire from ``scan_in[15]`` to tile 15 too long
+       for the 1.0 GHz port budget, which applied in ``func``.
+     - Chain ``k`` runs from ``scan_in[k]`` through the first and second
+       chains of tile ``k`` and then the top's own flops of the chain to
+       ``scan_out[k]``. In ``func`` ``scan_en`` is held at 0 by case analysis
+       and the scan data ports carry no function, so setup from ``scan_in``
+       and to ``scan_out`` is a false path there. The scan ports are timed in
+       ``shift`` at 100 MHz.
+     - equivalence and RTL checks of the top's sign-off run, ``make scan-top``
+       (a flush of every chain) and shift-mode timing, on the next routed top,
+       not run yet

@@ -2,13 +2,72 @@
 Hoatzin-CFR integration notes
 =============================
 
-Hoatzin-CFR is a hardened block of 488.6 by 550.5 um (top-place-2) that sits
-between the precoder and digital predistortion of one polarization. A
-dual-polarized 32T32R radio SoC carries two instances, and each instance has
-its own streams, registers and slot strobe. You connect the precoder stream on the west edge,
-the predistortion stream on the east edge and everything else on the south
-edge. The ports and registers are listed in *Hoatzin-CFR interface*, and the
-design and its budgets in *Hoatzin-CFR specification*.
+Hoatzin-CFR is a hardened block of 488.6 by 549.7 um (top-route-2) that sits
+between the precoder and digital predistortion of one polarization. It
+contains 16 copies of the hardened tile ``cfr_tile`` (112.05 um square) in a
+4 by 4 array over a spine along the south edge, and seven SRAMs in the spine.
+You connect the precoder stream on the west edge, the predistortion stream on
+the east edge, and the clocks, resets, AXI4-Lite slave, slot strobe and test
+ports on the south edge. The ports and registers are specified in
+*Hoatzin-CFR interface*, and the design and its budgets in *Hoatzin-CFR
+specification*.
+
+The block is not signed off yet. The figures in these notes name the run that
+measured them, and the items still open are listed at the end.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the final databases of both levels
+into ``build/handoff``. The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+and FF (0.77 V, 0 C) of the ASAP7 PDK.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``cfr_top.gds``
+     - The whole block. The tiles' layout is merged in from the tile's GDS.
+       The kit has no layout for its SRAMs, so each SRAM is an empty cell
+       named after its master (``fakeram_256x64``, ``fakeram7_64x256``), at
+       its place and orientation.
+   * - ``cfr_top.lef``
+     - Abstract with the block's size, its signal pins (west and east on M4,
+       south on M5), its ``VDD`` and ``VSS`` pins on the M7 straps, and an
+       obstruction over every layer from M1 to M7.
+   * - ``cfr_top_SS.lib``, ``cfr_top_TT.lib``, ``cfr_top_FF.lib``
+     - Timing model of the block in ``func`` mode with the port timing, one
+       corner in each file.
+   * - ``cfr_top.v``
+     - Final netlist after scan stitching and routing, with the tiles as
+       ``cfr_tile`` instances.
+   * - ``cfr_top_SS.spef``, ``cfr_top_TT.spef``, ``cfr_top_FF.spef``
+     - Parasitics of the top's own wires.
+   * - ``cfr_top.func.sdc``, ``cfr_top.shift.sdc``
+     - Constraints of the two modes.
+   * - ``cfr_tile/``
+     - The same views of the tile. You need them only to time the block
+       flat, with the tile's netlist and SPEF in every tile.
+
+Note these points about the views:
+
+* The SRAMs have a typical view only (0.7 V, 25 C), which the SS and FF
+  timing reads as it is with a 10% derate. Every figure that rests on an SRAM
+  is an estimate, and the SS and FF models say so in their ``comment``
+  attribute, with the number of port paths that start or end at an SRAM.
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  are the same extraction under each corner's name.
+* Each timing model was written from the ``func`` constraints without
+  ``set_driving_cell``, because the model would otherwise carry the clock
+  port's driver in every arc. Apply your own drivers and loads in the SoC.
+* The SDC files count each port's external delay from the mean arrival of
+  its clock at the block's registers, through ``at_mean_arrival``, a
+  procedure of the sign-off tool (``/opt/signoff/sdc.tcl``). Where that tool
+  is not installed, replace ``[at_mean_arrival clk]`` by ``-clock clk``
+  (and the same for ``axil_clk``) and allow for the insertion delay below,
+  because the budgets start at the registers and not at the port.
 
 Clocks
 ======
@@ -21,33 +80,129 @@ The block takes two clocks:
 You must derive both from one source with their rising edges aligned, so that
 every rising edge of ``axil_clk`` is a rising edge of ``clk``. The block times
 the paths between them as synchronous and has no synchronizer between them.
-The AXI4-Lite ports are timed against ``axil_clk`` as it arrives at the
-block's port, and the AXI4-Lite master must be clocked by the same
-``axil_clk``.
+The AXI4-Lite master must be clocked by the same ``axil_clk``.
 
-The insertion delay of ``clk`` inside the block is at most 590 ps from the port
-at SS and FF, to match the precoder and predistortion blocks. Balance the
-SoC's clock to the three blocks' ports so that their registers see the same
-edge, because the port budgets assume it. The insertion at every tile is not
-measured yet and is listed among the open figures at the end.
+The block is built for an insertion delay of ``clk`` of at most 590 ps from
+the port to any register at SS and FF, and a skew of at most 80 ps within a
+tile and 100 ps across the block. The figures below are the late arrivals of the rising edge
+at the registers, with the 5% late derate of sign-off, counted from the port
+with a ``BUFx4_ASAP7_75t_R`` driving it. The SRAM clock pins are listed apart,
+because the SRAMs are clocked early on purpose to meet their input hold. Tile
+``Tk`` is instance ``gen_tile[k].u_tile``, in row ``k / 4`` and column
+``k mod 4`` from the south-west corner.
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
-high. Chains 0 to 15 are on ``clk`` and chain 16 on ``axil_clk``.
+.. include:: integration_tables.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
+
+Balance the SoC's clock to the three blocks so that the precoder's and
+predistortion's registers see the same edge as this block's registers. The
+port budgets below assume it.
+
+Register file read ports
+========================
+
+Each tile's coefficient register file has four read ports, and a read reaches
+the multiplier's operand register in one cycle. Port 0 serves phase 1, port 1
+phase 2, port 2 phase 3 and port 3 phase 4. The table gives each port's worst
+setup slack at every tile.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin read ports
+   :end-before: .. end read ports
+
+Port budgets
+============
+
+The block was closed with these external delays, counted from the mean arrival
+of the port's clock at the block's registers. The minimum delay is 0 on every
+port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads
+10 fF. The setup uncertainty is 30 ps on ``clk`` and 60 ps on ``axil_clk`` and
+between the two clocks, and the hold uncertainty 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 12 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - precoder stream
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tready``
+     - ``clk``
+     - 400
+     - 400
+   * - predistortion stream
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``
+     - ``clk``
+     - 450
+     - 450
+   * - slot strobe
+     - ``slot_strobe``
+     - ``clk``
+     - 500
+     - 500
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``axil_clk``
+     - 1,100
+     - 1,100
+   * - compute reset
+     - ``rst_n``
+     - ``clk``
+     - 1,000 at most, no hold check
+     - 500
+   * - AXI4-Lite reset
+     - ``axil_rst_n``
+     - ``axil_clk``
+     - 2,000 at most, no hold check
+     - 1,100
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 500, held at 0
+     - 500, held at 1
+   * - compute chains
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - hold only
+     - 500
+   * - AXI4-Lite chain
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``axil_clk``
+     - hold only
+     - 1,100
+
+In ``func`` each reset port is bounded by a maximum delay to the first flop of
+its synchronizer, because it is asynchronous there. The scan data ports carry
+no function while ``scan_en`` is held at 0, so in ``func`` they have no setup
+check and keep their hold check. The clocks run at 100 MHz in ``shift``.
 
 Resets
 ======
 
 ``rst_n`` resets the compute domain and ``axil_rst_n`` the AXI4-Lite domain.
-Both are asynchronous and active low at the ports, and you can assert and
-release each one alone. The block synchronizes each in its own domain, and the
-synchronizers assert and release the reset synchronously, so keep the clock
-running while a reset is asserted. Hold each reset low for at least two
-cycles of its own clock.
+Both are asynchronous and active low at the ports. The block synchronizes each
+in its own domain, and the synchronizer asserts the reset at the second rising
+edge of its clock after the port falls and releases it at the third rising
+edge after the port rises. Keep the clock running while a reset is asserted.
+In ``test_mode`` the ports drive the resets directly.
 
-A compute reset keeps the SRAM contents and the AXI4-Lite registers, but
-clears the loaded matrix sets. The stream then stays closed until you load a
-set again. An AXI4-Lite reset returns the registers to their reset values
-while the stream runs on. In ``test_mode`` the reset ports drive the resets directly.
+You can assert and release each reset alone, and neither creates or repeats a
+command in the other domain. A compute reset alone discards the vectors in
+flight, holds ``s_axis_tready`` and ``m_axis_tvalid`` low, keeps the SRAM
+contents and the AXI4-Lite registers, and clears the loaded matrix sets, so
+the stream stays closed until you load a set again. A command issued during a
+compute reset, or interrupted by one, completes with ``SLVERR``, and reads
+complete as usual. An AXI4-Lite reset alone returns the registers to their
+reset values and holds the AXI4-Lite ready and valid outputs low, while the
+stream runs on with the values the tiles already hold. The full rules, with
+the first access after each reset, are in *Hoatzin-CFR interface*, sections
+Resets at the ports and Requests that meet.
 
 Bring-up
 ========
@@ -74,8 +229,7 @@ armed set is still loading, or with nothing armed, is ignored.
 
 Reload ``THRESHOLD``, ``BOUND`` and ``FILTER_k`` after an AXI4-Lite reset,
 before the next APPLY or compute reset, because either would otherwise copy
-the reset values into the tiles. Change them with APPLY only while the stream
-is idle if bit-exact continuity matters.
+the reset values into the tiles.
 
 Streams
 =======
@@ -83,101 +237,129 @@ Streams
 Both streams are 64-bit AXI4-Stream with 8 beats per vector and ``tlast`` on
 beat 7. The latency from an input beat to the output beat of the same sample is
 at most 320 cycles while the precoder delivers at 61.44 Msps or faster and
-``m_axis_tready`` keeps up.
+``m_axis_tready`` keeps up. The testbench measured 301 cycles and one vector
+every 16.00 cycles in its sustained workload (function-2, on the RTL before
+the SRAM input registers).
 
 * Within a burst, never leave ``s_axis_tvalid`` low for 16 consecutive
   cycles. Such a gap ends the burst, and a vector that is partly received
   then is dropped.
-* Cycles in which the block holds ``s_axis_tready`` low never end a burst.
 * Predistortion must take the vectors at the rate at which the precoder
   delivers them. The output has a buffer of one vector, and a vector that
   finds it full is dropped whole and counted in ``OVERFLOW_COUNT``.
 * A LOAD into the active set closes the input stream for the drain and the
   copy, and the latency bound does not hold across it.
 
+Scan and test mode
+==================
+
+The block is full scan. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` and ``test_mode`` are high. ``scan_en`` also opens every clock
+gate, and ``test_mode`` bypasses the reset synchronizers so that the reset
+ports drive the resets. Hold both at 0 in functional operation.
+
+The block has 17 chains, and no chain crosses a clock domain. Compute chain
+``k`` (0 to 15) starts at ``scan_in[k]`` on the first chain of tile ``k``,
+runs through that tile's second chain and then through the top's own ``clk``
+flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
+``axil_clk`` flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Chains
+     - Contents, in shift order
+     - Length (flops)
+   * - 0 to 15, on ``clk``
+     - tile ``k``'s two chains (2,656 and 2,657 flops), then 278 or 279 of
+       the top's flops
+     - 5,591 or 5,592
+   * - 16, on ``axil_clk``
+     - the AXI4-Lite domain's flops
+     - 291
+
+These lengths come from tile-place-1 and top-place-2. The SRAM input
+registers have since added 898 ``clk`` flops of the top to the compute
+chains, so the final run's scan step gives the new lengths, and ``make
+check-top-final`` reports them.
+
 Power
 =====
 
-The SoC supplies the block from above on the top's M7 straps. The feed points
-are not fixed yet, and the IR drop analysis at sign-off will state them. The
-block's static IR drop is at most 3% of 0.63 V, shared as 2% in the top
-and 1% in each tile, with 4 mW counted for each of the seven SRAMs.
+The SoC supplies the block from above on the top's M7 straps. They run north
+to south over the whole die, 0.544 um wide, with one ``VDD`` and one ``VSS``
+strap every 21.6 um, and each strap is a supply pin of the abstract. Below
+them the top's M6 straps tie into the tiles' M5 straps and into an M5 grid
+over each SRAM, and the spine's cells take their supply through M5 straps
+and the M1 and M2 rails. Each tile's own grid runs from its M5 straps
+(0.12 um wide, one pair every 5.4 um) through M4 straps to the M1 and M2
+rails.
 
-Hand-off views
-==============
-
-The views are not built yet. They follow routing, and the Makefile will
-build them from a clean checkout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Content
-   * - GDS
-     - ``cfr_top`` with the 16 tiles and seven SRAMs
-   * - LEF
-     - abstract of ``cfr_top``, with pins, blockages and the M7 supply straps
-   * - Liberty
-     - timing model of ``cfr_top`` at SS (0.63 V, 100 C) and at FF
-   * - netlist
-     - Verilog of ``cfr_top`` and ``cfr_tile`` after scan insertion and routing
-   * - SPEF
-     - parasitics of ``cfr_top`` and ``cfr_tile`` at each corner
-   * - SDC
-     - constraints of ``cfr_top`` for ``func`` and for ``shift``
-
-Measured figures
-================
-
-These figures come from the runs named, whose records are in ``runs/``. The
-timing figures are after placement, with ideal clocks and estimated
-parasitics.
+The static IR drop analysis fed each level over the whole length of its supply
+pins on their highest layer, with no other source. For the top these are its
+M7 straps, so you must contact every strap of both nets from above, along its
+whole length, or the drop will exceed the figures below. The 3% limit is
+shared as 1% inside a tile and 2% in the top, because the drops of the two
+levels add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 30 20 30 20
 
-   * - Figure
-     - Value
+   * - Level
+     - Limit
+     - Static drop
      - Run
-   * - die size
-     - 488.6 by 550.5 um
-     - top-place-2
-   * - latency, ``FIGURE latency_cycles``
-     - 301 cycles, against 318 at worst by the count in the specification
-     - function-2
-   * - cycles per output vector, ``FIGURE vector_cycles``
-     - 16.00
-     - function-2
-   * - worst slack of register file read ports 0 to 3, placed
-     - +378.4, +373.2, +206.8 and +354.5 ps
-     - tile-place-1
-   * - scan chain lengths
-     - 5,591 or 5,592 flops on chains 0 to 15, 291 on chain 16
-     - top-place-2
+   * - tile, fed at its M5 pins (21 for each net)
+     - 1%
+     - 0.22% VSS, 0.18% VDD
+     - tile-route-4
+   * - top, fed at its M7 straps
+     - 2%
+     - 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10)
+     - top-route-2
+   * - block
+     - 3%
+     - 1.89% at most
+     - both
 
-Figures still open
-==================
+The drop and the power were analyzed at the typical corner (0.7 V), with the
+activity of the testbench's sustained workload. The block draws 329.1 mW
+(top-route-2). That figure counts each tile at 16.6 mW, the power of its own
+sign-off run (tile-route-4), and each of the seven SRAMs at the 4 mW that the
+specification allows for it, since their model is a typical-only stand-in.
+The SRAMs' share and every drop that includes it are therefore estimates.
+The final run's sign-off will give new figures for both levels.
 
-These figures do not exist yet. Each comes from the stage named.
+Two instances in the SoC
+========================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
+A dual-polarized 32T32R panel carries two instances, one for each
+polarization. Each has its own streams, AXI4-Lite slave, registers, matrix
+sets and scan chains, and no signal passes between the two blocks.
 
-   * - Figure
-     - Stage that measures it
-   * - insertion delay at every tile, SS and FF
-     - clock tree insertion of the top
-   * - skew within a tile and across the block
-     - clock tree insertion of each level
-   * - worst slack of each register file read port after routing
-     - routing of the tile
-   * - power and current for the IR analysis
-     - power analysis of the routed design
-   * - static IR drop of each level
-     - sign-off of each level
-   * - supply feed points
-     - sign-off of the top
+* Drive both from the same ``clk`` and ``axil_clk``, balanced so that the
+  registers of both blocks and of the precoder and predistortion see the same
+  edge.
+* Give each AXI4-Lite slave its own 64 KB window, because its addresses are
+  16 bits wide. Both return the same ``ID``, so the address alone tells them
+  apart.
+* Drive ``slot_strobe`` of both from one source if both polarizations must
+  change their matrix at the same vector. The switch takes effect at the first
+  vector whose first beat is accepted in or after the strobe's cycle, so it
+  falls on the same vector of both streams only if their first beats arrive in
+  the same cycle.
+* You can share the resets, or reset each block alone.
+* Each block needs its own supply feed on its own M7 straps, and draws its
+  own power (329.1 mW in top-route-2, so about 658 mW for the pair).
+* The two blocks together have 34 scan chains, 17 on each.
+
+Open items
+==========
+
+The items below stand open in ``signoff/pending``, each with its latest figure.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin open items
+   :end-before: .. end open items

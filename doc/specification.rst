@@ -530,13 +530,24 @@ stage costs 4 cycles, the launch reaches the tile's ports 1 cycle earlier than
 planned, and the gather of ``f`` takes 4 cycles with the tile's gather register
 against 6 planned.
 
+The byte-product registers are already in the count. In the clip unit they are
+stages 1, 5 and 9 of the 10 (see Clip unit stages), and in the filter they lie
+within its 10 cycles. The multiply-accumulator's product register is one of
+its 21 cycles.
+
+The SRAM input registers leave the table unchanged (see SRAM interfaces). The
+delay line's read request is issued one cycle earlier, which is exactly the
+cycle that the input register adds, so the delayed vector reaches the combine
+in the same cycle as before. The matrix store is not on the stream's path.
+
 The bench measures 301 cycles (function-2), with the input paced at 61.44 Msps
-and with burst ends and restarts. The count takes every row at its maximum and
-leaves 2 cycles of reserve after a burst restart and 18 otherwise. The bench's
-largest figure is 1 cycle under the count without a restart, and none of its
-restarts reached the counted worst case of 318. The datapath's development
-testbench (``tb/top_dev``), whose stand-in tiles follow the same schedule,
-swept 64 restart phases and reached 313.
+and with burst ends and restarts. That run predates the SRAM input registers.
+The count takes every row at its maximum and leaves 2 cycles of reserve after
+a burst restart and 18 otherwise. The bench's largest figure is 1 cycle under
+the count without a restart, and none of its restarts reached the counted
+worst case of 318. The datapath's development testbench (``tb/top_dev``),
+whose stand-in tiles follow the same schedule, swept 64 restart phases and
+reached 313.
 
 At the end of a burst, fill vectors take the place of the seven further
 vectors and the last vector leaves within the same total. The extra slot
@@ -553,34 +564,39 @@ eighth beat has arrived, which saves up to 14 cycles.
 Tile
 ====
 
-The first synthesis of the tile (tile-synth-1) counts 49,462 cells of
-6,274 um², with 5,313 flops, before scan insertion, tap cells and repair.
+The tile's planned size is about 49,500 cells at ``MATRIX_SETS`` = 2. This is
+the count of its first synthesis (tile-synth-1), 49,462 cells of 6,274 um²
+with 5,313 flops, before scan insertion, tap cells and repair. The first
+estimate was 28,000 cells, and it was replaced by the count because the
+estimate for the clip unit, the filter and the control was far too low.
 
-============================  =============  ===============  =====
-Unit                          Planned cells  First synthesis  Flops
-============================  =============  ===============  =====
-coefficient register file     7,000          6,185            1,392
-four multiply-accumulators    16,000         20,216           1,196
-clip unit                     part of 5,000  10,433           781
-filter                        part of 5,000  7,420            808
-control and sample retention  part of 5,000  4,869            972
-edge registers                \-             339              164
-tile total                    28,000         49,462           5,313
-============================  =============  ===============  =====
+============================  ==============  ===============  =====
+Unit                          First estimate  First synthesis  Flops
+============================  ==============  ===============  =====
+coefficient register file     7,000           6,185            1,392
+four multiply-accumulators    16,000          20,216           1,196
+clip unit                     part of 5,000   10,433           781
+filter                        part of 5,000   7,420            808
+control and sample retention  part of 5,000   4,869            972
+edge registers                \-              339              164
+tile total                    28,000          49,462           5,313
+============================  ==============  ===============  =====
 
-The tile is 1.77 times the plan. The register file is 815 cells under its
-estimate and is not what makes the tile large. The plan split the last 5,000
-cells between the clip unit, the filter and the control, and these take
-22,722. The clip unit and the filter split each multiply into registered byte
-products to meet 1.0 GHz at SS, and the clip unit holds fifteen of these
-multipliers and the filter four. The multiply-accumulators are 4,216 cells
-over their estimate.
+The register file is 815 cells under its estimate and is not what makes the
+tile large. The clip unit, the filter and the control take 22,722 cells
+against 5,000. The clip unit holds the squared magnitudes, the reciprocal
+square root table, the scale multiplies and 781 pipeline flops, and the
+filter holds sixteen vectors of correction history. Both split every 16-bit
+multiply into registered byte products to meet 1.0 GHz at SS, fifteen of them
+in the clip unit and four in the filter. The multiply-accumulators are 4,216
+cells over their estimate. The function is the one specified here, and no
+logic was added or removed to move the count.
 
 ``MATRIX_SETS`` stays at 2. One set would save about 3,100 cells (half the
 register file) and leave the tile at about 46,000, and it would stall the
 stream for about ten slots at every set change. Three sets would add about
-3,100 cells. The 28,000-cell estimate is therefore missed at every allowed
-value of ``MATRIX_SETS``.
+3,100 cells. The size depends little on ``MATRIX_SETS``, and no allowed value
+comes near the first estimate.
 
 The retention logic holds ``x(t)`` until phase 2 needs it and ``y1(t)`` until
 phase 4. Every tile port is registered at the tile's edge except ``clk``, the
@@ -605,31 +621,31 @@ The top contains these units:
 * the AXI4-Lite registers and the command crossing,
 * the reset synchronizers.
 
-Its own logic was planned at 13,500 cells and counts 26,701, 2.0 times the
-plan (top-place-2).
+The top's own logic is planned at about 26,700 cells, the count of the placed
+top (top-place-2). The first estimate was 13,500 cells.
 
-=============================================  =====
-Unit                                           Cells
-=============================================  =====
-input stage                                    4,270
-slot sequencer                                 336
-bus pipelines, four columns                    6,960
-turnarounds, three                             1,233
-delay line                                     65
-output stage                                   6,496
-AXI4-Lite registers and crossing               1,403
-loader and rotator                             5,639
-counters, set control, reset synchronizers     299
-top total                                      26,701
-=============================================  =====
+==========================================  ======  =====
+Unit                                        Cells   Flops
+==========================================  ======  =====
+input stage                                 4,270   1,083
+slot sequencer                              336     62
+bus pipelines, four columns                 6,960   1,504
+turnarounds, three                          1,233   198
+delay line                                  65      12
+output stage                                6,496   1,104
+AXI4-Lite registers and crossing            1,403   290
+loader and rotator                          5,639   445
+counters, set control, reset synchronizers  299     47
+top total                                   26,701  4,745
+==========================================  ======  =====
 
-The 512-bit vector buffers of the input and output stages and the registers
-at the column feet take most of the cells. The hold buffers in front of the
-SRAM inputs, planned at 1,800 to 4,500, are not in this count, because hold is
-repaired after clock tree insertion (see Floorplan). With the placed tile of
-46,674 cells (tile-place-1) and the top's 38,736 placed cells, the channel
-buffers included (top-place-2), the design has about 786,000 placed cells
-without tap cells, against the 461,000 of the plan.
+The 512-bit vector buffers of the input and output stages and the column foot
+registers of every broadcast and gather bus take most of the cells, 17,726 of
+them in the input stage, the output stage and the bus pipelines. The SRAM
+input registers (see SRAM interfaces) are not in this count. They add 898
+flops, one for each SRAM input pin. With its buffers the routed block has
+841,720 cells (top-route-2, flat timing), against the requirements' estimate
+of 461,000.
 
 The delay line is two ``fakeram7_64x256`` macros that together hold one
 512-bit vector per word. The output stage writes each real vector as it passes
@@ -637,6 +653,127 @@ on ``bc_x`` and reads it back when ``f`` for it is gathered, one write and one
 read per slot on the single port. A vector stays for its seven further
 launches and about ten slots of processing, which keeps about 19 of the 64
 words in use.
+
+SRAM interfaces
+===============
+
+Input registers
+---------------
+
+Every SRAM wrapper registers the inputs of its macro, and the placement script
+puts these flops beside the macro's pin edge. ``cfr_delay_ram`` does this for
+each ``fakeram7_64x256`` of the delay line, and ``cfr_store_ram`` for each
+``fakeram_256x64`` of the matrix store. The macro's clock pin is taken from an
+earlier point of the clock tree than the registers (see Early SRAM clock), so
+the inputs meet hold without delay cells.
+
+=============  ================================  ================  ===========
+Macro pin      Reset of its input register       Delay line macro  Store macro
+=============  ================================  ================  ===========
+``ce_in``      synchronous compute reset, to 0   1                 1
+``we_in``      synchronous compute reset, to 0   1                 1
+``addr_in``    none                              6                 8
+``wd_in``      none                              256               64
+=============  ================================  ================  ===========
+
+The last two columns count the flops of one macro. The two delay line macros
+take 528 input flops and the five store macros 370, 898 in all. The enables
+take the synchronous compute reset of the top's reset pipeline and never an
+asynchronous clear. A write held in the input register therefore still lands
+when a compute reset follows, because the macro samples it at its early edge
+before the register clears. An asynchronous clear could drop the write enable
+inside the macro's hold window. Address and write data need no reset, because
+the macro ignores them while its chip enable is low.
+
+Delay line
+----------
+
+The slot sequencer counts the cycles of a slot from 0 at the launch. It
+issues the delay line's write request in cycle 1 of the slot and its read
+request in cycle 9, and each reaches the macro through the input register one
+cycle later. The read request was in cycle 10 before the input registers were
+added, so the delayed vector still reaches the combine in the same cycle. This
+works because the read address is a counter and is known a cycle early. The
+write lands one cycle later than before, hundreds of cycles before the vector
+is read, and the two requests never meet on the single port.
+
+Matrix store
+------------
+
+The loader's single arbiter grants one store access per cycle, to the host or
+to a copy's read, ahead of the input registers, and the registers pass the
+accesses on in the order granted. The rules for a host write followed by a
+load and for a host write during a load (see *Hoatzin-CFR interface*,
+Requests that meet) therefore hold exactly as specified.
+
+The read data arrives one cycle later than without the input register, and
+the loader's read pipeline has one more stage to match. A copy's last write,
+which sets ``loaded[r]``, and the end of a host read of the store each come
+one compute cycle later. A copy still reads and writes once per cycle for 32
+cycles, unless a host access takes a turn. An APPLY waits while a copy's read
+is still in the added stage, because the APPLY and the copy share the tiles'
+load bus.
+
+Early SRAM clock
+----------------
+
+The lead is the clock arrival at a macro's input registers, and at the
+registers that take its read data, less the arrival at the macro's clock pin.
+It must be long enough for the hold of the macro's inputs, which its input
+registers launch after the macro's edge, and short enough for the hold of the
+read data, which the macro launches early.
+
+The SRAM views are typical-only. Their setup and hold of 50 ps are taken as
+55 ps, and their clock-to-output of 218 ps as 196.2 ps early and 239.8 ps
+late, which is the 10% derate that the SDC gives their delays. The flops take
+the 5% derate of sign-off. The flow reads the one typical view at every
+corner, so the SRAM's clock-to-output is the same at SS and FF, but the lead,
+which is made of clock buffers, is about 1.7 times longer at SS than at FF
+(the spine's registers arrive at 531.1 to 564.4 ps at SS and 312.5 to
+344.8 ps at FF in the clock tree stage of top-route-4). The hold of the read
+data at SS therefore sets the upper bound. These figures are read from the
+Liberty files that the flow uses:
+
+=======================================  =====  ==============================================
+Figure                                   ps     Cell, corner and table point
+=======================================  =====  ==============================================
+SRAM setup and hold, every input         50     both SRAM views, every point
+SRAM clock-to-output                     218    both SRAM views, every point
+input register clock-to-output, FF       26.8   SDFHx1 LVT, QN fall, 5 ps clock slew, 0.72 fF
+input register clock-to-output, SS       145.5  SDFHx2 RVT, QN fall, 40 ps clock slew, 5.76 fF
+read data register hold, FF              9.4    SDFHx2 RVT, D fall, 5 ps clock slew, 40 ps
+                                                data slew
+read data register hold, SS              15.1   SDFHx1 RVT, D fall, 5 ps clock slew, 40 ps
+                                                data slew
+=======================================  =====  ==============================================
+
+Each flop figure is taken over SDFHx1 and SDFHx2 in LVT and RVT, the least for
+the clock-to-output at FF and the largest for the others. The clock-to-output
+at FF is the least in its table, at a load well under the 5 fF of one SRAM
+pin, so the lower bound is safe. The clock-to-output at SS is read at 5.76 fF,
+the first load point above one SRAM pin. The holds are the largest at clock
+and data slews up to 40 ps, which the SRAM's outputs keep below up to a load
+of about 75 fF. The hold tables reach 27.0 ps at FF and 58.7 ps at SS only at
+a data slew of 320 ps.
+
+========================  ======  ==========================  ==================================
+Check                     Corner  Lead                        Derivation
+========================  ======  ==========================  ==================================
+hold at the SRAM inputs   FF      at least 39.5 ps            55 + 10 - 0.95 x 26.8
+hold of the read data     FF      at most 176.8 ps            0.90 x 218 - 10 - 9.4
+hold of the read data     SS      at most 171.1 ps at SS,     (0.90 x 218 - 10 - 15.1) / 1.7
+                                  100.6 ps at FF
+setup at the SRAM inputs  SS      at most 762 ps at SS        1000 - 30 - 55 - 1.05 x 145.5
+========================  ======  ==========================  ==================================
+
+The 10 ps is the hold uncertainty and the 30 ps the setup uncertainty. The
+lead must therefore lie between 39.5 and 100.6 ps at FF, and the target is the
+middle, 70 ps at FF (about 119 ps at SS). The read data's setup gains the lead
+and needs no bound. The window leaves out the 5% derate of the clock paths
+that the macro and its registers do not share, which takes a few picoseconds
+off each end, and the flow's timing includes it. No top run has used the
+input registers yet, and the next run's clock tree stage and flat timing will
+show the lead that the tree reaches.
 
 Clocks, resets and modes
 ========================
@@ -713,8 +850,7 @@ floorplan rounds the side up to 407 rows of 0.27 um, which is 109.89 um and
 puts the synthesized cells at 52.0% of the core. A margin of 1.08 um (four
 rows) on each side makes the die 112.05 um square. After scan insertion, tap
 cells and timing repair the placed cells fill 55.0% of the core
-(tile-place-1). The plan's 28,000 cells at a mean of 0.168 um² gave a side of
-95 um. The synthesized cells average 0.127 um², but there are 49,462 of them.
+(tile-place-1).
 
 The register file was planned for the middle of the tile, with the four
 multiply-accumulators around it and their operand registers at its boundary.
@@ -738,10 +874,10 @@ Top floorplan
 -------------
 
 The top is a 4 by 4 array of tiles over a spine along the south edge. All
-tiles have the same orientation, and all channels between tiles are 10 um. Tile
-``T(4 row + column)`` sits in row ``row`` and column ``column``, counted from
-the south-west corner. The lowest row stands directly on the spine, whose top
-band holds the bus registers at the foot of each column.
+tiles have the same orientation, and no channel between tiles is wider
+than 10 um. Tile ``T(4 row + column)`` sits in row ``row`` and column ``column``,
+counted from the south-west corner. The lowest row stands directly on the
+spine, whose top band holds the bus registers at the foot of each column.
 
 ::
 
@@ -759,21 +895,27 @@ band holds the bus registers at the foot of each column.
 
 The die size follows from the tile and from the tallest SRAM:
 
-============  =====  ===========================================================
-Dimension     um     Derivation
-============  =====  ===========================================================
-array width   478.2  4 tiles of 112.05 and 3 channels of 10
-die width     488.6  array and a 5.2 um margin on either side, on the site grid
-spine height  67.0   2.16 core margin, 46.8 of ``fakeram7_64x256``, a 2 um halo
-                     and a 16 um band for the column feet, in steps of 2.16
-array height  478.2  4 tiles of 112.05 and 3 channels of 10
-die height    550.5  67.0 + 478.2 + 5.2, rounded up to whole rows of 0.27
-============  =====  ===========================================================
+============  =======  ==========================================================
+Dimension     um       Derivation
+============  =======  ==========================================================
+column pitch  121.824  a tile and a 9.774 um channel, in whole steps of 0.432 um,
+                       the common grid of the sites and the M5 tracks, so that
+                       each tile's pins land on the top's tracks
+array width   477.5    3 column pitches and a tile
+die width     487.9    array and a 5.184 um margin on either side
+spine height  66.96    2.16 core margin, 46.8 of ``fakeram7_64x256``, a 2 um
+                       halo and a 16 um band for the column feet, in steps of
+                       2.16
+array height  478.2    4 tiles of 112.05 and 3 channels of 10
+die height    550.5    66.96 + 478.2 + 5.184, rounded up to whole rows of 0.27
+============  =======  ==========================================================
 
-The placed top has this die, and all 24 channels measure 10.000 um
-(top-place-2). The plan's 95 um tiles gave 420 by 485 um.
+The routed tops (top-route-2 to top-route-4) have this die, with the 12
+channels between columns at 9.774 um and the 12 between rows at 10.000 um
+(top-route-2). The earlier top-place-2 placed the columns 122.05 um apart and
+had a die of 488.6 by 550.5 um.
 
-The spine is 488.6 by 67.0 um (about 32,700 um²). Its SRAMs take 6,623 um²
+The spine is 487.9 by 67.0 um (about 32,700 um²). Its SRAMs take 6,623 um²
 (``fakeram_256x64`` is 16.72 by 42.0 um and ``fakeram7_64x256`` 33.25 by
 46.8 um), and the top's 38,736 placed cells take 6,530 um² with the buffers in
 the channels (top-place-2). The spine's height is therefore set by the delay
@@ -789,22 +931,27 @@ stay horizontal, and each faces its pins towards the logic that uses it. The
 five store macros stand on both sides of the loader, mirrored on the west
 side, and the delay line macros face the output stage.
 
-Each SRAM input needs two to five hold buffers at the FF corner unless the
-macro is clocked early (see Clock tree and timing budgets). The seven macros
-have 898 inputs, and the 1,800 to 4,500 buffers are placed at the macros' pin
-edges, inside the spine. Their count is not known yet. Before any repair the
-placed top misses hold at FF by up to 1.7 ps on SRAM write-data pins
-(top-place-2), and hold repair after clock tree insertion will give the count.
+Each SRAM's input registers are placed beside its pin edge (see SRAM
+interfaces), so the spine needs no rows of hold buffers in front of the
+macros. The routed tops so far launched the SRAM inputs from registers far
+away in the spine, clocked with the macros. In top-route-4 the clock tree
+stage added 6,593 hold buffers and global route 1,494 more, 507 of which drive
+an SRAM input directly. Global route put 601 of them in the 36 um channel
+between the delay line's two macros, where the detailed route did not
+converge.
 
 A tile column is reached from its foot in the spine on M7 over the lower
 tiles, and drops to the pins in the channel below each tile. Over a tile of
 the lowest row the column carries the four broadcast buses (135 bits),
 ``rst_n``, ``scan_en`` and ``test_mode`` once and, for each of the three tiles
 above, its gather, load and scan wires (160 each). That is 618 wires on the
-1,750 M7 tracks over the tile. The top row's pins are 366 um above the spine,
-41 um farther than planned. The tile's port budget allows up to 400 um of wire
-(see Port budgets), and the placed top has no failing setup path between the
-column feet and the tiles (top-place-2).
+1,750 M7 tracks over the tile. The north row's pins are 366.2 um above the
+spine (3 rows of 112.05 um and 3 channels of 10 um), so the longest column bus
+runs about 370 um from its column foot register to the pins of tiles 12 to 15.
+The tile's port budget allows up to 400 um of wire (see Port budgets). The
+placed top has no failing setup path between the column feet and the tiles
+(top-place-2). On the routed wires of top-route-2, without its ECO, the flat
+timing misses setup by 66.4 ps on column 3's ``bc_e2`` bus into tile 15.
 
 The top routes on M1 to M7. It uses M6 and M7 over the tiles for its buses,
 its clock and its power straps, ties its grid into the tiles' M5 straps and
@@ -824,8 +971,10 @@ placed die the trunk is 250.0 um long and each H-tree path 366.2 um (122.05,
 122.05, 61.0 and 61.0 um). Each tile pin is therefore 616.2 um of wire from
 the port. The spine's flops and SRAMs are clocked from a branch that copies
 the path to a tile pin in wire length, layers and buffers, so that it tracks
-the tiles at all corners. ``axil_clk`` has a small tree balanced to the
-arrival of ``clk`` at the spine.
+the tiles at all corners. Each SRAM's clock pin is taken from an earlier
+point of that branch than the registers around it (see SRAM interfaces).
+``axil_clk`` has a small tree balanced to the arrival of ``clk`` at the
+spine.
 
 Clock buffers are LVT at both levels, because RVT buffers on the same path put
 the insertion near 610 ps.
@@ -840,7 +989,7 @@ insertion, total              590  port to any register, at SS and FF
 skew within a tile            50   80 allowed, 30 kept for the top
 skew between tiles and spine  50
 skew across the block         100  50 + 50
-SRAM early clocking           50   at most, where the read path allows
+SRAM clock lead, FF           70   39.5 to 100.6 allowed
 ============================  ===  =====================================
 
 A tile that used its full 80 ps of skew would leave the top only 20 ps. The
@@ -849,9 +998,16 @@ matched at SS drifts about 27 ps from it at FF. The split is therefore 50
 and 50.
 
 These estimates were made for the plan's path of 542.5 um and have not been
-redone for the 616.2 um of the placed die. Insertion and skew are not
-measured yet. The clock tree insertion of each level will measure them at SS
-and FF.
+redone for the 616.2 um of the placed die.
+
+The latest register of the block must arrive at least 20 ps before 590 ps at
+SS on extracted wires. The margin is taken on the arrival that the flat
+timing reports, which includes the SDC's 5% late derate, because a register
+at 570 ps without the derate arrives at 598.5 ps with it. Any delay padding
+on the spine's leaf nets is judged on global route or extracted parasitics,
+never on placement estimates alone. On the routed wires of top-route-2 the
+flat timing gives 548.7 to 592.7 ps at the tiles' registers and 562.8 to
+658.9 ps at the top's own, with 110.2 ps of skew across the block.
 
 Port budgets
 ------------
@@ -931,15 +1087,29 @@ edge register, so that test patterns control all resets. No chain crosses a
 clock domain.
 
 ============  ======  ===============================================  ===============
-Level         Chains  Contents                                         Length (flops)
+Level         Chains  Contents, in shift order                         Length (flops)
 ============  ======  ===============================================  ===============
 ``cfr_tile``  2       the tile's 5,313 flops                           2,656 and 2,657
-``cfr_top``   16      chain ``k``: both chains of tile ``k`` and 278   5,591 or 5,592
-                      or 279 of the top's ``clk`` flops
+``cfr_top``   16      chain ``k``: ``scan_in[k]``, the first and       5,591 or 5,592
+                      second chains of tile ``k``, 278 or 279 of the
+                      top's ``clk`` flops, ``scan_out[k]``
 ``cfr_top``   1       chain 16: the ``axil_clk`` flops                 291
 ============  ======  ===============================================  ===============
 
-The tile's chains come from tile-place-1 and the top's from the scan step of
-top-place-2, where ten compute chains take 278 of the top's flops and six take
-279. Shift runs at 100 MHz on both clocks. The RTL ties ``scan_out`` low, and
-the chains are stitched after synthesis.
+The RTL connects tile ``k``'s first chain to ``scan_in[k]`` and its second
+chain behind the first, and the top's scan step links the top's own flops of
+chain ``k`` between the tile's second chain and ``scan_out[k]``. The final
+netlist therefore matches the RTL at every tile pin. The lengths come from
+tile-place-1 and from the scan step of top-place-2, where ten compute chains
+took 278 of the top's flops and six took 279, in the earlier order that put
+the top's flops ahead of the tile. The SRAM input registers add 898 ``clk``
+flops to the compute chains, and the next scan insertion will give the new
+lengths.
+
+In ``func`` mode ``scan_en`` is held at 0 by case analysis. No flop then
+takes its scan input and ``scan_out`` only repeats a register, so the scan
+data ports carry no function. Setup from ``scan_in`` and to ``scan_out`` is
+therefore a false path in ``func``, and hold on them stays checked. The scan
+ports are timed in ``shift`` at 100 MHz on both clocks. This matters for
+``scan_in[15]``, whose wire to tile 15 crosses the whole array and is too long
+for the 1.0 GHz port budget but fits the 10 ns shift period.

@@ -263,6 +263,14 @@ judge [expr {[dict size $sram_arrivals] == [llength $srams] && [llength $srams] 
   "insertion SRAMs (estimate)" [format "%.1f to %.1f ps, %d of %d clock pins on the rising clk edge" $low $high [dict size $sram_arrivals] [llength $srams]] \
   "<= $insertion_max ps"
 
+# insertion of the host registers from the axil_clk port
+# It is reported for the integration notes and not judged, because the
+# paths between the two clocks are timed like any other.
+set values [finite_arrivals [all_registers -clock axil_clk -clock_pins]]
+lassign [spread $values] low high
+say [format "insertion host registers: %.1f to %.1f ps, %d of %d registers on the rising axil_clk edge" \
+  $low $high [llength $values] $host_registers]
+
 # skew across the block
 set block_skew_max [dict get $targets block_skew_max]
 set missing [expr {[tcl::mathop::+ 0 {*}[dict values $edgeless]] - [edgeless_count srams]}]

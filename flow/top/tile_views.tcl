@@ -1,8 +1,14 @@
 # Tile abstract for the top
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] abstract_pins.tcl]
 
+# The top reads these views from its own build folder. TILE_VIEW_DIR sends
+# them elsewhere.
 set view $::env(TILE_VIEW)
+if {[info exists ::env(TILE_VIEW_DIR)]} {
+  set tile_views $::env(TILE_VIEW_DIR)
+}
 file mkdir $tile_views
 
 # The hand-off views come from the routed tile and its extracted SPEF.
@@ -24,6 +30,7 @@ read_db $source
 # Write the abstract
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $tile_views/cfr_tile.lef
+  report_abstract_pins "tile views"
   puts "tile views: wrote $tile_views/cfr_tile.lef"
   exit
 }
