@@ -79,7 +79,8 @@
       "+test=backpressure",
       "+test=framing",
       "+test=saturation",
-      "+test=registers"
+      "+test=registers",
+      "+test=sram_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,6 +79,8 @@ R_READY = 0x30
 R_WAIT_FLAG = 0x31
 H_PRESENT = 0x40
 H_TEST_MODE = 0x41
+H_RESET_AFTER = 0x42
+H_RESET_SLOT = 0x43
 
 # Expected-output segments
 EXACT = 0
@@ -338,6 +340,13 @@ class Run:
             self.write(STORE_WDATA1, value >> 32)
         self.write(STORE_CMD, 1)
 
+    def read_store_word(self, address, word_index):
+        value = self.store[(address, word_index)]
+        self.write(STORE_ADDR, (word_index << 8) | address)
+        self.write(STORE_CMD, 0)
+        self.read(STORE_RDATA0, value & 0xFFFFFFFF)
+        self.read(STORE_RDATA1, value >> 32)
+
     def write_matrix(self, store_set, matrix):
         self.say(f"store set {store_set}")
         for j in range(16):
@@ -399,10 +408,31 @@ class Run:
     def release_compute_state(self):
         self.applied = (self.threshold, self.limit, list(self.coefficients))
 
+    def reset_after_write(self, axil, offset):
+        # assert a reset `offset` thousandths of a clk period after the edge that takes the next write
+        self.emit(H_RESET_AFTER, 1 if axil else 0, 0, offset)
+
+    def reset_in_slot(self, offset):
+        # assert the compute reset inside the first cycle of the next slot
+        self.emit(H_RESET_SLOT, 0, 0, offset, cycles=16)
+
+    def release_compute(self, release_at):
+        self.wait(RESET_HOLD)
+        self.read(STATUS, IN_RESET, IN_RESET)
+        self.emit(H_RESET, 0, 1, release_at, cycles=2)
+        self.release_compute_state()
+
+    def release_axil(self, release_at):
+        self.emit(H_RESET, 1, 1, release_at, cycles=2)
+        self.axil_reset_state()
+
     def axil_reset(self, assert_at, release_at, hold=RESET_HOLD):
         self.emit(H_RESET, 1, 0, assert_at, cycles=2)
         self.wait(hold)
         self.emit(H_RESET, 1, 1, release_at, cycles=2)
+        self.axil_reset_state()
+
+    def axil_reset_state(self):
         self.threshold = 0xFFFF
         self.limit = 0xFFFF
         self.coefficients = [0] * 8
@@ -1674,7 +1704,122 @@ def registers():
     return run.finish()
 
 
-RUNS = [workload, latency, bursts, resets, strobes, loads, backpressure, framing, saturation, registers]
+def sram_resets():
+    run = Run("sram_resets", 1111)
+    rng = run.rng
+    first = beam_matrix(rng)
+    second = beam_matrix(rng)
+    signal = Signal(rng, first)
+    threshold, limit = limits_for(signal.take(32), first)
+    coefficients = lowpass_coefficients()
+    common_setup(run, [first, second], threshold, limit, coefficients)
+
+    # pick a fresh word of store set 1 for every case
+    words = iter([(16 + j, w) for j, w in ((2, 0), (5, 1), (7, 2), (11, 3), (3, 4), (13, 0))])
+
+    # set up a store write of a changed word, all but its STORE_CMD
+    def stage_store_write(address, word_index):
+        new = run.store[(address, word_index)] ^ (rng.getrandbits(64) | 1)
+        run.write(STORE_ADDR, (word_index << 8) | address)
+        run.write(STORE_WDATA0, new & 0xFFFFFFFF)
+        run.write(STORE_WDATA1, new >> 32)
+        return new
+
+    # A STORE_CMD taken at axil_clk edge W is granted at W + 2 and sits in the input register until
+    # the SRAM takes it at W + 4. Only a port that falls between W + 1 and W + 2 clears the register at
+    # that edge, which gives SLVERR and the new word. A cycle earlier or later gives the old word or OKAY.
+    for offset, response, lands in ((300, SLVERR, False), (1300, SLVERR, True), (2300, OKAY, True)):
+        run.say(f"compute {offset}")
+        address, word_index = next(words)
+        new = stage_store_write(address, word_index)
+        run.reset_after_write(False, offset)
+        run.write(STORE_CMD, 1, response=response)
+        if lands:
+            run.store[(address, word_index)] = new
+        run.reset_compute_state()
+        run.release_compute(300)
+        run.wait(40)
+        run.check_status()
+        run.load(0, 0)
+        run.load_done(0)
+        run.read_store_word(address, word_index)
+
+    # In test mode the port is the reset, so it falls between W + 3 and W + 4.
+    run.say("test mode")
+    run.test_mode(1)
+    address, word_index = next(words)
+    new = stage_store_write(address, word_index)
+    run.reset_after_write(False, 3300)
+    run.write(STORE_CMD, 1, response=SLVERR)
+    run.store[(address, word_index)] = new
+    run.reset_compute_state()
+    run.release_compute(300)
+    run.test_mode(0)
+    run.wait(40)
+    run.check_status()
+    run.load(0, 0)
+    run.load_done(0)
+    run.read_store_word(address, word_index)
+
+    # A STORE_CMD into the set being copied waits for the copy's last read and is granted at W + 37 of
+    # the LOAD's edge W, so it sits in the input register across the axil_clk edge at W + 38. A port
+    # that falls between W + 34 and W + 36 ends the link at that edge, and one an axil_clk cycle
+    # earlier ends it before the grant and loses the write.
+    for offset, lands in ((33300, False), (35300, True)):
+        run.say(f"AXI4-Lite {offset}")
+        address, word_index = next(words)
+        new = stage_store_write(address, word_index)
+        run.reset_after_write(True, offset)
+        run.load(1, 1)
+        run.command_in_flight(STORE_CMD, 1)
+        run.wait(60)
+        run.release_axil(300)
+        if lands:
+            run.store[(address, word_index)] = new
+        run.load_done(1)
+        run.check_status()
+        run.read_store_word(address, word_index)
+
+    # The delay line's write request follows a launch by one cycle, so a port that falls in the launch
+    # cycle clears the input register as the SRAM takes the vector.
+    run.say("delay line")
+    run.program(threshold, limit, coefficients, apply=False)
+
+    # stream at full rate, so every slot launches a vector
+    start = run.flag()
+    after_reset = run.flag()
+    run.host_post(start)
+    run.stream_wait_flag(start)
+    for samples in signal.take(48):
+        run.stream_vector(samples)
+    run.idle(20)
+    run.stream_wait_flag(after_reset)
+    run.wait_outputs(12)
+    run.segment_mode(PREFIX)
+    run.reset_in_slot(300)
+    run.reset_compute_state()
+
+    # Resume the stream only once the synchronized reset holds s_axis_tready low, two edges after the
+    # port falls. Otherwise the input stage takes a first beat that the reset then discards.
+    run.wait(4)
+    run.host_post(after_reset)
+    run.release_compute(1300)
+    run.check_status(settled=False)
+    run.segment_break()
+
+    # reopen the stream
+    run.load(0, 0)
+    run.load_done(0)
+    for samples in signal.take(16):
+        run.stream_vector(samples)
+    run.idle(40)
+    run.wait_outputs(16)
+    run.check_status()
+    return run.finish()
+
+
+RUNS = [workload, latency, bursts, resets, strobes, loads, backpressure, framing, saturation, registers,
+        sram_resets]
 
 
 def main():

@@ -37,6 +37,8 @@ module cfr_top_tb;
   localparam logic [7:0] R_WAIT_FLAG = 8'h31;
   localparam logic [7:0] H_PRESENT = 8'h40;
   localparam logic [7:0] H_TEST_MODE = 8'h41;
+  localparam logic [7:0] H_RESET_AFTER = 8'h42;
+  localparam logic [7:0] H_RESET_SLOT = 8'h43;
 
   localparam int EXACT = 0;
   localparam int PREFIX = 1;
@@ -44,6 +46,8 @@ module cfr_top_tb;
   localparam int STROBE_BEFORE = 1;
   localparam int STROBE_WITH = 2;
   localparam int STROBE_AFTER = 3;
+
+  localparam int SLOT_CYCLES = 16;
 
   localparam logic [15:0] STATUS = 16'h004;
   localparam logic [15:0] OVERFLOW_COUNT = 16'h060;
@@ -188,6 +192,14 @@ module cfr_top_tb;
   bit r_stalled;
   logic [31:0] r_stalled_data;
   logic [1:0] r_stalled_resp;
+
+  // reset timing
+  bit reset_after_write;
+  bit reset_after_axil;
+  int reset_after_offset;
+  realtime axil_edge_time;
+  realtime slot_origin;
+  int release_edges;
 
   assign slot_strobe = stream_strobe | host_strobe;
 
@@ -414,6 +426,53 @@ module cfr_top_tb;
     end
   end
 
+  // Slot grid
+
+  // The sequencer's slot starts at the edge that releases the synchronized compute reset, the third
+  // edge after the port rises. In test mode the port drives that reset, so the slot starts one edge
+  // before the first edge that sees the port high.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+    end else if (release_edges < 3) begin
+      release_edges++;
+      if (test_mode && release_edges == 1) slot_origin = $realtime - period_ns;
+      if (!test_mode && release_edges == 3) slot_origin = $realtime;
+    end
+  end
+
+  // Resets
+
+  task automatic apply_reset(input bit axil, input bit level);
+    if (!axil) begin
+      rst_n = level;
+      if (!level) begin
+        if (stream_busy) stream_abort = 1;
+        drops = 0;
+      end
+      $display("%s: compute reset %s at %0t", test_name, level ? "released" : "asserted", $time);
+    end else begin
+      axil_rst_n = level;
+
+      // drop the valids, as an AXI master does in reset
+      if (!level) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        write_outstanding = 0;
+        read_outstanding = 0;
+      end
+      $display("%s: AXI4-Lite reset %s at %0t", test_name, level ? "released" : "asserted", $time);
+    end
+  endtask
+
+  task automatic reset_at(input realtime due, input bit axil, input bit level);
+    #(due - $realtime);
+    $display("%s: %0s reset port %0s at %0.1f ns", test_name, axil ? "AXI4-Lite" : "compute", level ? "rises" : "falls",
+             $realtime);
+    apply_reset(axil, level);
+  endtask
+
   // AXI4-Lite master
 
   // A bench NBA made right after an edge reaches the DUT's flops at that same edge in Verilator 5, so
@@ -429,6 +488,7 @@ module cfr_top_tb;
 
   task automatic axil_edge();
     @(posedge axil_clk);
+    axil_edge_time = $realtime;
     axil_awready_seen = s_axil_awready;
     axil_wready_seen = s_axil_wready;
     axil_bvalid_seen = s_axil_bvalid;
@@ -445,6 +505,7 @@ module cfr_top_tb;
     bit address_done;
     bit data_done;
     int waited;
+    realtime taken_time;
     s_axil_awaddr = address;
     s_axil_awvalid = 1'b1;
     s_axil_wdata = data;
@@ -466,6 +527,18 @@ module cfr_top_tb;
       if (++waited > AXIL_TIMEOUT) fail($sformatf("write to 0x%03h not taken", address));
     end
     write_outstanding = 1;
+
+    // time a reset from the edge that took this write, and go on meanwhile
+    if (reset_after_write) begin
+      reset_after_write = 0;
+      taken_time = axil_edge_time;
+      $display("%s: write to 0x%03h taken at %0.1f ns", test_name, address, taken_time);
+      fork
+        automatic realtime due = taken_time + period_ns * reset_after_offset / 1000.0;
+        automatic bit axil = reset_after_axil;
+        reset_at(due, axil, 1'b0);
+      join_none
+    end
     response = 2'b00;
     if (wait_b) axil_take_b(hold, response);
   endtask
@@ -752,26 +825,19 @@ module cfr_top_tb;
         H_RESET: begin
           @(posedge axil_clk);
           #(period_ns * c_field / 1000.0);
-          if (line[96] == 0) begin
-            rst_n = b_field[0];
-            if (!b_field[0]) begin
-              if (stream_busy) stream_abort = 1;
-              drops = 0;
-            end
-            $display("%s: compute reset %s at %0t", test_name, b_field[0] ? "released" : "asserted", $time);
-          end else begin
-            axil_rst_n = b_field[0];
-
-            // drop the valids, as an AXI master does in reset
-            if (!b_field[0]) begin
-              s_axil_awvalid = 1'b0;
-              s_axil_wvalid = 1'b0;
-              s_axil_arvalid = 1'b0;
-              write_outstanding = 0;
-              read_outstanding = 0;
-            end
-            $display("%s: AXI4-Lite reset %s at %0t", test_name, b_field[0] ? "released" : "asserted", $time);
-          end
+          apply_reset(line[96], b_field[0]);
+        end
+        H_RESET_AFTER: begin
+          reset_after_write = 1;
+          reset_after_axil = line[96];
+          reset_after_offset = c_field;
+        end
+        H_RESET_SLOT: begin
+          // assert the compute reset inside the first cycle of the next slot
+          do @(posedge clk);
+          while (longint'(($realtime - slot_origin) / period_ns) % SLOT_CYCLES != 0);
+          $display("%s: slot starts at %0.1f ns", test_name, $realtime);
+          reset_at($realtime + period_ns * c_field / 1000.0, 1'b0, 1'b0);
         end
         H_SEGMENT: begin
           close_segment(segment_mode == PREFIX);
@@ -880,6 +946,9 @@ module cfr_top_tb;
     stall_pending = 0;
     write_outstanding = 0;
     read_outstanding = 0;
+    reset_after_write = 0;
+    slot_origin = 0;
+    release_edges = 0;
     b_stalled = 0;
     r_stalled = 0;
     out_beat = 0;
