@@ -108,3 +108,10 @@ set_input_delay {*}$host -max 1100 [get_ports {scan_in[16]}]
 set_input_delay {*}$host -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$host -max 1100 [get_ports {scan_out[16]}]
 set_output_delay {*}$host -min 0 [get_ports {scan_out[16]}]
+
+# Scan data has no function while scan_en is held at 0: every SI pin is
+# unobservable and every scan_out only mirrors a register. Setup on the scan
+# ports is timed in shift mode only. Hold stays checked, as on every clocked
+# port.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -268,8 +268,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        setup.
      - Every SRAM wrapper registers the macro's enables, address and write
        data in flops placed beside its pins, and the macro's clock pin is
-       taken from an earlier point of the tree, targeted at 70 ps at FF in a
-       window of 39.5 to 100.6 ps. The enables take the synchronous compute
+       taken from the first tree level that gives it a lead of at least
+       60 ps at FF, in a window of 39.5 to 100.6 ps. The enables take the synchronous compute
        reset, so a write held in an input register lands when a compute reset
        follows. The delay line's read request moves one cycle earlier, and
        the store's extra read cycle stays in the loader behind its single

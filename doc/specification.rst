@@ -767,13 +767,17 @@ setup at the SRAM inputs  SS      at most 762 ps at SS        1000 - 30 - 55 - 1
 ========================  ======  ==========================  ==================================
 
 The 10 ps is the hold uncertainty and the 30 ps the setup uncertainty. The
-lead must therefore lie between 39.5 and 100.6 ps at FF, and the target is the
-middle, 70 ps at FF (about 119 ps at SS). The read data's setup gains the lead
-and needs no bound. The window leaves out the 5% derate of the clock paths
-that the macro and its registers do not share, which takes a few picoseconds
-off each end, and the flow's timing includes it. No top run has used the
-input registers yet, and the next run's clock tree stage and flat timing will
-show the lead that the tree reaches.
+lead must therefore lie between 39.5 and 100.6 ps at FF. The clock tree
+stage feeds each macro's clock pin from the first level of the tree, counted
+up from its input registers' leaf net, that gives a lead of at least 60 ps at
+FF, so that the lead lands in the middle of the window. The read data's setup
+gains the lead and needs no bound. The window leaves out the 5% derate of the
+clock paths that the macro and its registers do not share, which takes a few
+picoseconds off each end, and the flow's timing includes it.
+
+In top-route-5 the clock tree stage gave leads of 64.5 to 79.1 ps at FF and
+108.6 to 143.4 ps at SS on placement estimates, and 66.0 to 79.3 ps at FF and
+119.3 to 144.4 ps at SS on its global route.
 
 Clocks, resets and modes
 ========================

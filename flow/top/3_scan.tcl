@@ -157,11 +157,9 @@ proc distance {flop port} {
   return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
 }
 
-# Stitch compute chain k: scan_in[k], half its share, tile k's two chains,
-# the other half, scan_out[k]
-# A top flop ends the chain, so that scan_out[k] is driven from the spine
-# and not across the array from tile k. The share runs so that it ends at
-# the flop nearer scan_out[k].
+# Stitch compute chain k: scan_in[k], tile k's two chains, its share, scan_out[k]
+# The tile keeps its scan_in[0] on the port, as the RTL connects it. The
+# share runs so that it ends at the flop nearer scan_out[k].
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "cfr_tile"} {
     continue
@@ -174,10 +172,9 @@ foreach tile [$block getInsts] {
   if {[lindex $share end] in $first_stages} {
     set share [concat [lrange $share 0 end-2] [lindex $share end] [lindex $share end-1]]
   }
-  set half [expr {[llength $share] / 2}]
   set chain_position 0
 
-  # Take the tile's chain off the ports
+  # Take the tile's chain off scan_out[k]
   set entry [[$block findBTerm scan_in\[$k\]] getNet]
   set exit [[$block findBTerm scan_out\[$k\]] getNet]
   set tile_in [$tile findITerm scan_in\[0\]]
@@ -185,16 +182,13 @@ foreach tile [$block getInsts] {
   if {[$tile_in getNet] ne $entry || [$tile_out getNet] ne $exit} {
     error "scan: [$tile getName] is not between scan_in\[$k\] and scan_out\[$k\]"
   }
-  $tile_in disconnect
   $tile_out disconnect
 
-  # Link the halves around the tile
-  set last [link_chain [lrange $share 0 [expr {$half - 1}]] $entry scan_$k]
-  $tile_in connect $last
+  # Link the share behind the tile
   puts $report "scan_$k [incr chain_position] [$tile getName] chain 0"
   puts $report "scan_$k [incr chain_position] [$tile getName] chain 1"
   $tile_out connect [odb::dbNet_create $block scan_${k}_link_$chain_position]
-  set last [link_chain [lrange $share $half end] [$tile_out getNet] scan_$k]
+  set last [link_chain $share [$tile_out getNet] scan_$k]
 
   # Drive scan_out[k] from the last flop
   set port [$block findBTerm scan_out\[$k\]]

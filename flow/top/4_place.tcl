@@ -30,6 +30,155 @@ unset_case_analysis $test_controls
 buffer_ports
 set_case_analysis 0 $test_controls
 
+# Put each SRAM's input registers beside its pins
+# Every address, enable and write data pin of an SRAM is driven by a register
+# of its wrapper, through at most two buffers or inverters. The register goes
+# into the first free sites of its pin's row, or a nearby row, just outside
+# the macro's halo, and is locked there, so that the wire to the pin stays a
+# few microns long and the macro's early clock covers its hold.
+set block [ord::get_db_block]
+set site_width [[lindex [$block getRows] 0] getSite]
+set site_width [$site_width getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_by_y {}
+foreach row [$block getRows] {
+  dict lappend rows_by_y [lindex [$row getOrigin] 1] $row
+}
+
+# Free spans of a row between the given cell boxes, in database units
+proc row_free {row boxes} {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach cell $boxes {
+    lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+    if {$cell_y1 <= [$box yMin] || $cell_y0 >= [$box yMax]} {
+      continue
+    }
+    set next {}
+    foreach span $spans {
+      lassign $span low high
+      if {$cell_x1 <= $low || $cell_x0 >= $high} {
+        lappend next $span
+        continue
+      }
+      if {$cell_x0 > $low} {
+        lappend next [list $low $cell_x0]
+      }
+      if {$cell_x1 < $high} {
+        lappend next [list $cell_x1 $high]
+      }
+    }
+    set spans $next
+  }
+  return $spans
+}
+
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set input_registers {}
+set reach [ord::microns_to_dbu 14.0]
+set row_steps 0
+for {set step 1} {$step <= 20} {incr step} {
+  lappend row_steps $step -$step
+}
+foreach macro [$block getInsts] {
+  set macro_master [[$macro getMaster] getName]
+  if {$macro_master ni [list $store_master $delay_master]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  set prefix [regsub {u_macro$} [$macro getName] {}]
+
+  # collect the registers and their pin heights
+  set wanted {}
+  set pin_x {}
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(addr_in|wd_in|we_in|ce_in)} $pin]} {
+      continue
+    }
+    set found [input_register $iterm]
+    if {$found eq {}} {
+      error "place: [$macro getName]/$pin is not driven by a register"
+    }
+    set register [lindex $found 0]
+    if {[string first $prefix [$register getName]] != 0} {
+      error "place: [$macro getName]/$pin is driven by [$register getName], outside its wrapper"
+    }
+    set box [$iterm getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend wanted [list $register [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set pin_x [tcl::mathfunc::min {*}$pin_x]
+  set east [expr {abs($pin_x - [$macro_box xMax]) < abs($pin_x - [$macro_box xMin])}]
+  set edge [expr {$east ? [$macro_box xMax] : [$macro_box xMin]}]
+
+  # keep the cell boxes within reach of the pin edge
+  set boxes {}
+  foreach cell $fixed_boxes {
+    lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+    if {$cell_x1 >= $edge - 2 * $reach && $cell_x0 <= $edge + 2 * $reach} {
+      lappend boxes $cell
+    }
+  }
+
+  # fill rows outward from the halo, nearest row first
+  foreach entry [lsort -integer -index 1 $wanted] {
+    lassign $entry register pin_y
+    set width [[$register getMaster] getWidth]
+    set home [expr {($pin_y - [$macro_box yMin]) / $row_height}]
+    set done 0
+    foreach step $row_steps {
+      set y [expr {[$macro_box yMin] + ($home + $step) * $row_height}]
+      if {$y < [$macro_box yMin] || $y + $row_height > [$macro_box yMax] || ![dict exists $rows_by_y $y]} {
+        continue
+      }
+      foreach row [dict get $rows_by_y $y] {
+        set row_x0 [[$row getBBox] xMin]
+        foreach span [row_free $row $boxes] {
+          lassign $span low high
+          if {$east} {
+            set x $low
+            if {$x < $edge || $x - $edge > $reach || $x + $width > $high} {
+              continue
+            }
+          } else {
+            set x [expr {$high - $width}]
+            set x [expr {$x - ($x - $row_x0) % $site_width}]
+            if {$x + $width > $edge || $edge - $x - $width > $reach || $x < $low} {
+              continue
+            }
+          }
+          $register setOrient [$row getOrient]
+          $register setLocation $x $y
+          $register setPlacementStatus LOCKED
+          lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+          set done 1
+          break
+        }
+        if {$done} {
+          break
+        }
+      }
+      if {$done} {
+        break
+      }
+    }
+    if {!$done} {
+      error "place: no site beside [$macro getName] for [$register getName]"
+    }
+    lappend input_registers $register
+  }
+  puts "place: [llength $wanted] input registers beside [$macro getName]"
+}
+puts "place: [llength $input_registers] SRAM input registers locked beside their pins"
+
 # Place for timing
 # The bins are about 2 um a side. The default grid, with bins the size of a
 # cell on a die that is mostly macros, diverged.
@@ -44,7 +193,6 @@ report_tns
 # pipe logic pulled towards the tile pins and its own repeaters, up to a row
 # of tiles above the spine. That is too far for the legalizer to search, so
 # each is dropped straight down into the spine's top band first.
-set block [ord::get_db_block]
 set spine_top {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cfr_tile"} {
@@ -98,6 +246,11 @@ foreach round {1 2} {
 optimize_mirroring
 check_placement -verbose
 report_design_area
+
+# Release the SRAM input registers for later legalization
+foreach inst $input_registers {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $top_build/4_place.odb
 puts "place: wrote $top_build/4_place.odb"

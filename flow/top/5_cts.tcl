@@ -1,6 +1,7 @@
 # Top clock trees
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $top_build/4_place.odb
 read_top_liberty {SS FF}
@@ -288,114 +289,12 @@ proc net_driver {net} {
 estimate_parasitics -placement
 detailed_placement
 
-# Hang each SRAM on the register tree
-# Each SRAM clock pin gets a buffer of its own on the net that feeds the
-# leaf buffer nearest to it. A lone load makes that buffer faster than a
-# leaf, so the SRAM is clocked a little ahead of the registers around it and
-# its inputs need fewer hold buffers. The builder would otherwise put the
-# SRAMs on a macro tree of their own, clocked well ahead of those registers.
-set leaf_nets {}
-set pending [list $spine_net]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set flops 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [string match BUF* $master]} {
-      lappend pending [[$inst findITerm Y] getNet]
-    } elseif {[string match SDF* $master]} {
-      incr flops
-    }
-  }
-  if {$flops > 0} {
-    lappend leaf_nets [list $net [net_driver $net]]
-  }
-}
-puts "cts: [llength $leaf_nets] leaf nets under the spine branch"
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
-  set best {}
-  set best_distance {}
-  foreach entry $leaf_nets {
-    lassign $entry net driver
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  # drive the pin from the leaf buffer's input net by a buffer of its own
-  set parent [[[net_driver $best] findITerm A] getNet]
-  set name [string map {/ _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_clk
-  set sram_net [add_clock_buffer $name [microns [$box xMin]] [microns [$box yMin]] $parent]
-  $iterm connect $sram_net
-  puts [format "cts: [[$iterm getInst] getName] on its own buffer from [$parent getName], %.1f um from the leaf buffer" [microns $best_distance]]
-}
-
 # time with the built trees
 set ::clock_tree_built 1
 set ::scan_free 1
 read_sdc $top_root/constraints/cfr_top.func.sdc
 estimate_parasitics -placement
 
-# Read the tile's own insertion from its model, midway between min and max
-proc tile_insertion {corner} {
-  global tile_views
-  set file [open $tile_views/cfr_tile_$corner.lib]
-  set text [read $file]
-  close $file
-  if {![regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin] ||
-      ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $clock_pin -> early] ||
-      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $clock_pin -> late]} {
-    error "cts: no clock tree path in cfr_tile_$corner.lib"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Rising arrivals in ps at a set of pins for one clock and corner
-# At SS the late arrival is read, with the SDC's derates, as the flat check
-# judges insertion and skew by it: the mean of early and late, read before,
-# put the registers behind the input stage's beat gates 45 ps earlier than
-# their late arrival and left them 96 ps after the ungated registers on the
-# routed wires (top-route-2). FF is reported as the mean of both.
-proc arrivals {pins clock corner} {
-  sta::worst_slack_cmd max
-  set found_all {}
-  foreach pin $pins {
-    if {$corner eq "SS"} {
-      set value [get_property $pin arrival_max_rise]
-      if {[string is double -strict $value] && $value < 1e6 && $value > -1e6} {
-        lappend found_all $value
-      }
-      continue
-    }
-    set vertex [lindex [$pin vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise 1]
-    if {[dict exists $found $clock $corner]} {
-      lappend found_all [expr {1e12 * [dict get $found $clock $corner]}]
-    }
-  }
-  if {[llength $found_all] == 0} {
-    error "cts: no arrival of $clock at $corner"
-  }
-  return $found_all
-}
-
-proc mean_arrival {pins clock corner} {
-  set values [arrivals $pins $clock $corner]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
-    lappend pins $pin
-  }
-  return $pins
-}
 
 proc report_arrivals {corner} {
   global tile_clock_pins spine_pins host_pins
@@ -548,6 +447,43 @@ proc rehang_gates {root clock corner reach offset} {
 rehang_gates $spine_net clk SS 150.0 0.0
 rehang_gates $host_net axil_clk SS 80.0 0.0
 
+# Judge the trees on a global route from here on
+# Placement estimates put the spine's registers at 567.6 to 620.0 ps at SS,
+# and global route then at 571.1 to 670.5 ps, while the H-tree came out
+# 40 ps earlier (top-route-5): leaf nets run on M2 and M3, the H-tree on M4
+# to M7. The leaf padding, the roots' balance and the SRAMs' taps are
+# therefore set on global-route parasitics, under incremental routing, and
+# the stage's repairs read the last route.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
+pin_access
+global_route
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::clock_parasitics global
+
+proc refresh_parasitics {} {
+  if {$::clock_parasitics eq "global"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Find the net that feeds a tree buffer's input
+proc tree_parent {net} {
+  set driver [net_driver $net]
+  if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver findITerm A] getNet]
+}
+
 # Bring the spine's leaf nets to one arrival
 # After the gates had moved, the registers of the input stage's beat gates
 # still arrived 60 to 70 ps after the ungated ones at SS (late, estimated),
@@ -578,17 +514,17 @@ proc leaf_means {clock corner} {
   return $means
 }
 
-proc equalize_leaves {clock corner passes} {
+proc equalize_leaves {clock corner passes {target {}}} {
   set step 30.0
   set added_total 0
-  set target {}
   for {set pass 0} {$pass < $passes} {incr pass} {
     set means [leaf_means $clock $corner]
     set values [lmap entry [dict values $means] {lindex $entry 0}]
     set latest [tcl::mathfunc::max {*}$values]
     set earliest [tcl::mathfunc::min {*}$values]
     if {$target eq {}} {
-      set target $latest
+      set sorted [lsort -real $values]
+      set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
     }
     puts [format "cts: pass %d, %d leaf nets of %s, register means %.1f to %.1f ps, target %.1f ps" \
       $pass [dict size $means] $clock $earliest $latest $target]
@@ -610,7 +546,7 @@ proc equalize_leaves {clock corner passes} {
       break
     }
     detailed_placement
-    estimate_parasitics -placement
+    refresh_parasitics
     # measure one buffer's delay from the nets just delayed
     set gained 0.0
     set buffers 0
@@ -625,9 +561,67 @@ proc equalize_leaves {clock corner passes} {
     puts [format "cts: pass %d, %d delay buffers on %d leaf nets, %.1f ps a buffer" $pass $buffers [dict size $added] $step]
   }
   puts "cts: $added_total leaf delay buffers on $clock"
+  return $target
 }
 set ::leaf_delays 0
-equalize_leaves clk SS 3
+set ::leaf_target [equalize_leaves clk SS 3]
+
+# Move each gate whose registers stay late up its tree
+# The leaves are brought to the 95th percentile of their means, not to the
+# latest: the input stage's beat gates, whose 64 registers each spread over
+# about 70 um beside the delay line, came out up to 100 ps after the
+# ungated registers, and padding every leaf up to them put the spine's
+# registers at 600 to 655 ps. Each late gate is moved to the parent of its
+# net while that brings its registers earlier, measured after every move,
+# and the leaves are padded again to the same target.
+proc gated_mean {gate clock corner} {
+  set gated {}
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    lappend gated {*}[net_registers $net]
+  }
+  if {[llength $gated] == 0} {
+    return {}
+  }
+  return [mean_arrival $gated $clock $corner]
+}
+
+proc pull_late_gates {clock corner target} {
+  global block
+  set moves 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set mean [gated_mean $gate $clock $corner]
+    if {$mean eq {} || $mean <= $target + 8.0} {
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    while {$mean > $target + 8.0} {
+      set current [$clock_iterm getNet]
+      set parent [tree_parent $current]
+      if {$parent eq ""} {
+        break
+      }
+      $clock_iterm disconnect
+      $clock_iterm connect $parent
+      refresh_parasitics
+      set moved [gated_mean $gate $clock $corner]
+      if {$moved >= $mean} {
+        $clock_iterm disconnect
+        $clock_iterm connect $current
+        refresh_parasitics
+        break
+      }
+      puts [format "cts: [$gate getName] up to [$parent getName], registers %.1f to %.1f ps" $mean $moved]
+      set mean $moved
+      incr moves
+    }
+  }
+  puts "cts: $moves moves of late clock gates"
+}
+pull_late_gates clk SS $::leaf_target
+equalize_leaves clk SS 2 $::leaf_target
 
 # Split the top's registers by clock
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cfr_tile"] -filter "name == clk"]
@@ -661,40 +655,348 @@ proc spine_target {tiles spine} {
   puts [format "cts: spine mean %.1f ps, latest %.1f ps, target mean %.1f ps" $spine $latest $target]
   return $target
 }
-set roots [dict create spine $spine_net host $host_net]
-set stage_delay [dict create spine 30.0 host 30.0]
-set added [dict create spine 0 host 0]
+# When the spine's registers cannot come down to the tiles', the tiles'
+# H-tree is delayed at its root to the spine instead, so that the skew
+# between them stays small.
+set roots [dict create spine $spine_net host $host_net tiles $trunk_net]
+set stage_delay [dict create spine 30.0 host 30.0 tiles 30.0]
+set added [dict create spine 0 host 0 tiles 0]
+set root_names [dict create spine clk_spine_delay host axil_clk_delay tiles clk_trunk_delay]
 lassign [report_arrivals SS] tiles spine host
 for {set pass 0} {$pass < 8} {incr pass} {
-  set gaps [dict create spine [expr {[spine_target $tiles $spine] - $spine}] host [expr {$spine - $host}]]
+  set gaps [dict create spine [expr {[spine_target $tiles $spine] - $spine}] host [expr {$spine - $host}] \
+    tiles [expr {$spine - $tiles - 5.0}]]
   set counts {}
   dict for {tree gap} $gaps {
     set count [expr {max(0, int(floor($gap / [dict get $stage_delay $tree] + 0.5)))}]
     dict set counts $tree $count
     for {set i 0} {$i < $count} {incr i} {
-      set name [expr {$tree eq "spine" ? "clk_spine_delay" : "axil_clk_delay"}]_[dict get $added $tree]
+      set name [dict get $root_names $tree]_[dict get $added $tree]
       dict set roots $tree [delay_root [dict get $roots $tree] $name $::root_delay_master]
       dict incr added $tree
     }
   }
-  if {[dict get $counts spine] == 0 && [dict get $counts host] == 0} {
+  if {[tcl::mathop::+ {*}[dict values $counts]] == 0} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
-  lassign [report_arrivals SS] tiles new_spine new_host
-  foreach tree {spine host} old [list $spine $host] new [list $new_spine $new_host] {
+  refresh_parasitics
+  lassign [report_arrivals SS] new_tiles new_spine new_host
+  foreach tree {spine host tiles} old [list $spine $host $tiles] new [list $new_spine $new_host $new_tiles] {
     set count [dict get $counts $tree]
     if {$count > 0 && $new > $old} {
       dict set stage_delay $tree [expr {($new - $old) / $count}]
     }
   }
+  set tiles $new_tiles
   set spine $new_spine
   set host $new_host
 }
+puts "cts: [dict get $added tiles] delay buffers on the H-tree root"
 puts "cts: [dict get $added spine] delay buffers on the spine root, [dict get $added host] on the host root"
+
+# Clock each SRAM ahead of its input registers
+# The registers stand beside the macro's pins, so the macro's input hold
+# (50 ps, 55 ps derated) is met by a macro clock that leads them. The read
+# data's hold at the registers that capture it bounds the lead at SS, since
+# the SRAM's one typical view gives it the same clock-to-output at every
+# corner while the lead grows with the buffers' delay. Each macro's clock
+# pin gets a buffer of its own at the pin, fed from the first ancestor of
+# its registers' leaf net that gives a lead of at least 60 ps at FF, the
+# window's lower part (40 to 100 ps at FF).
+set sram_lead 60.0
+
+foreach iterm $sram_pins {
+  set macro [$iterm getInst]
+  set register_pins {}
+  set leaf_counts {}
+  foreach pin [$macro getITerms] {
+    if {![regexp {^(addr_in|wd_in|we_in|ce_in)} [[$pin getMTerm] getName]]} {
+      continue
+    }
+    set register [lindex [input_register $pin] 0]
+    if {$register eq ""} {
+      error "cts: [$macro getName]/[[$pin getMTerm] getName] is not driven by a register"
+    }
+    lappend register_pins [get_pins [$register getName]/CLK]
+    dict incr leaf_counts [[[$register findITerm CLK] getNet] getName]
+  }
+  set leaf [lindex [lsort -integer -stride 2 -index 1 -decreasing $leaf_counts] 0]
+  set tap [tree_parent [$block findNet $leaf]]
+  if {$tap eq ""} {
+    error "cts: the leaf net $leaf of [$macro getName] has no parent in the tree"
+  }
+  lassign [pin_center $iterm] x y
+  set name [string map {/ _ \\ {} [ {} ] {}} [$macro getName]]_clk
+  set sram_net [add_clock_buffer $name $x $y $tap]
+  $iterm connect $sram_net
+  set buffer [net_driver $sram_net]
+  set sram_pin [get_pins [$macro getName]/clk]
+  while {1} {
+    refresh_parasitics
+    set lead [expr {[mean_arrival $register_pins clk FF] - [mean_arrival [list $sram_pin] clk FF]}]
+    puts [format "cts: [$macro getName] from [$tap getName], lead %.1f ps at FF" $lead]
+    if {$lead >= $sram_lead} {
+      break
+    }
+    set next [tree_parent $tap]
+    if {$next eq ""} {
+      puts "cts: [$macro getName] reached the root of its tree"
+      break
+    }
+    set tap $next
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+  }
+  set lead_ss [expr {[mean_arrival $register_pins clk SS] - [mean_arrival [list $sram_pin] clk SS]}]
+  puts [format "cts: [$macro getName] leads its [llength $register_pins] input registers by %.1f ps at FF, %.1f ps at SS" $lead $lead_ss]
+  if {$lead > 100.0} {
+    puts "cts: [$macro getName] leads by more than the window's 100 ps at FF"
+  }
+}
+detailed_placement
+# Regroup each chain's top flops by clock leaf
+# Neighbours on a chain sit a few microns apart, so their shift path is
+# short and any skew between their leaf nets falls on its hold. With the
+# chains ordered by place alone, neighbours changed leaf net at most links,
+# and the tree stage put 5,658 of its 6,657 hold buffers on SI pins. Each
+# chain now visits the flops of one leaf net in a row, latest first, and
+# goes on to the nearest leaf net that is clocked no later than the flop it
+# leaves, if one lies within 60 um, else to the nearest. Most links then run
+# from a later clock to an earlier one and need no hold buffer. The chain
+# keeps its first and last flop, so its ends stay where the scan stage put
+# them.
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set found [scan_successor [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches_port {net port} {
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc trace_chain {start_net port} {
+  set flops {}
+  set net $start_net
+  while {![reaches_port $net $port]} {
+    set si [scan_successor $net]
+    if {$si eq ""} {
+      error "cts: the chain to $port breaks after [llength $flops] flops"
+    }
+    lappend flops [$si getInst]
+    set net [[[$si getInst] findITerm QN] getNet]
+  }
+  return $flops
+}
+
+proc flop_arrival {flop} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [[get_pins [$flop getName]/CLK] vertices] 0] rise 1]
+  dict for {clock corners} $found {
+    if {[dict exists $corners FF]} {
+      return [expr {1e12 * [dict get $corners FF]}]
+    }
+  }
+  error "cts: no clock arrival at [$flop getName]"
+}
+
+proc regroup_chain {flops} {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set groups {}
+  set arrival {}
+  foreach flop [lrange $flops 1 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    dict set arrival $flop [flop_arrival $flop]
+  }
+
+  # sort each group latest first and find its centre
+  set sorted {}
+  set centre {}
+  dict for {leaf members} $groups {
+    set keyed [lmap flop $members {list $flop [dict get $arrival $flop]}]
+    dict set sorted $leaf [lmap entry [lsort -real -decreasing -index 1 $keyed] {lindex $entry 0}]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    dict set centre $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+
+  # walk from group to group, nearest first among those clocked no later
+  set result [list $first]
+  set tail_arrival [flop_arrival $first]
+  lassign [$first getLocation] tail_x tail_y
+  set near [ord::microns_to_dbu 60.0]
+  while {[dict size $sorted] > 0} {
+    set best {}
+    set best_distance {}
+    set safe {}
+    set safe_distance {}
+    dict for {leaf members} $sorted {
+      lassign [dict get $centre $leaf] x y
+      set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+      if {[dict get $arrival [lindex $members 0]] <= $tail_arrival + 3.0 &&
+          ($safe eq {} || $distance < $safe_distance)} {
+        set safe $leaf
+        set safe_distance $distance
+      }
+    }
+    if {$safe ne {} && $safe_distance <= $near} {
+      set best $safe
+    }
+    set members [dict get $sorted $best]
+    lappend result {*}$members
+    dict unset sorted $best
+    set tail_arrival [dict get $arrival [lindex $members end]]
+    lassign [[lindex $members end] getLocation] tail_x tail_y
+  }
+  lappend result $last
+  return $result
+}
+
+proc late_links {flops} {
+  set count 0
+  set previous {}
+  foreach flop $flops {
+    set arrival [flop_arrival $flop]
+    if {$previous ne {} && $arrival > $previous + 3.0} {
+      incr count
+    }
+    set previous $arrival
+  }
+  return $count
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  set last ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$last ne "" && $leaf ne $last} {
+      incr changes
+    }
+    set last $leaf
+  }
+  return $changes
+}
+
+set tile_of {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cfr_tile" && [regexp {\[(\d+)\\?\]} [$inst getName] -> k]} {
+    dict set tile_of $k $inst
+  }
+}
+set chain_file [open $top_build/scan_chains.txt w]
+set dropped_buffers 0
+for {set k 0} {$k <= 16} {incr k} {
+  set port scan_out\[$k\]
+  if {$k < 16} {
+    set tile [dict get $tile_of $k]
+    set start_net [[$tile findITerm scan_out\[1\]] getNet]
+  } else {
+    set start_net [[$block findBTerm scan_in\[16\]] getNet]
+  }
+  set old [trace_chain $start_net $port]
+  set new [regroup_chain $old]
+
+  # relink the flops in the new order
+  set feeders {}
+  foreach flop [lrange $new 1 end] {
+    set si [$flop findITerm SI]
+    lappend feeders [[$si getNet] getName]
+    $si disconnect
+  }
+  set net [[[lindex $new 0] findITerm QN] getNet]
+  foreach flop [lrange $new 1 end] {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+
+  # drop buffers left driving nothing
+  set pending [lsort -unique $feeders]
+  while {[llength $pending] > 0} {
+    set feeder [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$feeder eq "NULL" || [llength [$feeder getBTerms]] > 0 ||
+        [llength [lmap iterm [$feeder getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+      continue
+    }
+    foreach iterm [$feeder getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set input_net [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $feeder
+        lappend pending $input_net
+        incr dropped_buffers
+      }
+      break
+    }
+  }
+
+  # record the chain
+  set position 0
+  if {$k < 16} {
+    puts $chain_file "scan_$k [incr position] [$tile getName] chain 0"
+    puts $chain_file "scan_$k [incr position] [$tile getName] chain 1"
+  }
+  foreach flop $new {
+    puts $chain_file "scan_$k [incr position] [$flop getName]"
+  }
+  puts "cts: chain $k, [llength $new] top flops, leaf changes [leaf_changes $old] before and [leaf_changes $new] after,\
+    [late_links $new] links into a later clock"
+}
+close $chain_file
+puts "cts: $dropped_buffers buffers that fed only scan inputs dropped"
+refresh_parasitics
+
 report_arrivals SS
 report_arrivals FF
+
+# report the trees on the global route, and repair on its parasitics
+global_route -end_incremental
+estimate_parasitics -global_routing
+set ::clock_parasitics placement
+foreach corner {SS FF} {
+  report_clock_groups trees $corner
+}
 
 # show the worst paths on the bare trees
 report_checks -corner SS -path_delay max -group_path_count 2 -digits 1 -format full_clock_expanded
@@ -702,8 +1004,7 @@ report_checks -corner FF -path_delay min -group_path_count 2 -digits 1 -format f
 write_db $top_build/5_cts_trees.odb
 
 # repair with the trees in place, setup first
-# The SRAM inputs need the most hold buffers, so hold repair runs with a
-# margin above the sign-off uncertainty.
+# Hold repair runs with a margin above the sign-off uncertainty.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
@@ -734,6 +1035,9 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
+foreach corner {SS FF} {
+  report_clock_groups cts $corner
+}
 
 # Shift-mode hold on the reset bypass
 # In test mode each reset synchronizer passes its reset port straight to the

@@ -1,6 +1,7 @@
 # Top global route
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $top_build/5_cts.odb
 read_top_liberty {SS FF}
@@ -57,8 +58,10 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance
 
 # repair timing with global-route parasitics
+# Buffer removal is left out: removing a buffer under incremental routing
+# stopped the stage with GRT-0229 (an edge usage of 65535, top-route-5).
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # Repair buffers on nets that cross a tile land over it, where no row is
 # free: the default search (27 um) failed on 40 of them, so the search
 # reaches the nearest channel as placement's does.
@@ -101,5 +104,8 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
+foreach corner {SS FF} {
+  report_clock_groups route $corner
+}
 write_db $top_build/6_1_groute.odb
 puts "route: wrote $top_build/6_1_groute.odb"

@@ -24,6 +24,38 @@ set primary_vt [lindex $vt_tags 0]
 set store_master fakeram_256x64
 set delay_master fakeram7_64x256
 
+# Find the register behind an SRAM input pin
+# Returns the register and the buffers or inverters between, or nothing
+# when the pin is not driven by a register through at most two such cells.
+proc input_register {iterm} {
+  set path {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list $inst $path]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master] || [llength $path] > 1} {
+      return {}
+    }
+    lappend path $inst
+    set iterm [$inst findITerm A]
+  }
+}
+
 proc read_top_lefs {} {
   global platform vt_tags tile_views store_master delay_master
   read_lef $platform/lef/asap7_tech_1x_201209.lef

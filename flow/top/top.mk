@@ -110,14 +110,14 @@ top-route: $(TOP)/6_route.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
-$(TOP_STAMPS)/cts: $(TOP)/4_place.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/5_cts.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/cts: $(TOP)/4_place.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/5_cts.tcl flow/top/clock_report.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/5_cts.odb: $(TOP_STAMPS)/cts
 	@mkdir -p $(TOP_LOGS)
 	timeout 3600 $(OPENROAD) flow/top/5_cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
 
-$(TOP_STAMPS)/groute: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_1_groute.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/groute: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_1_groute.tcl flow/top/clock_report.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_1_groute.odb: $(TOP_STAMPS)/groute
