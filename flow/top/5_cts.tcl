@@ -452,8 +452,7 @@ rehang_gates $host_net axil_clk SS 80.0 0.0
 # and global route then at 571.1 to 670.5 ps, while the H-tree came out
 # 40 ps earlier (top-route-5): leaf nets run on M2 and M3, the H-tree on M4
 # to M7. The leaf padding, the roots' balance and the SRAMs' taps are
-# therefore set on global-route parasitics, under incremental routing, and
-# the stage's repairs read the last route.
+# therefore set on global-route parasitics, under incremental routing.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
@@ -990,13 +989,17 @@ refresh_parasitics
 report_arrivals SS
 report_arrivals FF
 
-# report the trees on the global route, and repair on its parasitics
+# report the trees on the global route, then return to estimates
+# The repairs below stop with EST-0104 on the parasitics of a finished
+# global route, so they read placement estimates, and global route mends
+# what they leave.
 global_route -end_incremental
 estimate_parasitics -global_routing
 set ::clock_parasitics placement
 foreach corner {SS FF} {
   report_clock_groups trees $corner
 }
+estimate_parasitics -placement
 
 # show the worst paths on the bare trees
 report_checks -corner SS -path_delay max -group_path_count 2 -digits 1 -format full_clock_expanded
