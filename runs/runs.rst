@@ -170,3 +170,33 @@ figure does not exist at that stage.
      - 356 (router, not finished)
      - \-
      - top-route-4
+   * - function-3
+     - ``cfr_top``
+     - bench, coverage and mutants with the SRAM input registers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - function-3
+   * - top-route-5
+     - ``cfr_top``
+     - global route (SRAM input registers, RTL scan order); detailed route not run
+     - -29.0 (global route)
+     - -184.3
+     - -1.2
+     - 0
+     - \-
+     - \-
+     - top-route-5
+   * - top-route-6
+     - ``cfr_top``
+     - global route (clock trees judged on a global route); detailed route started
+     - -48.1 (global route)
+     - -310.5
+     - +8.6
+     - 0
+     - see record
+     - \-
+     - top-route-6
