@@ -274,9 +274,11 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        follows. The delay line's read request moves one cycle earlier, and
        the store's extra read cycle stays in the loader behind its single
        arbiter.
-     - hold buffer count at the clock tree stage and global route of the next
-       top run, not run yet. ``test=resets`` (each reset alone while an input
-       register holds a store write), ``test=loads``, ``test=latency``
+     - hold buffer count at the clock tree stage and global route
+       (top-route-5 and top-route-6: 4,055 and 520, 802 of them in the delay
+       line's channel, most on scan inputs and none at the SRAM pins), and
+       ``test=sram_resets`` (each reset alone while an input register holds
+       a write), ``test=loads``, ``test=latency`` (function-3)
    * - C6
      - medium
      - The top's scan step moved each tile's ``scan_in[0]`` from its

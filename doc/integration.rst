@@ -2,7 +2,7 @@
 Hoatzin-CFR integration notes
 =============================
 
-Hoatzin-CFR is a hardened block of 488.6 by 549.7 um (top-route-2) that sits
+Hoatzin-CFR is a hardened block of 487.9 by 550.5 um (top-route-6) that sits
 between the precoder and digital predistortion of one polarization. It
 contains 16 copies of the hardened tile ``cfr_tile`` (112.05 um square) in a
 4 by 4 array over a spine along the south edge, and seven SRAMs in the spine.
@@ -272,17 +272,20 @@ flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
      - Contents, in shift order
      - Length (flops)
    * - 0 to 15, on ``clk``
-     - tile ``k``'s two chains (2,656 and 2,657 flops), then 278 or 279 of
+     - tile ``k``'s two chains (2,656 and 2,657 flops), then 289 to 405 of
        the top's flops
-     - 5,591 or 5,592
+     - 5,602 to 5,718
    * - 16, on ``axil_clk``
      - the AXI4-Lite domain's flops
      - 291
 
-These lengths come from tile-place-1 and top-place-2. The SRAM input
-registers have since added 898 ``clk`` flops of the top to the compute
-chains, so the final run's scan step gives the new lengths, and ``make
-check-top-final`` reports them.
+The tile's chains come from tile-route-4. The top's share of each chain is
+set by the clock tree stage, which gives the flops of each clock leaf net
+to one chain so that the chains change leaf net as seldom as possible. The
+lengths above are those of that step on top-route-6's clock trees. ``make
+check-top-final`` reports the lengths of the final database, and the
+chain file ``build/cfr_top/scan_chains.txt`` lists each chain in shift
+order.
 
 Power
 =====

@@ -105,6 +105,27 @@ Of the channel's 802 hold buffers, 300 sit at the delay line registers' D
 pins and about 500 at SI pins of the output stage and delay line
 registers, where chains change leaf net.
 
+Trials on this run's clock trees
+================================
+
+Both trials started from this run's trees database and ran outside the
+flow's build folder, from scripts assembled out of the stage's own
+sections.
+
+- Hold left to global route: the clock tree stage's hold repair skipped,
+  then global route as committed. Global route mended hold with 1,602 and
+  746 buffers, 2,348 in all against 4,575, with setup -38.2 ps (TNS
+  -192.3 ps), hold +4.8 ps and no overflow, and 464 hold buffers in the
+  delay line's channel against 802. The stage now leaves hold to global
+  route.
+- Leaf nets kept to one chain: each leaf net's flops given to the compute
+  chain that held most of them, before the regrouping. On the bare trees
+  (placement estimates) the leaf changes fell from about 75 to about 37 a
+  chain, and the SI pins short of hold at FF from 415 to 216 (all
+  endpoints from 1,174 to 973). The chains then hold 289 to 405 of the
+  top's flops. The stage now does this too; its run with the first trial
+  through global route is below.
+
 Not run
 =======
 

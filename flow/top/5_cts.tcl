@@ -922,18 +922,55 @@ foreach inst [$block getInsts] {
     dict set tile_of $k $inst
   }
 }
-set chain_file [open $top_build/scan_chains.txt w]
-set dropped_buffers 0
+# Trace every chain
+set old_chains {}
 for {set k 0} {$k <= 16} {incr k} {
-  set port scan_out\[$k\]
   if {$k < 16} {
-    set tile [dict get $tile_of $k]
-    set start_net [[$tile findITerm scan_out\[1\]] getNet]
+    set start_net [[[dict get $tile_of $k] findITerm scan_out\[1\]] getNet]
   } else {
     set start_net [[$block findBTerm scan_in\[16\]] getNet]
   }
-  set old [trace_chain $start_net $port]
-  set new [regroup_chain $old]
+  dict set old_chains $k [trace_chain $start_net scan_out\[$k\]]
+}
+
+# Give each leaf net's flops to the compute chain that holds most of them
+# A leaf net split between chains costs a leaf change in each. On
+# top-route-6's bare trees this took the leaf changes from about 75 to about
+# 37 a chain and the SI pins short of hold at FF from 415 to 216, and the
+# chains then hold 289 to 405 of the top's flops where each held 335.
+set leaf_votes {}
+for {set k 0} {$k < 16} {incr k} {
+  foreach flop [lrange [dict get $old_chains $k] 1 end-1] {
+    dict incr leaf_votes [list [[[$flop findITerm CLK] getNet] getName] $k]
+  }
+}
+set leaf_owner {}
+set leaf_best {}
+dict for {key votes} $leaf_votes {
+  lassign $key leaf k
+  if {![dict exists $leaf_best $leaf] || $votes > [dict get $leaf_best $leaf]} {
+    dict set leaf_best $leaf $votes
+    dict set leaf_owner $leaf $k
+  }
+}
+set members {}
+for {set k 0} {$k < 16} {incr k} {
+  foreach flop [lrange [dict get $old_chains $k] 1 end-1] {
+    dict lappend members [dict get $leaf_owner [[[$flop findITerm CLK] getNet] getName]] $flop
+  }
+}
+
+set chain_file [open $top_build/scan_chains.txt w]
+set dropped_buffers 0
+for {set k 0} {$k <= 16} {incr k} {
+  set old [dict get $old_chains $k]
+  if {$k < 16} {
+    set tile [dict get $tile_of $k]
+    set given [expr {[dict exists $members $k] ? [dict get $members $k] : {}}]
+    set new [regroup_chain [concat [list [lindex $old 0]] $given [list [lindex $old end]]]]
+  } else {
+    set new [regroup_chain $old]
+  }
 
   # relink the flops in the new order
   set feeders {}
@@ -979,8 +1016,8 @@ for {set k 0} {$k <= 16} {incr k} {
   foreach flop $new {
     puts $chain_file "scan_$k [incr position] [$flop getName]"
   }
-  puts "cts: chain $k, [llength $new] top flops, leaf changes [leaf_changes $old] before and [leaf_changes $new] after,\
-    [late_links $new] links into a later clock"
+  puts "cts: chain $k, [llength $old] top flops before and [llength $new] after, leaf changes [leaf_changes $old]\
+    before and [leaf_changes $new] after, [late_links $new] links into a later clock"
 }
 close $chain_file
 puts "cts: $dropped_buffers buffers that fed only scan inputs dropped"
@@ -1006,10 +1043,12 @@ report_checks -corner SS -path_delay max -group_path_count 2 -digits 1 -format f
 report_checks -corner FF -path_delay min -group_path_count 2 -digits 1 -format full_clock_expanded
 write_db $top_build/5_cts_trees.odb
 
-# repair with the trees in place, setup first
-# Hold repair runs with a margin above the sign-off uncertainty.
+# repair setup with the trees in place
+# Hold is left to global route, which mends it on its own parasitics: here
+# the trees are balanced on a global route but repaired on placement
+# estimates, and hold repair on those put in 4,055 buffers where global
+# route alone then needed 2,348 (top-route-6 and its trial).
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
