@@ -192,11 +192,11 @@ figure does not exist at that stage.
      - top-route-5
    * - top-route-6
      - ``cfr_top``
-     - global route (clock trees judged on a global route); detailed route started
+     - detailed route at 71 violations after five iterations, stopped (end of pass)
      - -48.1 (global route)
      - -310.5
      - +8.6
      - 0
-     - see record
+     - 71 (router, stopped)
      - \-
      - top-route-6

@@ -123,12 +123,51 @@ sections.
   (placement estimates) the leaf changes fell from about 75 to about 37 a
   chain, and the SI pins short of hold at FF from 415 to 216 (all
   endpoints from 1,174 to 973). The chains then hold 289 to 405 of the
-  top's flops. The stage now does this too; its run with the first trial
-  through global route is below.
+  top's flops. With the first trial's change as well, global route
+  mended hold with 1,349 and 566 buffers, 1,915 in all, with setup
+  -44.4 ps (TNS -206.7 ps), hold +3.3 ps and no overflow, and 345 hold
+  buffers in the delay line's channel. The stage now does both.
+
+Detailed route
+==============
+
+The detailed route ran on eight threads from this run's global route
+(``6_2_droute.tcl``, outside the build folder), and converged where
+top-route-4's had stalled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - top-route-4 violations
+     - top-route-6 violations
+     - top-route-6 elapsed
+   * - 0
+     - 15,874
+     - 15,612
+     - 32 min 53 s
+   * - 1
+     - 4,057
+     - 3,200
+     - 41 min 14 s
+   * - 2
+     - 3,488
+     - 2,945
+     - 14 min 51 s
+   * - 3
+     - 998
+     - 349
+     - 10 min 9 s
+   * - 4
+     - 710
+     - 71
+     - 2 min 49 s
+
+The pass ended while the route was in its fifth iteration, so the route
+was stopped there and gave no database.
 
 Not run
 =======
 
-ECO, final database, GDS, views, flat timing, scan flushes and sign-off of
-the top. The detailed route was started on eight threads from this
-database; its progress is below.
+The end of the detailed route, ECO, final database, GDS, views, flat
+timing, scan flushes and sign-off of the top.

@@ -28,8 +28,13 @@ scan chain starts on its tile as the RTL connects it, and the clock tree
 stage regroups the chains by clock leaf and judges its padding on a global
 route (top-route-5 and top-route-6). At global route top-route-6 has hold
 +8.6 ps, setup -48.1 ps at the input stage's beat gate enables, no
-overflow and 802 hold buffers in that channel (1,073 in top-route-4); its
-detailed route was started and had not finished when this pass ended.
+overflow and 802 hold buffers in that channel (1,073 in top-route-4). Its
+detailed route converged where top-route-4's had stalled (15,612, 3,200,
+2,945, 349 and 71 violations in five iterations, 1 h 42 min on eight
+threads) and was stopped in its sixth iteration when this pass ended. The
+clock tree stage now leaves hold to global route and keeps each clock leaf
+net on one scan chain, which in a trial on top-route-6's trees brought the
+hold buffers to 1,915 in all and 345 in the channel, with setup -44.4 ps.
 
 ![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
 
@@ -72,14 +77,17 @@ Open, with the reason for each in `signoff/pending` and the run records:
 
 - The top has no routed database since top-route-2, so none of the
   closure since then has been measured on extracted wires or signed off.
-  top-route-6's detailed route was started from its global route and had
-  not finished when this pass ended.
+  top-route-6's detailed route reached 71 violations in five iterations
+  and was stopped in its sixth when this pass ended.
 - SRAM input hold: every SRAM input is now registered beside its pins and
   each SRAM is clocked 50 to 87 ps ahead of its registers at FF, which took
   the hold buffers at the SRAM pins to almost none. The clock tree stage
   still puts about 4,000 hold buffers in, most at scan inputs where a chain
   changes clock leaf net (the 5% derate below the point where two leaves
-  part), and the delay line's channel still holds 802 (top-route-6).
+  part), and the delay line's channel still holds 802 (top-route-6). With
+  hold left to global route and each leaf net on one chain, a trial on
+  top-route-6's trees needed 1,915 in all and 345 in the channel, which is
+  not yet a few hundred.
 - Clock arrival: on top-route-6's global route the spine's registers reach
   677.8 ps and the tiles' 614.9 ps at SS against 590 ps, about 110 ps of
   skew against 100 ps. The spine's tree from the middle of the spine is
