@@ -192,11 +192,11 @@ figure does not exist at that stage.
      - top-route-5
    * - top-route-6
      - ``cfr_top``
-     - detailed route at 71 violations after five iterations, stopped (end of pass)
+     - detailed route, 0 violations after nine iterations (1 h 47 min); no ECO or sign-off
      - -48.1 (global route)
      - -310.5
      - +8.6
      - 0
-     - 71 (router, stopped)
+     - 0 (router)
      - \-
      - top-route-6

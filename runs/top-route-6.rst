@@ -132,8 +132,9 @@ Detailed route
 ==============
 
 The detailed route ran on eight threads from this run's global route
-(``6_2_droute.tcl``, outside the build folder), and converged where
-top-route-4's had stalled:
+(``6_2_droute.tcl``, outside the build folder) and converged to zero
+violations in nine iterations and 1 h 47 min, where top-route-4's had
+stalled in the delay line's channel:
 
 .. list-table::
    :header-rows: 1
@@ -162,12 +163,25 @@ top-route-4's had stalled:
      - 710
      - 71
      - 2 min 49 s
+   * - 5 to 8
+     - 665 to 566
+     - 5, 1, 1, 0
+     - about 5 min
 
-The pass ended while the route was in its fifth iteration, so the route
-was stopped there and gave no database.
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 11:58:37, elapsed time = 01:47:17, memory = 11998.22 (MB), peak = 15233.8
+   [INFO ANT-0001] Found 0 pin violations.
+   droute: wrote .../6_route.odb
+
+The routed database is that of the flow before its last two changes (hold
+left to global route, leaf nets kept to one chain), so it was not taken
+further.
 
 Not run
 =======
 
-The end of the detailed route, ECO, final database, GDS, views, flat
-timing, scan flushes and sign-off of the top.
+Extraction, ECO, final database, GDS, views, flat timing, scan flushes and
+sign-off of the routed top.

@@ -29,9 +29,9 @@ stage regroups the chains by clock leaf and judges its padding on a global
 route (top-route-5 and top-route-6). At global route top-route-6 has hold
 +8.6 ps, setup -48.1 ps at the input stage's beat gate enables, no
 overflow and 802 hold buffers in that channel (1,073 in top-route-4). Its
-detailed route converged where top-route-4's had stalled (15,612, 3,200,
-2,945, 349 and 71 violations in five iterations, 1 h 42 min on eight
-threads) and was stopped in its sixth iteration when this pass ended. The
+detailed route converged to zero violations in nine iterations and
+1 h 47 min on eight threads, where top-route-4's had stalled at 356; it
+was not taken through ECO, extraction or sign-off in this pass. The
 clock tree stage now leaves hold to global route and keeps each clock leaf
 net on one scan chain, which in a trial on top-route-6's trees brought the
 hold buffers to 1,915 in all and 345 in the channel, with setup -44.4 ps.
@@ -77,8 +77,9 @@ Open, with the reason for each in `signoff/pending` and the run records:
 
 - The top has no routed database since top-route-2, so none of the
   closure since then has been measured on extracted wires or signed off.
-  top-route-6's detailed route reached 71 violations in five iterations
-  and was stopped in its sixth when this pass ended.
+  top-route-6's detailed route converged to zero violations (1 h 47 min
+  on eight threads), but its database comes from the flow before its last
+  two clock tree changes and was not extracted or signed off.
 - SRAM input hold: every SRAM input is now registered beside its pins and
   each SRAM is clocked 50 to 87 ps ahead of its registers at FF, which took
   the hold buffers at the SRAM pins to almost none. The clock tree stage
