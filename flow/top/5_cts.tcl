@@ -622,6 +622,98 @@ proc pull_late_gates {clock corner target} {
 pull_late_gates clk SS $::leaf_target
 equalize_leaves clk SS 2 $::leaf_target
 
+# Move the delay that every leaf behind a gate shares to the gate's input
+# A gate pulled up its tree and then padded below gets its clock early by
+# the padding: the input stage's beat gates were clocked at 316 to 336 ps at
+# SS against their registers' 600 ps (trial on top-route-6's trees), and
+# their enables, from s_axis_tvalid, missed setup by up to 44.4 ps at global
+# route. The delay buffers that all the gate's leaf nets carry are taken
+# off the leaves and put, as many, in a chain of the gate's own ahead of its
+# clock pin: the registers keep their arrival, and the gate is clocked that
+# much later. A gate with any register on an unpadded net keeps its place.
+proc padding_chain {net} {
+  set chain {}
+  while {1} {
+    set driver [net_driver $net]
+    if {![string match leaf_delay_* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc hoist_gate_padding {} {
+  global block delay_master
+  set hoisted 0
+  set gates 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set leaves {}
+    set shared {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          incr sinks
+        }
+      }
+      if {$sinks == 0} {
+        continue
+      }
+      set length [llength [padding_chain $net]]
+      lappend leaves $net
+      set shared [expr {$shared eq {} ? $length : min($shared, $length)}]
+    }
+    if {$shared eq {} || $shared == 0} {
+      continue
+    }
+    # take the shared count off the bottom of every leaf's chain
+    foreach net $leaves {
+      for {set i 0} {$i < $shared} {incr i} {
+        set buffer [net_driver $net]
+        set upper [[$buffer findITerm A] getNet]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $upper
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upper
+      }
+    }
+    # and put as many ahead of the gate's clock pin
+    set clock_iterm [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $shared} {incr i} {
+      set name gate_hoist_[incr ::gate_hoists]
+      set inst [odb::dbInst_create $block $delay_master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set output_net [odb::dbNet_create $block ${name}_out]
+      $output_net setSigType CLOCK
+      [$inst findITerm A] connect [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $output_net
+      [$inst findITerm Y] connect $output_net
+    }
+    incr gates
+    incr hoisted $shared
+    puts "cts: [$gate getName] takes $shared delay buffers ahead of its clock pin from [llength $leaves] leaf nets"
+  }
+  puts "cts: $hoisted delay buffers moved ahead of $gates clock gates"
+  return $hoisted
+}
+set ::gate_hoists 0
+if {[hoist_gate_padding] > 0} {
+  detailed_placement
+  refresh_parasitics
+  equalize_leaves clk SS 1 $::leaf_target
+}
+
 # Split the top's registers by clock
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cfr_tile"] -filter "name == clk"]
 set spine_pins {}
