@@ -49,6 +49,12 @@ CHECK_DB=build/cfr_top/6_final.odb BAD_DB="$out/top_channel.odb" \
 expect channel 'check: FAIL  channels' \
   env CHECK_LEVEL=cfr_top CHECK_DB="$out/top_channel.odb" openroad -threads 4 -no_splash -exit flow/check_targets.tcl
 
+# the tile's GDS for the top's merge, with a wrong library list
+expect tile_stream_no_library 'uses no library cell' \
+  python3 flow/top/tile_stream.py build/cfr_tile/6_final.gds "$out/tile_stream.gds" "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SRAM_220121a.gds"
+expect tile_stream_tile_as_library 'has child cells' \
+  python3 flow/top/tile_stream.py build/cfr_tile/6_final.gds "$out/tile_stream.gds" build/cfr_tile/6_final.gds
+
 if [ $misses -eq 0 ]; then
   echo "bad-inputs: PASS, every case failed as expected"
 else

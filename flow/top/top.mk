@@ -163,7 +163,12 @@ $(TOP)/6_final.odb: $(TOP_STAMPS)/final
 
 $(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 
-# The merge streams the DEF with the cells' GDS and the tile's.
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds
-	timeout 3600 $(MAKE) $(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TILE)/6_final.gds) do-gds
+# The merge streams the DEF with the cells' GDS and the tile's. The tile's
+# GDS goes in with its library cells emptied, since the merge keeps the
+# shapes of a cell read twice (flow/top/tile_stream.py).
+$(TOP)/tile_stream.gds: $(TILE)/6_final.gds flow/top/tile_stream.py
+	python3 flow/top/tile_stream.py $< $@ $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/tile_stream.gds
+	timeout 3600 $(MAKE) $(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP)/tile_stream.gds) do-gds
 	cp $(TOP)/results/asap7/cfr_top/base/6_final.gds $@
