@@ -154,14 +154,15 @@ foreach side {0 1} {
 # The branch starts at a buffer of its own beside the clock port, of the
 # kind of the trunk's first buffer, which then drives the H-tree alone: on
 # top-route-2 it drove both, and tiles 9 and 13 came out 2.7 ps over the
-# insertion limit. Two buffers of the same kind follow, 176.31 um and
-# 122.05 um apart, above the host strip, and the last stands at the middle
-# of the spine. The branch is two buffers shorter than a tile's path, and
-# the balance below can only add delay: top-route-2's branch copied a tile's
-# path one buffer short, and its registers came out 0 to 96 ps after the
-# tiles' on the routed wires, with nothing to take that back.
+# insertion limit. One more buffer of the same kind stands at the middle of
+# the spine, 50 um from the port. The spine's own tree takes 330 to 390 ps
+# at SS from there to its registers (seven levels over 5,360 registers), so
+# a branch that copied the H-tree's length (two more buffers and 300 um of
+# wire, about 150 ps) held every spine register later than the tiles', and
+# the H-tree was delayed at its root to meet them (top-route-6: spine
+# registers to 677.8 ps at global route). The branch is now as short as the
+# spine allows, and the balance below adds what the spine lacks at its root.
 set spine_points [list \
-  [list [expr {$port_x - 100.0 - $leg + 92.05}] [expr {$trunk_y + $leg - 70.0}]] \
   [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05}] [expr {$trunk_y + $leg - 70.0}]]]
 set spine_net [add_clock_buffer clk_spine_0 [expr {$port_x - 2.0}] $trunk_y $port_net]
 lappend tree_nets $spine_net
@@ -170,7 +171,7 @@ foreach point $spine_points {
   lassign $point x y
   set spine_net [add_clock_buffer clk_spine_$index $x $y $spine_net]
   lappend tree_nets $spine_net
-  puts [format "cts: spine copy buffer %d at %.2f %.2f" $index $x $y]
+  puts [format "cts: spine buffer %d at %.2f %.2f" $index $x $y]
   incr index
 }
 foreach iterm $spine_sinks {
@@ -513,6 +514,34 @@ proc leaf_means {clock corner} {
   return $means
 }
 
+# Put one delay buffer on a leaf net
+# The buffer goes ahead of the net's driver when that is a tree buffer, so
+# that the driver keeps its registers and the delay buffer drives only the
+# driver's input: padding that drove the registers itself was a BUFx4 with
+# a whole cluster on it, whose delay moved from the stage's estimate to
+# global route (a leaf padded with three came out 40 ps over its target on
+# top-route-6's global route). A net driven by a clock gate or a designed
+# buffer is padded below its driver as before.
+proc delay_leaf {net name} {
+  global block delay_master
+  set driver [net_driver $net]
+  if {![string match clkbuf_* [$driver getName]] && ![string match leaf_delay_* [$driver getName]]} {
+    return [delay_root $net $name]
+  }
+  set input [$driver findITerm A]
+  set inst [odb::dbInst_create $block $delay_master $name]
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $output_net
+  [$inst findITerm Y] connect $output_net
+  return $net
+}
+
 proc equalize_leaves {clock corner passes {target {}}} {
   set step 30.0
   set added_total 0
@@ -536,7 +565,7 @@ proc equalize_leaves {clock corner passes {target {}}} {
       }
       set net [sta::sta_to_db_net [get_nets $name]]
       for {set i 0} {$i < $count} {incr i} {
-        set net [delay_root $net leaf_delay_[incr ::leaf_delays]]
+        delay_leaf $net leaf_delay_[incr ::leaf_delays]
       }
       dict set added $name [list $count $mean $pins]
       incr added_total $count
@@ -631,8 +660,25 @@ equalize_leaves clk SS 2 $::leaf_target
 # off the leaves and put, as many, in a chain of the gate's own ahead of its
 # clock pin: the registers keep their arrival, and the gate is clocked that
 # much later. A gate with any register on an unpadded net keeps its place.
+# The lowest net of a leaf's padding: the leaf net itself when its driver
+# is a delay buffer, else the net into its driver
+proc padding_net {net} {
+  set driver [net_driver $net]
+  if {[string match leaf_delay_* [$driver getName]]} {
+    return $net
+  }
+  if {[string match clkbuf_* [$driver getName]]} {
+    set input [[$driver findITerm A] getNet]
+    if {[string match leaf_delay_* [[net_driver $input] getName]]} {
+      return $input
+    }
+  }
+  return $net
+}
+
 proc padding_chain {net} {
   set chain {}
+  set net [padding_net $net]
   while {1} {
     set driver [net_driver $net]
     if {![string match leaf_delay_* [$driver getName]]} {
@@ -672,6 +718,7 @@ proc hoist_gate_padding {} {
     }
     # take the shared count off the bottom of every leaf's chain
     foreach net $leaves {
+      set net [padding_net $net]
       for {set i 0} {$i < $shared} {incr i} {
         set buffer [net_driver $net]
         set upper [[$buffer findITerm A] getNet]
