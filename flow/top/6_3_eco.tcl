@@ -5,10 +5,21 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. eco_reroute.tcl]
 
+# input and output databases, 6_route and 6_3_eco unless ECO_IN and ECO_OUT
+# name a later round (see flow/top/top.mk)
+set eco_in 6_route
+set eco_out 6_3_eco
+if {[info exists ::env(ECO_IN)]} {
+  set eco_in $::env(ECO_IN)
+}
+if {[info exists ::env(ECO_OUT)]} {
+  set eco_out $::env(ECO_OUT)
+}
+
 # TOP_ECO = 0 leaves the repairs out (see flow/top/top.mk)
 if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
-  file copy -force $top_build/6_route.odb $top_build/6_3_eco.odb
-  puts "eco: left out (TOP_ECO=0), copied $top_build/6_route.odb to $top_build/6_3_eco.odb unrepaired"
+  file copy -force $top_build/$eco_in.odb $top_build/$eco_out.odb
+  puts "eco: left out (TOP_ECO=0), copied $top_build/$eco_in.odb to $top_build/$eco_out.odb unrepaired"
   exit
 }
 
@@ -16,7 +27,7 @@ if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "0"} {
 # no new wire, and writes the database with whatever misses they leave
 set swap_only [expr {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "swap"}]
 
-read_db $top_build/6_route.odb
+read_db $top_build/$eco_in.odb
 read_top_liberty {SS FF}
 set ::clock_tree_built 1
 set ::scan_free 1
@@ -31,8 +42,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Extraction drops the router's patch wires from the database, so it never
 # runs in a session that writes one. The kit has one set of rules, so both
 # corners read the same SPEF.
-read_spef -corner SS $top_build/6_route.spef
-read_spef -corner FF $top_build/6_route.spef
+read_spef -corner SS $top_build/$eco_in.spef
+read_spef -corner FF $top_build/$eco_in.spef
 proc eco_report {label} {
   puts "eco: $label"
   foreach corner {SS FF} {
@@ -57,8 +68,8 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco: $setup_misses setup, $hold_misses hold, $slew_misses slew and $cap_misses capacitance violations"
 if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
-  file copy -force $top_build/6_route.odb $top_build/6_3_eco.odb
-  puts "eco: nothing to repair, copied $top_build/6_route.odb to $top_build/6_3_eco.odb"
+  file copy -force $top_build/$eco_in.odb $top_build/$eco_out.odb
+  puts "eco: nothing to repair, copied $top_build/$eco_in.odb to $top_build/$eco_out.odb"
   exit
 }
 
@@ -182,8 +193,8 @@ if {$setup_misses > 0 && ($swap_only || $hold_misses + $slew_misses + $cap_misse
   puts "eco: after $swapped swaps, $setup_left setup, $hold_left hold, $slew_left slew and $cap_left capacitance violations"
   eco_report "after threshold-voltage swaps"
   if {$swap_only || $setup_left + $hold_left + $slew_left + $cap_left == 0} {
-    write_db $top_build/6_3_eco.odb
-    puts "eco: wrote $top_build/6_3_eco.odb with $swapped threshold-voltage swaps and no new wire"
+    write_db $top_build/$eco_out.odb
+    puts "eco: wrote $top_build/$eco_out.odb with $swapped threshold-voltage swaps and no new wire"
     exit
   }
   # The swaps stay, and the full repair below takes the rest.
@@ -192,8 +203,8 @@ if {$setup_misses > 0 && ($swap_only || $hold_misses + $slew_misses + $cap_misse
 
 if {$swap_only || $setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
   eco_report "after threshold-voltage swaps"
-  write_db $top_build/6_3_eco.odb
-  puts "eco: wrote $top_build/6_3_eco.odb with threshold-voltage swaps alone and no new wire"
+  write_db $top_build/$eco_out.odb
+  puts "eco: wrote $top_build/$eco_out.odb with threshold-voltage swaps alone and no new wire"
   exit
 }
 
@@ -222,8 +233,8 @@ check_placement -verbose
 # reroute every net on a new, resized or moved cell, or on a cell beside one
 eco_destroy_wires $block $before
 global_route -end_incremental -verbose
-eco_detailed_route $block -output_drc $top_build/reports/6_3_eco_drc.rpt -verbose 1
-check_antennas -report_file $top_build/reports/6_3_eco_antennas.rpt
+eco_detailed_route $block -output_drc $top_build/reports/${eco_out}_drc.rpt -verbose 1
+check_antennas -report_file $top_build/reports/${eco_out}_antennas.rpt
 
 # fill again
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -238,5 +249,5 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-write_db $top_build/6_3_eco.odb
-puts "eco: wrote $top_build/6_3_eco.odb"
+write_db $top_build/$eco_out.odb
+puts "eco: wrote $top_build/$eco_out.odb"

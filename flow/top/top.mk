@@ -139,13 +139,14 @@ $(TOP)/6_route.spef: $(TOP)/6_route.odb flow/tile/extract.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_route_extract.log
 
 # TOP_ECO chooses what this stage does, and is part of its stamp:
-#   swap (the default) makes only threshold-voltage swaps, which need no new
-#        wire, and passes on whatever misses they leave (top-route-4);
-#   1    adds the full repair (buffers, resizing, hold buffers) and reroutes
-#        the nets that it touches; on top-route-2 that reroute ran about as
-#        long as the whole detailed route (2 h 36 min at twelve threads);
+#   1    (the default) adds the full repair (buffers, resizing, hold buffers)
+#        and reroutes the nets that it touches; in top-route-7 it mended 32
+#        hold and 179 slew misses that swaps leave, and its reroute took
+#        1 h 20 min on eight threads;
+#   swap makes only threshold-voltage swaps, which need no new wire, and
+#        passes on whatever misses they leave (top-route-4);
 #   0    passes the routed database through unrepaired (top-route-2).
-TOP_ECO ?= swap
+TOP_ECO ?= 1
 
 $(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp,TOP_ECO=$(TOP_ECO))
@@ -154,7 +155,21 @@ $(TOP)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	TOP_ECO=$(TOP_ECO) timeout 10800 $(OPENROAD12) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco.log
 
-$(TOP_STAMPS)/final: $(TOP)/6_3_eco.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
+# second round on the repaired and rerouted wires, threshold-voltage swaps only
+# The reroute of top-route-7's ECO moved setup from 0.0 to -19.6 ps at SS,
+# so the swaps run again on the new wires' extraction; with nothing to mend
+# the database passes through unchanged.
+$(TOP)/6_3_eco.spef: $(TOP)/6_3_eco.odb flow/tile/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco_extract.log
+
+$(TOP_STAMPS)/swap: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_4_swap.odb: $(TOP_STAMPS)/swap
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	ECO_IN=6_3_eco ECO_OUT=6_4_swap TOP_ECO=swap timeout 3600 $(OPENROAD) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_4_swap.log
+
+$(TOP_STAMPS)/final: $(TOP)/6_4_swap.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_final.odb: $(TOP_STAMPS)/final
