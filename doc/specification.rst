@@ -973,12 +973,28 @@ channel between columns 1 and 2 to the center of the array, and a designed
 H-tree on M6 and M7 reaches the 16 tile clock pins at equal lengths. For the
 placed die the trunk is 250.0 um long and each H-tree path 366.2 um (122.05,
 122.05, 61.0 and 61.0 um). Each tile pin is therefore 616.2 um of wire from
-the port. The spine's flops and SRAMs are clocked from a branch that copies
-the path to a tile pin in wire length, layers and buffers, so that it tracks
-the tiles at all corners. Each SRAM's clock pin is taken from an earlier
-point of that branch than the registers around it (see SRAM interfaces).
-``axil_clk`` has a small tree balanced to the arrival of ``clk`` at the
-spine.
+the port.
+
+The spine's flops and SRAMs are clocked from a short branch of their own: a
+buffer beside the port and one at the middle of the spine, 50 um to the
+north. The spine's tree below it has seven levels over 5,360 registers and
+takes about 330 to 390 ps at SS, so the branch adds no wire of its own. The
+branch is balanced to the tiles at SS by buffers at its root, and the
+spine's leaf nets are padded to one arrival, both judged on a global route.
+Each SRAM's clock pin is taken from an earlier point of the spine's tree
+than the registers around it (see SRAM interfaces). ``axil_clk`` has a
+small tree balanced to the arrival of ``clk`` at the spine.
+
+Up to top-route-6 the branch copied the path to a tile pin in wire length
+and buffers, so that it would track the tiles across corners. With the
+spine's own tree below that copy, every spine register arrived after the
+tiles' latest, and the H-tree had to be delayed at its root to meet them
+(spine registers up to 677.8 ps at SS on top-route-6's global route). The
+short branch tracks the tiles less closely, because the spine's path is
+made mostly of buffers and the tiles' path holds more wire. On top-route-7's
+global route the spine's registers arrive at 509.9 to 580.2 ps at SS and
+291.0 to 352.8 ps at FF, and the tiles' at 548.4 to 595.8 ps and 341.9 to
+378.2 ps.
 
 Clock buffers are LVT at both levels, because RVT buffers on the same path put
 the insertion near 610 ps.
@@ -986,7 +1002,7 @@ the insertion near 610 ps.
 ============================  ===  =====================================
 Budget                        ps   Notes
 ============================  ===  =====================================
-insertion, top                300  port to tile pin, estimated 287 at SS
+insertion, top                300  port to tile pin, 379 to 393 at SS
 insertion, tile               250  tile pin to register
 insertion, reserve            40
 insertion, total              590  port to any register, at SS and FF
@@ -997,12 +1013,14 @@ SRAM clock lead, FF           70   39.5 to 100.6 allowed
 ============================  ===  =====================================
 
 A tile that used its full 80 ps of skew would leave the top only 20 ps. The
-path from the port to a tile pin has about 54 ps of wire, and a spine branch
-matched at SS drifts about 27 ps from it at FF. The split is therefore 50
-and 50.
+split is therefore 50 and 50.
 
-These estimates were made for the plan's path of 542.5 um and have not been
-redone for the 616.2 um of the placed die.
+The path from the port to a tile pin takes 379.0 to 393.2 ps at SS on
+top-route-7's global route, over its 300 ps share, and the wire is about
+half of each of its stages. Routed at twice the default width and spacing,
+the trunk's and H-tree's nets brought the tile pins to 334.7 to 340.4 ps in
+a trial on the same placement (top-route-7), which the flow does not yet
+use.
 
 The latest register of the block must arrive at least 20 ps before 590 ps at
 SS on extracted wires. The margin is taken on the arrival that the flat

@@ -200,3 +200,13 @@ figure does not exist at that stage.
      - 0 (router)
      - \-
      - top-route-6
+   * - top-route-7
+     - ``cfr_top``
+     - final database and GDS (short spine branch, full ECO and a second swap round); sign-off FAIL on electrical, clocks, ir and crossings
+     - +1.1 (extracted, tile models); flat -37.0
+     - 0.0
+     - +1.2; flat -5.6
+     - 0
+     - 0 (router), drc passed
+     - 43,974 own cells, 17.9% SLVT
+     - top-route-7

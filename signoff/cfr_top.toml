@@ -58,6 +58,16 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized in its own clock domain by cfr_reset_sync"
 
+# Each compute chain enters its tile first, as the RTL connects it. In func
+# mode scan_en is held at 0, so no tile flop selects its scan input, and the
+# scan data ports carry no function there; shift mode times them at 100 MHz.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["gen_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan_in[k] reaches only tile k's scan input, which scan_en held at 0 deselects in func mode; the port is timed in shift mode"
+
 # The interface's AXI4-Lite slave answers OKAY (0) or SLVERR (2) only, so
 # bit 0 of each response is always 0.
 [[allow]]

@@ -11,43 +11,35 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-![cfr_top routed, M5 to M7 of the GDS: the column buses on M7 over the tiles, the spine along the south edge](runs/top-route-2.png)
-
 The design is not signed off. `cfr_tile` was routed, extracted and
 streamed to GDS, and `signoff run signoff/cfr_tile.toml` passed whole
-(SIGNOFF PASS, tile-route-4, reproduced on a rebuild from committed files
-in top-route-5). The top's only routed database is still top-route-2's,
-whose ECO was left out for time: setup -27.2 ps at SS, hold -7.2 ps at
-FF, 362 pins over the slew limit, and `signoff run signoff/cfr_top.toml`
-failed structure, equiv, electrical, slack and rtl on it. Later top runs
-stopped before or in detailed route. top-route-4 stalled in the channel
-between the delay line's two SRAMs, crowded by hold buffers for their
-inputs. Since then every SRAM input is registered beside its pins and each
-SRAM is clocked 50 to 87 ps ahead of those registers at FF, each compute
-scan chain starts on its tile as the RTL connects it, and the clock tree
-stage regroups the chains by clock leaf and judges its padding on a global
-route (top-route-5 and top-route-6). At global route top-route-6 has hold
-+8.6 ps, setup -48.1 ps at the input stage's beat gate enables, no
-overflow and 802 hold buffers in that channel (1,073 in top-route-4). Its
-detailed route converged to zero violations in nine iterations and
-1 h 47 min on eight threads, where top-route-4's had stalled at 356; it
-was not taken through ECO, extraction or sign-off in this pass. The
-clock tree stage now leaves hold to global route and keeps each clock leaf
-net on one scan chain, which in a trial on top-route-6's trees brought the
-hold buffers to 1,915 in all and 345 in the channel, with setup -44.4 ps.
+(SIGNOFF PASS, tile-route-4, reproduced on a rebuild from committed files).
+The top's final database is top-route-7: a clock tree with a short spine
+branch, routed to zero router violations, repaired on its extracted wires
+and streamed to GDS. Its `signoff run` gave SIGNOFF FAIL: 22 checks passed
+(drc, lvs, routing, slack at every corner and mode, equivalence and the RTL
+check among them), and electrical (8 pins up to 6.4 ps over the 320 ps slew
+limit, one pin 1.3 fF over), clocks (7 clock pins at 69.7 ps of slew at TT
+against 60 ps), ir (2.034% against 2%) and crossings (a missing entry for
+the scan inputs, added since) remain. Flat timing across both levels puts
+the latest register at 587.4 ps and the block skew at 98.3 ps at SS, with
+setup -37.0 ps at SS and hold -5.6 ps at FF on paths that the sign-off on
+the tile views passes. Every open item is in `signoff/pending`.
+
+![cfr_top routed (top-route-7), M5 to M7 of the GDS](runs/top-route-7.png)
 
 ![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`): top-route-3 to top-route-6 from the commits that record them, tile-route-4 from commit `541e1d7`, top-route-2 from `96ec53e`, top-route-1 from `34768b9`, the others from `5018d07`; the RTL differs between them only in simulation-only assertion guards.
+Figures come from the runs named (records in `runs/`): top-route-7 from commit `71a0e65`, top-route-3 to top-route-6 from the commits that record them, tile-route-4 from commit `541e1d7`, top-route-2 from `96ec53e`, top-route-1 from `34768b9`, the others from `5018d07`; the RTL differs between them only in simulation-only assertion guards.
 Timing is at SS with 5% OCV and the specification's uncertainty, on
 estimated parasitics with ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | setup WNS +10.1 ps SS, hold WNS +5.6 ps FF (routed, extracted); signoff setup +13.7 ps, hold +3.0 ps | tile-route-4 |
-| compute clock, top | 1.0 GHz | -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO, tile models); -66.4 ps flat into tile 15's register (top-route-2); +0.3 ps at global route, hold -2.2 ps, detailed route at 356 violations after 4 h, not finished (top-route-4); -48.1 ps at global route (beat gate enables, 13 endpoints), hold +8.6 ps, no overflow, with the SRAM input registers (top-route-6) | top-route-2, top-route-4, top-route-6 |
+| compute clock, top | 1.0 GHz | sign-off setup +1.1 ps, hold +1.2 ps (routed, extracted, tile views, top-route-7); flat setup -37.0 ps at SS, hold -5.6 ps at FF (top-route-7); earlier: -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO, tile models); -66.4 ps flat into tile 15's register (top-route-2); +0.3 ps at global route, hold -2.2 ps, detailed route at 356 violations after 4 h, not finished (top-route-4); -48.1 ps at global route (beat gate enables, 13 endpoints), hold +8.6 ps, no overflow, with the SRAM input registers (top-route-6) | top-route-2, top-route-4, top-route-6 |
 | AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
 | hold, top, FF | 0 ps | sign-off -7.2 ps (func, 19 endpoints), -79.8 ps (shift, from `axil_rst_n`); flat -30.8 ps (TNS -323.5 ps, `scan_in` into SI pins) (top-route-2); +8.6 ps at global route after 4,055 hold buffers at the clock tree stage and 520 at global route (top-route-6) | top-route-2, top-route-6 |
 | register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps (routed, extracted, `make tile-metrics`) | tile-route-4 |
@@ -60,7 +52,7 @@ estimated parasitics with ideal clocks.
 | tile size | 49,500 cells planned (first estimate 28,000) | 49,462 cells; 49,243 in the sign-off run's synthesis | tile-synth-1, top-route-5 |
 | top's own logic | 26,700 cells planned (first estimate 13,500), 898 SRAM input registers added since | 26,701 cells | top-place-2 |
 | insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | flat, routed: 188 to 212 ps inside each tile from its root buffers, skew 24.2 ps in every tile (top-route-2); 204.9 to 285.0 ps from the tile's port and 63.8 / 68.6 ps skew estimated after the tree (tile-route-3) | top-route-2, tile-route-3 |
-| insertion delay, skew, block | 590 ps, 100 ps | flat, SS: tile registers 548.7 to 592.7 ps (tiles 9 and 13 over), top registers 562.8 to 658.9 ps, SRAM clock pins 574.4 to 629.1 ps; block skew 110.2 ps at SS, 110.6 ps at FF (`make flat-timing`) (top-route-2); estimated at global route: tile registers 568.0 to 614.9 ps, spine registers 593.5 to 677.8 ps, host registers 608.4 to 651.2 ps at SS, about 110 ps of skew (top-route-6) | top-route-2, top-route-6 |
+| insertion delay, skew, block | 590 ps, 100 ps | flat, SS: latest register 587.4 ps, block skew 98.3 ps at SS and 92.0 ps at FF, top registers 489.1 to 560.9 ps (top-route-7, 20 ps margin missed); earlier: flat, SS: tile registers 548.7 to 592.7 ps (tiles 9 and 13 over), top registers 562.8 to 658.9 ps, SRAM clock pins 574.4 to 629.1 ps; block skew 110.2 ps at SS, 110.6 ps at FF (`make flat-timing`) (top-route-2); estimated at global route: tile registers 568.0 to 614.9 ps, spine registers 593.5 to 677.8 ps, host registers 608.4 to 651.2 ps at SS, about 110 ps of skew (top-route-6) | top-route-2, top-route-6 |
 | static IR drop | 3% (1% tile, 2% top) | tile 0.22% VSS, 0.18% VDD (1.52 mV), fed at its 21 M5 pin shapes (tile-route-4 sign-off `ir`); top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10), fed at its 23 M7 pin shapes (top-route-2 sign-off `ir`); no bump map, so the sources are the pin shapes | tile-route-4, top-route-2 |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-3 |
 
