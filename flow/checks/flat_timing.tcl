@@ -61,9 +61,68 @@ foreach tile $tiles {
 set unannotated [unannotated_drivers]
 judge [expr {[llength $unannotated] == 0}] parasitics "[llength $unannotated] drivers with loads unannotated [lrange $unannotated 0 2]" "none"
 
+# port budgets from the mean arrival at the top's own registers
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival over the registers that it sees. Sign-off times the top with the
+# tiles as macros, so that mean is over the top's own registers (482.6 ps
+# at SS on top-route-7); read flat, the tiles' 85,000 registers would pull
+# it to 556.7 ps and move every port budget 74 ps later than the block was
+# closed and is handed off. The SDC is read here with that choice made over
+# the registers outside the tiles, as sign-off makes it.
+proc top_port_reference {clock} {
+  global tiles
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set name [get_full_name $pin]
+    set in_tile 0
+    foreach tile $tiles {
+      if {[string first "$tile/" $name] == 0} {
+        set in_tile 1
+        break
+      }
+    }
+    if {$in_tile} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    stop "no register outside the tiles takes the rising edge of $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set best ""
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$best eq "" || abs($arrival - $mean) < $best_distance} {
+      set best $pin
+      set best_distance [expr {abs($arrival - $mean)}]
+    }
+  }
+  say [format "port budgets of %s: mean arrival %.1f ps over %d registers outside the tiles, reference %s" \
+    $clock $mean [llength $arrivals] [get_full_name $best]]
+  return [list -clock $clock -reference_pin $best]
+}
+set sdc_in [open $sdc_file]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set references [regsub -all {\[at_mean_arrival (\S+)\]} $sdc_text {[top_port_reference \1]} sdc_text]
+if {$references == 0} {
+  stop "$sdc_file sets no budget from at_mean_arrival"
+}
+set flat_sdc $out_dir/flat_${mode}_${corner}.sdc
+set sdc_out [open $flat_sdc w]
+puts $sdc_out $sdc_text
+close $sdc_out
+
 # time with the tree built
 set ::clock_tree_built 1
-step "reading $sdc_file with propagated clocks" {read_sdc $sdc_file}
+step "reading $sdc_file with propagated clocks, budgets from the top's registers" {read_sdc $flat_sdc}
 
 # Shift mode holds scan_en at 1, and OpenSTA passes no rising edge through a
 # clock gate whose test input is held at 1, though the gate passes the clock

@@ -169,7 +169,21 @@ $(TOP)/6_4_swap.odb: $(TOP_STAMPS)/swap
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	ECO_IN=6_3_eco ECO_OUT=6_4_swap TOP_ECO=swap timeout 3600 $(OPENROAD) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_4_swap.log
 
-$(TOP_STAMPS)/final: $(TOP)/6_4_swap.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
+# mend on the swapped database's extracted wires: margins for the tile's
+# views by swaps, clock leaves over the slew limit at TT, slew and
+# capacitance with a margin, and straps where rails end far from their last
+# strap beside a macro (flow/top/6_5_mend.tcl)
+$(TOP)/6_4_swap.spef: $(TOP)/6_4_swap.odb flow/tile/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_4_swap_extract.log
+
+$(TOP_STAMPS)/mend: $(TOP)/6_4_swap.odb $(TOP)/6_4_swap.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_5_mend.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_5_mend.odb: $(TOP_STAMPS)/mend
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	timeout 10800 $(OPENROAD12) flow/top/6_5_mend.tcl 2>&1 | tee $(TOP_LOGS)/6_5_mend.log
+
+$(TOP_STAMPS)/final: $(TOP)/6_5_mend.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_final.odb: $(TOP_STAMPS)/final
