@@ -859,7 +859,8 @@ cells and timing repair the placed cells fill 55.0% of the core
 The register file was planned for the middle of the tile, with the four
 multiply-accumulators around it and their operand registers at its boundary.
 The placer puts it on the west side instead, and no fence is used because
-every read port keeps more than 200 ps of slack there (tile-place-1). The clip
+every read port keeps at least 190 ps of slack there on the routed tile
+(tile-route-4). The clip
 unit, the filter and the edge registers lie in the band along the pin edge.
 Each read port's first mux level sits beside its group of entries, so only the
 narrower outputs cross the array.
@@ -1054,26 +1055,29 @@ register and up to 400 um of wire to the tile, and the project's flat timing
 across both levels checks the sum. Hold is checked with 10 ps of uncertainty
 at SS and FF, and sign-off adds 5% on-chip variation.
 
+Every budget counts from the mean clock arrival at the top's own registers.
+These are the registers that the sign-off of the top sees, with the tiles
+as macros (482.6 ps at SS in top-route-7). The project's flat timing takes
+its budgets from the same registers, because a mean over every register of
+the flat netlist, the tiles' included, lies 74 ps later and would move
+every port budget by as much.
+
 The register file's read trees were expected to be the tile's hardest paths,
-and each port's worst slack is reported separately. After placement, with an
-ideal clock and estimated parasitics, they have these worst slacks
-(tile-place-1):
+and each port's worst slack is reported separately. On the routed tile, with
+extracted parasitics and a propagated clock, they have these worst slacks at
+SS (tile-route-4, ``make tile-metrics``):
 
 ====  =====  ================
 Port  Phase  Worst slack (ps)
 ====  =====  ================
-0     1      +378.4
-1     2      +373.2
-2     3      +206.8
-3     4      +354.5
+0     1      +232.5
+1     2      +240.9
+2     3      +209.1
+3     4      +190.4
 ====  =====  ================
 
-The tile's worst paths end in the clip unit and the filter instead, at
-+1.2 ps. The slacks after clock tree insertion and routing are not measured
-yet, and the tile's routing run will give them.
-
 SLVT cells are used only on the paths that need them and are at most 28% of
-all cells. After placement they are 4.0% of the tile's cells (tile-place-1).
+all cells. They are 4.1% of the routed tile's cells (tile-route-4).
 
 Power and IR drop
 =================

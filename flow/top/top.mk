@@ -183,7 +183,20 @@ $(TOP)/6_5_mend.odb: $(TOP_STAMPS)/mend
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	timeout 10800 $(OPENROAD12) flow/top/6_5_mend.tcl 2>&1 | tee $(TOP_LOGS)/6_5_mend.log
 
-$(TOP_STAMPS)/final: $(TOP)/6_5_mend.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
+# fix on the mend's extracted wires: clock leaf drivers one size up, buffers
+# on the nets that repair_design left over the slew or capacitance limit,
+# and hold (flow/top/6_6_fix.tcl)
+$(TOP)/6_5_mend.spef: $(TOP)/6_5_mend.odb flow/tile/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_5_mend_extract.log
+
+$(TOP_STAMPS)/fix: $(TOP)/6_5_mend.odb $(TOP)/6_5_mend.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_6_fix.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_6_fix.odb: $(TOP_STAMPS)/fix
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	timeout 10800 $(OPENROAD12) flow/top/6_6_fix.tcl 2>&1 | tee $(TOP_LOGS)/6_6_fix.log
+
+$(TOP_STAMPS)/final: $(TOP)/6_6_fix.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_final.odb: $(TOP_STAMPS)/final
