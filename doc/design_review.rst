@@ -324,8 +324,11 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        timing checks both sides of every tile pin at SS and FF. Clocking the
        column buses' foot registers from the H-tree is the fix if the flat
        timing shows a miss there.
-     - ``make flat-timing`` func sessions at SS and FF on top-route-7
-       : setup -37.0 ps at SS at the input stage's ``bc_x_data`` (the port budget read from the flat mean arrival) and hold -5.6 ps at FF into tiles 0 and 1's input registers, both failing there while the sign-off on the tile views passes
+     - ``make flat-timing`` on top-route-7 missed hold by 5.6 ps at FF into
+       tiles 0 and 1 and setup by 14.9 ps at SS from tile 12 into column
+       0's foot, where the tile views passed. The mend stage keeps 12 ps of
+       hold at the tile inputs and 20 ps of setup out of the tiles, and the
+       flat timing of top-mend-1 passes at SS and FF in both modes
    * - K3
      - medium
      - Leaf padding under the point where an SRAM's clock is taken would
@@ -345,7 +348,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - Open. The spine's leaves are padded to their 95th percentile, and the
        latest leaves stay above it. The block's skew is measured by the flat
        timing against its 100 ps.
-     - ``make flat-timing`` on top-route-7 : block skew 98.3 ps at SS and 92.0 ps at FF, the top's own registers at 489.1 to 560.9 ps at SS
+     - ``make flat-timing`` on top-mend-1: block skew 97.5 ps at SS and
+       91.8 ps at FF, the top's own registers at 489.9 to 561.1 ps at SS
    * - K5
      - medium
      - The port budgets count from one clock arrival. Port registers that
@@ -355,7 +359,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        closest to the mean arrival at every corner, which is what the
        integration notes give you, with the arrival of every group of
        registers at SS and FF.
-     - the sign-off's port checks at SS and FF on top-route-7 passed
+     - the sign-off's port checks at SS and FF on top-mend-1 passed, and the
+       flat timing takes its budgets from the same registers
    * - K6
      - medium
      - The wide rule's gain on the H-tree rests on a global-route estimate.
@@ -376,4 +381,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        the spine alone.
      - None in this pass. The top's drop is measured by the sign-off's ``ir``
        check, and the clock buffers' own drops are not compared.
-     - the sign-off's ``ir`` check on top-route-7 failed at 2.034% on VDD against 2%, the worst point at a clock buffer of the gates' branch (380.6, 37.0 um) beside the delay line
+     - the sign-off's ``ir`` check on top-route-7 failed at 2.034% on VDD,
+       worst at a clock buffer beside the delay line, where the rails ran
+       10.4 um past their last strap. With strap pairs at such rail ends it
+       passed at 1.64% on VDD and 1.67% on VSS (top-mend-1), worst at
+       tiles 9 and 10

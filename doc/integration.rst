@@ -2,7 +2,7 @@
 Hoatzin-CFR integration notes
 =============================
 
-Hoatzin-CFR is a hardened block of 487.9 by 550.5 um (top-route-6) that sits
+Hoatzin-CFR is a hardened block of 487.9 by 550.5 um (top-mend-1) that sits
 between the precoder and digital predistortion of one polarization. It
 contains 16 copies of the hardened tile ``cfr_tile`` (112.05 um square) in a
 4 by 4 array over a spine along the south edge, and seven SRAMs in the spine.
@@ -238,8 +238,7 @@ Both streams are 64-bit AXI4-Stream with 8 beats per vector and ``tlast`` on
 beat 7. The latency from an input beat to the output beat of the same sample is
 at most 320 cycles while the precoder delivers at 61.44 Msps or faster and
 ``m_axis_tready`` keeps up. The testbench measured 301 cycles and one vector
-every 16.00 cycles in its sustained workload (function-2, on the RTL before
-the SRAM input registers).
+every 16.00 cycles in its sustained workload (function-3).
 
 * Within a burst, never leave ``s_axis_tvalid`` low for 16 consecutive
   cycles. Such a gap ends the burst, and a vector that is partly received
@@ -282,8 +281,8 @@ flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
 The tile's chains come from tile-route-4. The top's share of each chain is
 set by the clock tree stage, which gives the flops of each clock leaf net
 to one chain so that the chains change leaf net as seldom as possible. The
-lengths above are those of that step on top-route-6's clock trees. ``make
-check-top-final`` reports the lengths of the final database, and the
+lengths above are those of the final database (top-mend-1), whose 17
+chains ``make scan-top`` flushes. ``make check-top-final`` traces them, and the
 chain file ``build/cfr_top/scan_chains.txt`` lists each chain in shift
 order.
 
@@ -295,7 +294,9 @@ to south over the whole die, 0.544 um wide, with one ``VDD`` and one ``VSS``
 strap every 21.6 um, and each strap is a supply pin of the abstract. Below
 them the top's M6 straps tie into the tiles' M5 straps and into an M5 grid
 over each SRAM, and the spine's cells take their supply through M5 straps
-and the M1 and M2 rails. Each tile's own grid runs from its M5 straps
+and the M1 and M2 rails. Where rails end beside an SRAM more than 8.1 um
+past their last strap, an extra M5 pair stands 2.5 um inside their end
+(three places, beside ``u_ram_low`` and two of the matrix store's SRAMs). Each tile's own grid runs from its M5 straps
 (0.12 um wide, one pair every 5.4 um) through M4 straps to the M1 and M2
 rails.
 
@@ -321,19 +322,18 @@ levels add.
    * - top, fed at its M7 straps
      - 2%
      - 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10)
-     - top-route-2
+     - top-mend-1
    * - block
      - 3%
      - 1.89% at most
      - both
 
 The drop and the power were analyzed at the typical corner (0.7 V), with the
-activity of the testbench's sustained workload. The block draws 329.1 mW
-(top-route-2). That figure counts each tile at 16.6 mW, the power of its own
+activity of the testbench's sustained workload. The block draws 332.6 mW
+(top-mend-1). That figure counts each tile at 16.6 mW, the power of its own
 sign-off run (tile-route-4), and each of the seven SRAMs at the 4 mW that the
 specification allows for it, since their model is a typical-only stand-in.
 The SRAMs' share and every drop that includes it are therefore estimates.
-The final run's sign-off will give new figures for both levels.
 
 Two instances in the SoC
 ========================
@@ -355,7 +355,7 @@ sets and scan chains, and no signal passes between the two blocks.
   the same cycle.
 * You can share the resets, or reset each block alone.
 * Each block needs its own supply feed on its own M7 straps, and draws its
-  own power (329.1 mW in top-route-2, so about 658 mW for the pair).
+  own power (332.6 mW in top-mend-1, so about 665 mW for the pair).
 * The two blocks together have 34 scan chains, 17 on each.
 
 Open items

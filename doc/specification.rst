@@ -955,8 +955,10 @@ spine (3 rows of 112.05 um and 3 channels of 10 um), so the longest column bus
 runs about 370 um from its column foot register to the pins of tiles 12 to 15.
 The tile's port budget allows up to 400 um of wire (see Port budgets). The
 placed top has no failing setup path between the column feet and the tiles
-(top-place-2). On the routed wires of top-route-2, without its ECO, the flat
-timing misses setup by 66.4 ps on column 3's ``bc_e2`` bus into tile 15.
+(top-place-2). On the final routed top the flat timing meets setup on every
+column bus at SS (top-mend-1). The tile's timing view reads the paths out of
+a tile up to 16 ps better than the flat netlist does, so the top keeps
+20 ps of setup on them and 12 ps of hold at the tiles' input pins.
 
 The top routes on M1 to M7. It uses M6 and M7 over the tiles for its buses,
 its clock and its power straps, ties its grid into the tiles' M5 straps and
@@ -1028,9 +1030,11 @@ SS on extracted wires. The margin is taken on the arrival that the flat
 timing reports, which includes the SDC's 5% late derate, because a register
 at 570 ps without the derate arrives at 598.5 ps with it. Any delay padding
 on the spine's leaf nets is judged on global route or extracted parasitics,
-never on placement estimates alone. On the routed wires of top-route-2 the
-flat timing gives 548.7 to 592.7 ps at the tiles' registers and 562.8 to
-658.9 ps at the top's own, with 110.2 ps of skew across the block.
+never on placement estimates alone. On the final routed top the flat timing
+gives 521.8 to 587.4 ps at the tiles' registers and 489.9 to 561.1 ps at the
+top's own, with 97.5 ps of skew across the block at SS and 91.8 ps at FF
+(top-mend-1). The latest register is therefore 2.6 ps inside the bound, not
+20 ps, and that miss is listed as open.
 
 Port budgets
 ------------
@@ -1093,10 +1097,17 @@ top, from its M7 feed   2%     12.6
 block                   3%     18.9
 ======================  =====  ====
 
-Each SRAM counts 4 mW, which is 6.3 mA at 0.63 V and 44 mA for all seven. The
-current of the tiles and the spine is not measured yet. The power analysis of
-the routed design, with the sustained workload's activity, will give it, and
-the IR drop analysis at sign-off will measure the drop of each level.
+Each SRAM counts 4 mW, which is 6.3 mA at 0.63 V and 44 mA for all seven.
+The top's M5 straps stand 10.8 um apart, so a rail fed from both sides is
+never more than 5.4 um from a strap. Where a strap falls into an SRAM's
+halo, the rails beside the macro end up to 10.4 um past their last strap
+and are fed from one side only. Every such run of rails longer than 8.1 um
+gets an extra strap pair 2.5 um inside its end, because the clock buffers
+that the tree places on the last sites before a macro otherwise set the
+top's worst drop (2.034% in top-route-7). With the extra pairs the top
+drops 1.64% on VDD and 1.67% on VSS, at tiles 9 and 10, and the block draws
+332.6 mW at the sustained workload's activity (top-mend-1). The tile drops
+0.22% (tile-route-4).
 
 Design for test
 ===============

@@ -210,3 +210,13 @@ figure does not exist at that stage.
      - 0 (router), drc passed
      - 43,974 own cells, 17.9% SLVT
      - top-route-7
+   * - top-mend-1
+     - ``cfr_top``
+     - final database and GDS (top-route-7 with the mend and fix stages, commits ``c30a74b`` and ``31fe0a5``); sign-off FAIL on clocks alone (one pin at 72.0 ps at TT), 25 checks passed
+     - +1.1 (extracted, tile models); flat +1.1
+     - 0.0
+     - +0.5; flat +0.5
+     - 0
+     - 0 (router), drc passed
+     - 43,990 own cells, 18.0% SLVT
+     - top-mend-1

@@ -85,12 +85,13 @@ proc top_port_reference {clock} {
     if {$in_tile} {
       continue
     }
+    # Registers that the rising edge does not reach read as infinite.
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
+    if {[catch {expr {($early + $late) / 2.0}} arrival] || abs($arrival) > 1e6} {
       continue
     }
-    lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+    lappend arrivals [list $pin $arrival]
   }
   if {[llength $arrivals] == 0} {
     stop "no register outside the tiles takes the rising edge of $clock"

@@ -11,101 +11,82 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-The design is not signed off. `cfr_tile` was routed, extracted and
-streamed to GDS, and `signoff run signoff/cfr_tile.toml` passed whole
-(SIGNOFF PASS, tile-route-4, reproduced on a rebuild from committed files).
-The top's final database is top-route-7: a clock tree with a short spine
-branch, routed to zero router violations, repaired on its extracted wires
-and streamed to GDS. Its `signoff run` gave SIGNOFF FAIL: 22 checks passed
-(drc, lvs, routing, slack at every corner and mode, equivalence and the RTL
-check among them), and electrical (8 pins up to 6.4 ps over the 320 ps slew
-limit, one pin 1.3 fF over), clocks (7 clock pins at 69.7 ps of slew at TT
-against 60 ps), ir (2.034% against 2%) and crossings (a missing entry for
-the scan inputs, added since) remain. Flat timing across both levels puts
-the latest register at 587.4 ps and the block skew at 98.3 ps at SS, with
-setup -37.0 ps at SS and hold -5.6 ps at FF on paths that the sign-off on
-the tile views passes. Every open item is in `signoff/pending`.
+The design is not signed off. `cfr_tile` is routed, extracted, streamed to
+GDS and signed off (SIGNOFF PASS, tile-route-4). The top's final database is
+top-mend-1: top-route-7's route, repaired on its extracted wires by the ECO,
+the mend and the fix stages, and streamed to GDS with the 16 tiles merged
+in. Its `signoff run` gave SIGNOFF FAIL with 25 checks passed, drc, lvs,
+slack at every corner and mode, equivalence and the RTL check among them.
+The one real miss is clocks, where one register clock pin has 72.0 ps of
+slew at TT against 60 ps. crossings, ir and electrical failed only on
+pending rows that no longer matched anything. Those rows are removed, and
+the three checks pass when run again. Every open item, with its figure and
+cause, is in `signoff/pending`.
 
-![cfr_top routed (top-route-7), M5 to M7 of the GDS](runs/top-route-7.png)
-
-![cfr_tile routed, M3 to M5 of the GDS](runs/tile-route-4.png)
+![cfr_top routed (top-mend-1), M5 to M7 of the GDS](runs/top-mend-1.png)
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`): top-route-7 from commit `71a0e65`, top-route-3 to top-route-6 from the commits that record them, tile-route-4 from commit `541e1d7`, top-route-2 from `96ec53e`, top-route-1 from `34768b9`, the others from `5018d07`; the RTL differs between them only in simulation-only assertion guards.
-Timing is at SS with 5% OCV and the specification's uncertainty, on
-estimated parasitics with ideal clocks.
+Figures come from the runs named, whose records are in `runs/` and whose
+commits are in the run table (`runs/runs.rst`). Timing is at SS with 5% OCV
+and the specification's uncertainty, on extracted parasitics and propagated
+clocks unless a row says otherwise. Flat timing times both levels' netlists
+together (`make flat-timing`); sign-off times the top with the tiles as
+macros.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| compute clock, tile | 1.0 GHz | setup WNS +10.1 ps SS, hold WNS +5.6 ps FF (routed, extracted); signoff setup +13.7 ps, hold +3.0 ps | tile-route-4 |
-| compute clock, top | 1.0 GHz | sign-off setup +1.1 ps, hold +1.2 ps (routed, extracted, tile views, top-route-7); flat setup -37.0 ps at SS, hold -5.6 ps at FF (top-route-7); earlier: -27.2 ps, TNS -48.7 ps at `gen_tile[15]` pin `bc_e2_data[30]` (routed, extracted, no ECO, tile models); -66.4 ps flat into tile 15's register (top-route-2); +0.3 ps at global route, hold -2.2 ps, detailed route at 356 violations after 4 h, not finished (top-route-4); -48.1 ps at global route (beat gate enables, 13 endpoints), hold +8.6 ps, no overflow, with the SRAM input registers (top-route-6) | top-route-2, top-route-4, top-route-6 |
-| AXI4-Lite clock | 500 MHz | WNS +327.8 ps (placed) | top-place-2 |
-| hold, top, FF | 0 ps | sign-off -7.2 ps (func, 19 endpoints), -79.8 ps (shift, from `axil_rst_n`); flat -30.8 ps (TNS -323.5 ps, `scan_in` into SI pins) (top-route-2); +8.6 ps at global route after 4,055 hold buffers at the clock tree stage and 520 at global route (top-route-6) | top-route-2, top-route-6 |
-| register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps (routed, extracted, `make tile-metrics`) | tile-route-4 |
+| compute clock, tile | 1.0 GHz | setup +13.7 ps at SS, hold +3.0 ps at FF (sign-off) | tile-route-4 |
+| compute clock, top | 1.0 GHz | setup +1.1 ps at SS, hold +0.5 ps at FF (flat, func) and setup +1.1 ps, hold +0.5 ps (sign-off, tile views) | top-mend-1 |
+| AXI4-Lite clock | 500 MHz | setup +107.3 ps at SS (flat) | top-mend-1 |
+| hold in shift mode | 0 ps | +6.2 ps at SS, +0.5 ps at FF (flat) and +0.5 ps at FF (sign-off) | top-mend-1 |
+| register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps | tile-route-4 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-3 |
-| latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst), unchanged by the SRAM input registers | function-3 |
-| tile utilization | 52% | 52.0% at floorplan, 55.0% placed (tile-place-1), 58.2% routed without fill (`make check-tile-final`) | tile-place-1, tile-route-4 |
+| latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-3 |
+| tile utilization | 52% | 55.0% placed, 58.2% routed without fill | tile-place-1, tile-route-4 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
-| channels between tiles | at most 10 um | 10.000 um, all 24 | top-place-2 |
-| SLVT share | at most 28% | 4.1% of the routed tile's 49,957 cells (tile-route-4); 15.7% of the routed top's 42,408 own cells (top-route-2) | tile-route-4, top-route-2 |
-| tile size | 49,500 cells planned (first estimate 28,000) | 49,462 cells; 49,243 in the sign-off run's synthesis | tile-synth-1, top-route-5 |
-| top's own logic | 26,700 cells planned (first estimate 13,500), 898 SRAM input registers added since | 26,701 cells | top-place-2 |
-| insertion delay, skew, tile | 250 ps share, 50 ps share of 80 | flat, routed: 188 to 212 ps inside each tile from its root buffers, skew 24.2 ps in every tile (top-route-2); 204.9 to 285.0 ps from the tile's port and 63.8 / 68.6 ps skew estimated after the tree (tile-route-3) | top-route-2, tile-route-3 |
-| insertion delay, skew, block | 590 ps, 100 ps | flat, SS: latest register 587.4 ps, block skew 98.3 ps at SS and 92.0 ps at FF, top registers 489.1 to 560.9 ps (top-route-7, 20 ps margin missed); earlier: flat, SS: tile registers 548.7 to 592.7 ps (tiles 9 and 13 over), top registers 562.8 to 658.9 ps, SRAM clock pins 574.4 to 629.1 ps; block skew 110.2 ps at SS, 110.6 ps at FF (`make flat-timing`) (top-route-2); estimated at global route: tile registers 568.0 to 614.9 ps, spine registers 593.5 to 677.8 ps, host registers 608.4 to 651.2 ps at SS, about 110 ps of skew (top-route-6) | top-route-2, top-route-6 |
-| static IR drop | 3% (1% tile, 2% top) | tile 0.22% VSS, 0.18% VDD (1.52 mV), fed at its 21 M5 pin shapes (tile-route-4 sign-off `ir`); top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10), fed at its 23 M7 pin shapes (top-route-2 sign-off `ir`); no bump map, so the sources are the pin shapes | tile-route-4, top-route-2 |
+| channels between tiles | at most 10 um | 9.774 um between columns, 10.000 um between rows | top-place-2 |
+| SLVT share | at most 28% | 4.1% of the tile's 49,957 cells, 18.0% of the top's 43,990 own cells | tile-route-4, top-mend-1 |
+| tile size | 49,500 cells planned | 49,462 cells | tile-synth-1 |
+| top's own logic | 26,700 cells planned | 26,701 cells at synthesis, 43,990 routed with buffers | top-place-2, top-mend-1 |
+| insertion and skew inside a tile | 250 ps, 80 ps | 212.5 ps from the tile's root buffers, 24.2 ps skew (flat, SS) | top-mend-1 |
+| insertion and skew of the block | 590 ps, 100 ps | latest register 587.4 ps at SS, skew 97.5 ps at SS and 91.8 ps at FF (flat) | top-mend-1 |
+| insertion margin | 20 ps under 590 ps | 2.6 ps (missed, see `signoff/pending`) | top-mend-1 |
+| static IR drop | 1% tile, 2% top | tile 0.22%, top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10) | tile-route-4, top-mend-1 |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-3 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the bit-exact
-model; the full RTL at full size, with its planned sizes stated in the
-specification; the top-level testbench, whose eleven runs pass; the mutant
-bars; the tile, signed off (tile-route-4, reproduced in top-route-5); both
-levels synthesized, scanned and placed on the designed floorplan; the
-hand-off scripts (`make handoff`) and the integration notes.
+Closed: the specification, interface and review documents, the bit-exact
+model, the full RTL at its planned sizes, the testbench and its mutant
+bars, the tile (signed off), and the top through routing, repair and GDS.
+At the top, drc, lvs, the equivalence and RTL checks, slack at every corner
+and mode, electrical limits, crossings and the static drop pass in
+sign-off, and the flat timing passes at SS and FF in func mode. The scan
+chains of both levels flush (`make scan-tile`, `make scan-top`), and the
+four-state reset check passes (`make xcheck`).
 
-Open, with the reason for each in `signoff/pending` and the run records:
+Open, each with its reason in `signoff/pending`:
 
-- The top has no routed database since top-route-2, so none of the
-  closure since then has been measured on extracted wires or signed off.
-  top-route-6's detailed route converged to zero violations (1 h 47 min
-  on eight threads), but its database comes from the flow before its last
-  two clock tree changes and was not extracted or signed off.
-- SRAM input hold: every SRAM input is now registered beside its pins and
-  each SRAM is clocked 50 to 87 ps ahead of its registers at FF, which took
-  the hold buffers at the SRAM pins to almost none. The clock tree stage
-  still puts about 4,000 hold buffers in, most at scan inputs where a chain
-  changes clock leaf net (the 5% derate below the point where two leaves
-  part), and the delay line's channel still holds 802 (top-route-6). With
-  hold left to global route and each leaf net on one chain, a trial on
-  top-route-6's trees needed 1,915 in all and 345 in the channel, which is
-  not yet a few hundred.
-- Clock arrival: on top-route-6's global route the spine's registers reach
-  677.8 ps and the tiles' 614.9 ps at SS against 590 ps, about 110 ps of
-  skew against 100 ps. The spine's tree from the middle of the spine is
-  late at its east end, where the delay line, the output stage and the
-  input stage's beat-gated registers now stand.
-- Setup: the input stage's beat gate enables (from `s_axis_tvalid`, 400 ps
-  budget) miss by 48.1 ps at global route, since the gates are clocked
-  about 90 ps ahead of their registers.
-- The equivalence and RTL checks on the tile scan inputs: the scan stage
-  now keeps every tile on its `scan_in` port as the RTL connects it, with
-  setup from the scan ports a false path in func mode, but no routed top
-  with this order has been through those checks.
-- 18 registers (bit 1 of the 2-bit set indices, which never leaves 0 with
-  two matrix sets) are undecided in the RTL check.
-- The counted worst-case latency after a burst restart is 318 cycles
-  against the bound of 320 (the bench measures 301).
-- The flat check's shift sessions leave `scan_en` free, as the flow does,
-  since OpenSTA passes no rising edge through a clock gate whose test
-  input is held at 1.
-- The delay line case of `test=sram_resets` is checked only by a probe
-  outside the repository, and two further mutant draws left survivors in
-  the changed loader (listed in `signoff/pending`).
-- The tile's ECO would repair setup on placement estimates after any slew
-  buffers; in tile-route-4 it found nothing to repair.
-- Tile mutant 97 survives; it is equivalent under legal inputs.
+- Clock slew: one input stage register lies east of the delay line's
+  `u_ram_low`, 48 um from its leaf driver around the macro, and its clock
+  pin has 72.0 ps of slew at TT. A larger driver did not help, because the
+  wire sets the slew. A buffer beside the pin is the next step.
+- Insertion margin: the latest register arrives at 587.4 ps at SS, inside
+  590 ps but not 20 ps inside it, after three attempts. The tiles set it,
+  because the path from the port to a tile pin takes 379 to 393 ps against
+  its 300 ps share.
+- Hold buffers: top-route-7 needed 2,312 at global route, most of them in
+  the delay line's channel, where a few hundred were the goal.
+- Reroute time: each ECO reroute on the routed top takes about an hour or
+  more, because the router's first iteration spans the whole die.
+- Weaknesses listed in `signoff/pending`: the tile's timing views read
+  10 ps (hold) and 16 ps (setup) better than flat timing at the tile pins,
+  so the top closes with margins there. 18 compare points of the RTL check
+  rest on random cycles. The delay line case of `test=sram_resets` is
+  checked only by a probe outside the repository, and two further mutant
+  draws left survivors. Tile mutant 97 survives and is equivalent under
+  legal inputs.
 
 ## RTL freeze
 
@@ -142,7 +123,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS, through an ECO stage on the routed wires' extracted parasitics (`make tile-eco`, `make top-eco`); the detailed routes take twelve threads |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through an ECO on the routed wires' extraction (`make top-eco`), a swap round, a mend (margins for the tile views, clock leaves, slew and capacitance, straps at rails that end far from a strap beside a macro) and a fix stage, each on the extraction of the one before |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
