@@ -328,7 +328,7 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        tiles 0 and 1 and setup by 14.9 ps at SS from tile 12 into column
        0's foot, where the tile views passed. The mend stage keeps 12 ps of
        hold at the tile inputs and 20 ps of setup out of the tiles, and the
-       flat timing of top-mend-1 passes at SS and FF in both modes
+       flat timing of top-mend-2 passes at SS and FF in both modes
    * - K3
      - medium
      - Leaf padding under the point where an SRAM's clock is taken would
@@ -348,8 +348,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - Open. The spine's leaves are padded to their 95th percentile, and the
        latest leaves stay above it. The block's skew is measured by the flat
        timing against its 100 ps.
-     - ``make flat-timing`` on top-mend-1: block skew 97.5 ps at SS and
-       91.8 ps at FF, the top's own registers at 489.9 to 561.1 ps at SS
+     - ``make flat-timing`` on top-mend-2: block skew 97.4 ps at SS and
+       91.7 ps at FF, the top's own registers at 490.0 to 561.1 ps at SS
    * - K5
      - medium
      - The port budgets count from one clock arrival. Port registers that
@@ -359,7 +359,7 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        closest to the mean arrival at every corner, which is what the
        integration notes give you, with the arrival of every group of
        registers at SS and FF.
-     - the sign-off's port checks at SS and FF on top-mend-1 passed, and the
+     - the sign-off's port checks at SS and FF on top-mend-2 passed, and the
        flat timing takes its budgets from the same registers
    * - K6
      - medium
@@ -384,5 +384,5 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - the sign-off's ``ir`` check on top-route-7 failed at 2.034% on VDD,
        worst at a clock buffer beside the delay line, where the rails ran
        10.4 um past their last strap. With strap pairs at such rail ends it
-       passed at 1.64% on VDD and 1.67% on VSS (top-mend-1), worst at
+       passed at 1.64% on VDD and 1.67% on VSS (top-mend-2), worst at
        tiles 9 and 10

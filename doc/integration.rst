@@ -2,7 +2,7 @@
 Hoatzin-CFR integration notes
 =============================
 
-Hoatzin-CFR is a hardened block of 487.9 by 550.5 um (top-mend-1) that sits
+Hoatzin-CFR is a hardened block of 487.9 by 550.5 um (top-mend-2) that sits
 between the precoder and digital predistortion of one polarization. It
 contains 16 copies of the hardened tile ``cfr_tile`` (112.05 um square) in a
 4 by 4 array over a spine along the south edge, and seven SRAMs in the spine.
@@ -281,7 +281,7 @@ flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
 The tile's chains come from tile-route-4. The top's share of each chain is
 set by the clock tree stage, which gives the flops of each clock leaf net
 to one chain so that the chains change leaf net as seldom as possible. The
-lengths above are those of the final database (top-mend-1), whose 17
+lengths above are those of the final database (top-mend-2), whose 17
 chains ``make scan-top`` flushes. ``make check-top-final`` traces them, and the
 chain file ``build/cfr_top/scan_chains.txt`` lists each chain in shift
 order.
@@ -322,7 +322,7 @@ levels add.
    * - top, fed at its M7 straps
      - 2%
      - 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10)
-     - top-mend-1
+     - top-mend-2
    * - block
      - 3%
      - 1.89% at most
@@ -330,7 +330,7 @@ levels add.
 
 The drop and the power were analyzed at the typical corner (0.7 V), with the
 activity of the testbench's sustained workload. The block draws 332.6 mW
-(top-mend-1). That figure counts each tile at 16.6 mW, the power of its own
+(top-mend-2). That figure counts each tile at 16.6 mW, the power of its own
 sign-off run (tile-route-4), and each of the seven SRAMs at the 4 mW that the
 specification allows for it, since their model is a typical-only stand-in.
 The SRAMs' share and every drop that includes it are therefore estimates.
@@ -355,7 +355,7 @@ sets and scan chains, and no signal passes between the two blocks.
   the same cycle.
 * You can share the resets, or reset each block alone.
 * Each block needs its own supply feed on its own M7 straps, and draws its
-  own power (332.6 mW in top-mend-1, so about 665 mW for the pair).
+  own power (332.6 mW in top-mend-2, so about 665 mW for the pair).
 * The two blocks together have 34 scan chains, 17 on each.
 
 Open items

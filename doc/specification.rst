@@ -956,7 +956,7 @@ runs about 370 um from its column foot register to the pins of tiles 12 to 15.
 The tile's port budget allows up to 400 um of wire (see Port budgets). The
 placed top has no failing setup path between the column feet and the tiles
 (top-place-2). On the final routed top the flat timing meets setup on every
-column bus at SS (top-mend-1). The tile's timing view reads the paths out of
+column bus at SS (top-mend-2). The tile's timing view reads the paths out of
 a tile up to 16 ps better than the flat netlist does, so the top keeps
 20 ps of setup on them and 12 ps of hold at the tiles' input pins.
 
@@ -1031,9 +1031,9 @@ timing reports, which includes the SDC's 5% late derate, because a register
 at 570 ps without the derate arrives at 598.5 ps with it. Any delay padding
 on the spine's leaf nets is judged on global route or extracted parasitics,
 never on placement estimates alone. On the final routed top the flat timing
-gives 521.8 to 587.4 ps at the tiles' registers and 489.9 to 561.1 ps at the
-top's own, with 97.5 ps of skew across the block at SS and 91.8 ps at FF
-(top-mend-1). The latest register is therefore 2.6 ps inside the bound, not
+gives 521.8 to 587.4 ps at the tiles' registers and 490.0 to 561.1 ps at the
+top's own, with 97.4 ps of skew across the block at SS and 91.7 ps at FF
+(top-mend-2). The latest register is therefore 2.6 ps inside the bound, not
 20 ps, and that miss is listed as open.
 
 Port budgets
@@ -1106,7 +1106,7 @@ gets an extra strap pair 2.5 um inside its end, because the clock buffers
 that the tree places on the last sites before a macro otherwise set the
 top's worst drop (2.034% in top-route-7). With the extra pairs the top
 drops 1.64% on VDD and 1.67% on VSS, at tiles 9 and 10, and the block draws
-332.6 mW at the sustained workload's activity (top-mend-1). The tile drops
+332.6 mW at the sustained workload's activity (top-mend-2). The tile drops
 0.22% (tile-route-4).
 
 Design for test

@@ -220,3 +220,13 @@ figure does not exist at that stage.
      - 0 (router), drc passed
      - 43,990 own cells, 18.0% SLVT
      - top-mend-1
+   * - top-mend-2
+     - ``cfr_top``
+     - final database and GDS (top-mend-1 with the leaf stage and a last swap round); sign-off: 28 checks passed, clocks failed only on its stale pending row (passes with ``--only``)
+     - +1.2 (extracted, tile models); flat +1.2
+     - 0.0
+     - +0.03; flat 0.0
+     - 0
+     - 0 (router), drc passed
+     - 43,991 own cells, 18.0% SLVT
+     - top-mend-2

@@ -196,7 +196,32 @@ $(TOP)/6_6_fix.odb: $(TOP_STAMPS)/fix
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	timeout 10800 $(OPENROAD12) flow/top/6_6_fix.tcl 2>&1 | tee $(TOP_LOGS)/6_6_fix.log
 
-$(TOP_STAMPS)/final: $(TOP)/6_6_fix.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
+# leaf fix on the fix stage's extracted wires: a buffer beside each register
+# clock pin still over the slew limit at TT, and hold (flow/top/6_7_leaf.tcl)
+$(TOP)/6_6_fix.spef: $(TOP)/6_6_fix.odb flow/tile/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_6_fix_extract.log
+
+$(TOP_STAMPS)/leaf: $(TOP)/6_6_fix.odb $(TOP)/6_6_fix.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_7_leaf.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_7_leaf.odb: $(TOP_STAMPS)/leaf
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	timeout 10800 $(OPENROAD12) flow/top/6_7_leaf.tcl 2>&1 | tee $(TOP_LOGS)/6_7_leaf.log
+
+# last swap round on the leaf fix's wires: slew drivers and setup paths one
+# flavour faster, no new wire (the leaf fix's reroute left one tile pin at
+# 320.08 ps of slew)
+$(TOP)/6_7_leaf.spef: $(TOP)/6_7_leaf.odb flow/tile/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_7_leaf_extract.log
+
+$(TOP_STAMPS)/swap2: $(TOP)/6_7_leaf.odb $(TOP)/6_7_leaf.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_8_swap.odb: $(TOP_STAMPS)/swap2
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	ECO_IN=6_7_leaf ECO_OUT=6_8_swap TOP_ECO=swap timeout 3600 $(OPENROAD) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_8_swap.log
+
+$(TOP_STAMPS)/final: $(TOP)/6_8_swap.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_final.odb: $(TOP_STAMPS)/final

@@ -13,17 +13,16 @@ AXI4-Lite registers.
 
 The design is not signed off. `cfr_tile` is routed, extracted, streamed to
 GDS and signed off (SIGNOFF PASS, tile-route-4). The top's final database is
-top-mend-1: top-route-7's route, repaired on its extracted wires by the ECO,
-the mend and the fix stages, and streamed to GDS with the 16 tiles merged
-in. Its `signoff run` gave SIGNOFF FAIL with 25 checks passed, drc, lvs,
-slack at every corner and mode, equivalence and the RTL check among them.
-The one real miss is clocks, where one register clock pin has 72.0 ps of
-slew at TT against 60 ps. crossings, ir and electrical failed only on
-pending rows that no longer matched anything. Those rows are removed, and
-the three checks pass when run again. Every open item, with its figure and
-cause, is in `signoff/pending`.
+top-mend-2: top-route-7's route, repaired on its extracted wires by the ECO,
+mend, fix and leaf stages and two swap rounds, and streamed to GDS with the
+16 tiles merged in. Its whole `signoff run` passed 28 checks, drc, lvs, ir,
+electrical, crossings, slack at every corner and mode, equivalence and the
+RTL check among them. The only failed check was clocks, and only on a
+pending row that no longer matched anything. That row is removed, and clocks
+passes when run again, but no whole run has been made since. Every open
+item, with its figure and cause, is in `signoff/pending`.
 
-![cfr_top routed (top-mend-1), M5 to M7 of the GDS](runs/top-mend-1.png)
+![cfr_top routed (top-mend-2), M5 to M7 of the GDS](runs/top-mend-2.png)
 
 ## Targets and results
 
@@ -37,22 +36,22 @@ macros.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | setup +13.7 ps at SS, hold +3.0 ps at FF (sign-off) | tile-route-4 |
-| compute clock, top | 1.0 GHz | setup +1.1 ps at SS, hold +0.5 ps at FF (flat, func) and setup +1.1 ps, hold +0.5 ps (sign-off, tile views) | top-mend-1 |
-| AXI4-Lite clock | 500 MHz | setup +107.3 ps at SS (flat) | top-mend-1 |
-| hold in shift mode | 0 ps | +6.2 ps at SS, +0.5 ps at FF (flat) and +0.5 ps at FF (sign-off) | top-mend-1 |
+| compute clock, top | 1.0 GHz | setup +1.2 ps at SS, hold 0.0 ps at FF (flat, func); setup +1.2 ps, hold +0.03 ps (sign-off, tile views) | top-mend-2 |
+| AXI4-Lite clock | 500 MHz | setup +107.2 ps at SS (flat) | top-mend-2 |
+| hold in shift mode | 0 ps | +6.3 ps at SS, 0.0 ps at FF (flat); +0.03 ps at FF (sign-off) | top-mend-2 |
 | register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps | tile-route-4 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-3 |
 | latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-3 |
 | tile utilization | 52% | 55.0% placed, 58.2% routed without fill | tile-place-1, tile-route-4 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
 | channels between tiles | at most 10 um | 9.774 um between columns, 10.000 um between rows | top-place-2 |
-| SLVT share | at most 28% | 4.1% of the tile's 49,957 cells, 18.0% of the top's 43,990 own cells | tile-route-4, top-mend-1 |
+| SLVT share | at most 28% | 4.1% of the tile's 49,957 cells, 18.0% of the top's 43,991 own cells | tile-route-4, top-mend-2 |
 | tile size | 49,500 cells planned | 49,462 cells | tile-synth-1 |
-| top's own logic | 26,700 cells planned | 26,701 cells at synthesis, 43,990 routed with buffers | top-place-2, top-mend-1 |
-| insertion and skew inside a tile | 250 ps, 80 ps | 212.5 ps from the tile's root buffers, 24.2 ps skew (flat, SS) | top-mend-1 |
-| insertion and skew of the block | 590 ps, 100 ps | latest register 587.4 ps at SS, skew 97.5 ps at SS and 91.8 ps at FF (flat) | top-mend-1 |
-| insertion margin | 20 ps under 590 ps | 2.6 ps (missed, see `signoff/pending`) | top-mend-1 |
-| static IR drop | 1% tile, 2% top | tile 0.22%, top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10) | tile-route-4, top-mend-1 |
+| top's own logic | 26,700 cells planned | 26,701 cells at synthesis, 43,991 routed with buffers | top-place-2, top-mend-2 |
+| insertion and skew inside a tile | 250 ps, 80 ps | 212.5 ps from the tile's root buffers, 24.2 ps skew (flat, SS) | top-mend-2 |
+| insertion and skew of the block | 590 ps, 100 ps | latest register 587.4 ps at SS, skew 97.4 ps at SS and 91.7 ps at FF (flat) | top-mend-2 |
+| insertion margin | 20 ps under 590 ps | 2.6 ps (missed, see `signoff/pending`) | top-mend-2 |
+| static IR drop | 1% tile, 2% top | tile 0.22%, top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10) | tile-route-4, top-mend-2 |
 | mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-3 |
 
 ## What is closed and what is open
@@ -62,16 +61,12 @@ model, the full RTL at its planned sizes, the testbench and its mutant
 bars, the tile (signed off), and the top through routing, repair and GDS.
 At the top, drc, lvs, the equivalence and RTL checks, slack at every corner
 and mode, electrical limits, crossings and the static drop pass in
-sign-off, and the flat timing passes at SS and FF in func mode. The scan
+sign-off, and the flat timing passes at SS and FF in func and shift mode. The scan
 chains of both levels flush (`make scan-tile`, `make scan-top`), and the
 four-state reset check passes (`make xcheck`).
 
 Open, each with its reason in `signoff/pending`:
 
-- Clock slew: one input stage register lies east of the delay line's
-  `u_ram_low`, 48 um from its leaf driver around the macro, and its clock
-  pin has 72.0 ps of slew at TT. A larger driver did not help, because the
-  wire sets the slew. A buffer beside the pin is the next step.
 - Insertion margin: the latest register arrives at 587.4 ps at SS, inside
   590 ps but not 20 ps inside it, after three attempts. The tiles set it,
   because the path from the port to a tile pin takes 379 to 393 ps against
@@ -123,7 +118,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through an ECO on the routed wires' extraction (`make top-eco`), a swap round, a mend (margins for the tile views, clock leaves, slew and capacitance, straps at rails that end far from a strap beside a macro) and a fix stage, each on the extraction of the one before |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through an ECO on the routed wires' extraction (`make top-eco`), a swap round, a mend (margins for the tile views, clock leaves, slew and capacitance, straps at rails that end far from a strap beside a macro) a fix and a leaf stage and a last swap round, each on the extraction of the one before |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
