@@ -21,6 +21,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
+# Extraction of a routed stage's database (level folder, stage, time-out).
+# It is stamped on the database's and the script's content like the stages,
+# since the SPEF carries its date and a new one would restart every later
+# stage.
+define extract_stage
+$(1)/stamps/$(2)_spef: $(1)/$(2).odb flow/tile/extract.tcl FORCE
+	$$(call stamp)
+
+$(1)/$(2).spef: $(1)/stamps/$(2)_spef
+	@mkdir -p $(1)/logs
+	EXTRACT_DB=$(1)/$(2).odb EXTRACT_SPEF=$$@ timeout $(3) $$(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(1)/logs/$(2)_extract.log
+endef
+
 # tile sources and build
 TILE := build/cfr_tile
 TILE_RTL := rtl/common/cfr_pkg.sv \

@@ -30,8 +30,7 @@ $(TILE)/6_route.odb: $(TILE_STAMPS)/droute
 .PHONY: tile-eco
 tile-eco: $(TILE)/6_3_eco.odb
 
-$(TILE)/6_route.spef: $(TILE)/6_route.odb flow/tile/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 1800 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TILE_LOGS)/6_route_extract.log
+$(eval $(call extract_stage,$(TILE),6_route,1800))
 
 $(TILE_STAMPS)/eco: $(TILE)/6_route.odb $(TILE)/6_route.spef flow/tile/6_3_eco.tcl flow/eco_reroute.tcl constraints/cfr_tile.func.sdc FORCE
 	$(call stamp)

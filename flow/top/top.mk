@@ -135,8 +135,7 @@ $(TOP)/6_route.odb: $(TOP_STAMPS)/droute
 .PHONY: top-eco
 top-eco: $(TOP)/6_3_eco.odb
 
-$(TOP)/6_route.spef: $(TOP)/6_route.odb flow/tile/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_route_extract.log
+$(eval $(call extract_stage,$(TOP),6_route,3600))
 
 # TOP_ECO chooses what this stage does, and is part of its stamp:
 #   1    (the default) adds the full repair (buffers, resizing, hold buffers)
@@ -159,8 +158,7 @@ $(TOP)/6_3_eco.odb: $(TOP_STAMPS)/eco
 # The reroute of top-route-7's ECO moved setup from 0.0 to -19.6 ps at SS,
 # so the swaps run again on the new wires' extraction; with nothing to mend
 # the database passes through unchanged.
-$(TOP)/6_3_eco.spef: $(TOP)/6_3_eco.odb flow/tile/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco_extract.log
+$(eval $(call extract_stage,$(TOP),6_3_eco,3600))
 
 $(TOP_STAMPS)/swap: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
@@ -173,8 +171,7 @@ $(TOP)/6_4_swap.odb: $(TOP_STAMPS)/swap
 # views by swaps, clock leaves over the slew limit at TT, slew and
 # capacitance with a margin, and straps where rails end far from their last
 # strap beside a macro (flow/top/6_5_mend.tcl)
-$(TOP)/6_4_swap.spef: $(TOP)/6_4_swap.odb flow/tile/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_4_swap_extract.log
+$(eval $(call extract_stage,$(TOP),6_4_swap,3600))
 
 $(TOP_STAMPS)/mend: $(TOP)/6_4_swap.odb $(TOP)/6_4_swap.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_5_mend.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
@@ -186,8 +183,7 @@ $(TOP)/6_5_mend.odb: $(TOP_STAMPS)/mend
 # fix on the mend's extracted wires: clock leaf drivers one size up, buffers
 # on the nets that repair_design left over the slew or capacitance limit,
 # and hold (flow/top/6_6_fix.tcl)
-$(TOP)/6_5_mend.spef: $(TOP)/6_5_mend.odb flow/tile/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_5_mend_extract.log
+$(eval $(call extract_stage,$(TOP),6_5_mend,3600))
 
 $(TOP_STAMPS)/fix: $(TOP)/6_5_mend.odb $(TOP)/6_5_mend.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_6_fix.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
@@ -198,8 +194,7 @@ $(TOP)/6_6_fix.odb: $(TOP_STAMPS)/fix
 
 # leaf fix on the fix stage's extracted wires: a buffer beside each register
 # clock pin still over the slew limit at TT, and hold (flow/top/6_7_leaf.tcl)
-$(TOP)/6_6_fix.spef: $(TOP)/6_6_fix.odb flow/tile/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_6_fix_extract.log
+$(eval $(call extract_stage,$(TOP),6_6_fix,3600))
 
 $(TOP_STAMPS)/leaf: $(TOP)/6_6_fix.odb $(TOP)/6_6_fix.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_7_leaf.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
@@ -211,8 +206,7 @@ $(TOP)/6_7_leaf.odb: $(TOP_STAMPS)/leaf
 # last swap round on the leaf fix's wires: slew drivers and setup paths one
 # flavour faster, no new wire (the leaf fix's reroute left one tile pin at
 # 320.08 ps of slew)
-$(TOP)/6_7_leaf.spef: $(TOP)/6_7_leaf.odb flow/tile/extract.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ timeout 3600 $(OPENROAD) flow/tile/extract.tcl 2>&1 | tee $(TOP_LOGS)/6_7_leaf_extract.log
+$(eval $(call extract_stage,$(TOP),6_7_leaf,3600))
 
 $(TOP_STAMPS)/swap2: $(TOP)/6_7_leaf.odb $(TOP)/6_7_leaf.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
@@ -233,8 +227,13 @@ $(TOP)/6_final.spef $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 # The merge streams the DEF with the cells' GDS and the tile's. The tile's
 # GDS goes in with its library cells emptied, since the merge keeps the
 # shapes of a cell read twice (flow/top/tile_stream.py).
-$(TOP)/tile_stream.gds: $(TILE)/6_final.gds flow/top/tile_stream.py
-	python3 flow/top/tile_stream.py $< $@ $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds)
+TOP_CELL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds)
+
+$(TOP_STAMPS)/tile_stream: $(TILE)/6_final.gds flow/top/tile_stream.py $(TOP_CELL_GDS) FORCE
+	$(call stamp)
+
+$(TOP)/tile_stream.gds: $(TOP_STAMPS)/tile_stream
+	python3 flow/top/tile_stream.py $(TILE)/6_final.gds $@ $(TOP_CELL_GDS)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/tile_stream.gds
 	timeout 3600 $(MAKE) $(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP)/tile_stream.gds) do-gds
