@@ -14,10 +14,17 @@ all: tile-report
 # content stamps
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage reruns when the content of an input changes and never
-# for a newer date alone.
+# for a newer date alone. Whole-line comments of scripts, makefiles and
+# constraints are left out of the hash, so that a comment alone restarts no
+# stage.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@{ for f in $(sort $(filter-out FORCE,$^)); do \
+	     case $$f in \
+	       *.tcl|*.py|*.mk|*.sdc) printf '%s  %s\n' "$$(grep -v '^[[:space:]]*#' $$f | sha256sum | cut -c1-64)" $$f ;; \
+	       *) sha256sum $$f ;; \
+	     esac; \
+	   done; echo '$(1)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
