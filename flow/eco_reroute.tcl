@@ -1,10 +1,4 @@
-# Wires to destroy before an ECO's detailed route, for both levels
-#
-# A net is rerouted when one of its cells is new, resized or moved, or when
-# one of its cells stands beside such a cell. The neighbours count because a
-# changed cell can take the access point of a pin next to it: the router
-# then stopped with DRT-1231 on an untouched net (a tile ECO, 95 nets
-# rerouted, stopped on a register's SI pin beside a moved cell).
+# ECO legalization and reroute for both levels
 
 # Signal nets of one instance
 proc eco_signal_nets {inst} {
@@ -19,8 +13,10 @@ proc eco_signal_nets {inst} {
 }
 
 # Destroy the wires of the nets to reroute and return how many there are
-# before: dict of instance name to {master x y} read before the changes.
-# margin: how far beside a changed cell a neighbour may stand, in um.
+# A net is rerouted when one of its cells is new, resized or moved, or
+# stands within margin um of such a cell, because a changed cell can take
+# the access point of a neighbour's pin (DRT-1231). The before dict holds
+# each instance's master and location from before the changes.
 proc eco_destroy_wires {block before {margin 1.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($margin * $dbu)}]
@@ -97,9 +93,8 @@ proc eco_destroy_wires {block before {margin 1.0}} {
 }
 
 # Legalize with every unchanged cell locked, so that only new and resized
-# cells move. Letting the legalizer shift old cells aside moved a tile
-# register beside new slew buffers to a site where the router found no
-# access point for its SI pin (DRT-1231). Fixed cells stay as they are.
+# cells move. An old cell shifted aside can land where the router finds no
+# access point for its pins (DRT-1231). Fixed cells stay as they are.
 proc eco_legalize {block before {displacement 100}} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -120,11 +115,10 @@ proc eco_legalize {block before {displacement 100}} {
 }
 
 # Detailed route, and again after a pin without access point
-# The router can stop with DRT-1231 on a pin of a net it was not asked to
-# reroute: a tile ECO stopped three times on one register's SI pin, 14 um
-# from any changed cell, though pin access alone found points for every
-# pin. The nets on that pin's cell lose their wires and the route runs
-# again, at most four times. args go to detailed_route.
+# The router can stop with DRT-1231 on a pin of a net that it was not asked
+# to reroute, even where pin access alone finds points for every pin. The
+# nets on that pin's cell then lose their wires and the route runs again,
+# at most four times. args go to detailed_route.
 proc eco_detailed_route {block args} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin

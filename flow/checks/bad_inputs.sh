@@ -1,16 +1,12 @@
 #!/usr/bin/env bash
-# Run each of the project's own checks once on a bad input
-# Every case must fail, and fail on the item that the bad input breaks; a
-# case that passes, or fails for another reason, fails this script. The
-# inputs are the routed databases and netlists of both levels.
+# Own checks on bad inputs
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=build/checks/bad
 mkdir -p "$out"
 misses=0
 
-# expect: NAME PATTERN COMMAND...
-# The command must exit non-zero and its output must hold PATTERN.
+# Run a case that must exit non-zero with PATTERN in its output
 expect() {
   local name=$1 pattern=$2
   shift 2

@@ -82,8 +82,7 @@ proc finish {title} {
 }
 
 # Read the targets file
-# Each line holds a name and a number. A missing, unknown or unreadable
-# value stops the check.
+# Each line holds a name and a number.
 proc read_targets {path names} {
   set handle [open $path]
   set lines [split [read $handle] \n]

@@ -64,11 +64,9 @@ judge [expr {[llength $unannotated] == 0}] parasitics "[llength $unannotated] dr
 # port budgets from the mean arrival at the top's own registers
 # The SDC counts each port budget from the register nearest the mean clock
 # arrival over the registers that it sees. Sign-off times the top with the
-# tiles as macros, so that mean is over the top's own registers (482.6 ps
-# at SS on top-route-7); read flat, the tiles' 85,000 registers would pull
-# it to 556.7 ps and move every port budget 74 ps later than the block was
-# closed and is handed off. The SDC is read here with that choice made over
-# the registers outside the tiles, as sign-off makes it.
+# tiles as macros, so that mean is over the top's own registers. Read flat,
+# the tiles' registers would pull it later and move every port budget with
+# it, so the reference is chosen here outside the tiles, as sign-off does.
 proc top_port_reference {clock} {
   global tiles
   sta::worst_slack_cmd max
@@ -125,13 +123,12 @@ close $sdc_out
 set ::clock_tree_built 1
 step "reading $sdc_file with propagated clocks, budgets from the top's registers" {read_sdc $flat_sdc}
 
-# Shift mode holds scan_en at 1, and OpenSTA passes no rising edge through a
-# clock gate whose test input is held at 1, though the gate passes the clock
-# in shift: 1,723 registers of every tile and 2,529 of the top's had no
-# clock edge in this session (top-route-2). scan_en is set free here, as the
-# flow leaves it, and its own paths are not timed, since it holds still
-# while the chains shift. Every register is then clocked, and the D paths
-# are timed beside the scan paths, a superset of shift's paths.
+# Free scan_en in shift mode
+# OpenSTA passes no rising edge through a clock gate whose test input is
+# held at 1, though the gate passes the clock in shift. scan_en is set free,
+# as the flow leaves it, and its own paths are not timed, since it holds
+# still while the chains shift. The D paths are then timed beside the scan
+# paths, a superset of shift's paths.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]

@@ -1,6 +1,4 @@
-# Bad input for the tile's utilization item: the core's upper half removed
-# Reads CHECK_DB, sets the core area to its lower half, and writes BAD_DB.
-# The cells stay, so they fill about twice the share of the core.
+# Tile database with half a core
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -3,7 +3,7 @@
 set check_name tile
 source [file join [file dirname [info script]] common.tcl]
 
-# inputs, functional mode at SS
+# read the inputs and targets
 set tile_netlist [input_file CHECK_TILE_NETLIST "tile netlist"]
 set tile_spef [input_file CHECK_TILE_SPEF "tile SPEF"]
 set targets_file [input_file CHECK_TARGETS "targets"]

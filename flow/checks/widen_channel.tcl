@@ -1,9 +1,7 @@
-# Bad input for the channel-width check: one tile moved 1 um east
-# Reads CHECK_DB, moves gen_tile[1].u_tile, and writes BAD_DB, so that the
-# channel to its west is 1 um wider than the floorplan's.
+# Top database with a widened channel
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-# The database keeps the brackets of the name escaped.
+# Find tile 1, whose name the database keeps with escaped brackets
 set tile "NULL"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cfr_tile" && [regexp {^gen_tile\\?\[1\\?\]\.u_tile$} [$inst getName]]} {
@@ -13,7 +11,7 @@ foreach inst [$block getInsts] {
 if {$tile eq "NULL"} {
   error "widen: gen_tile\[1\].u_tile not found in $::env(CHECK_DB)"
 }
-# A fixed tile is freed for the move and fixed again.
+# Move it 1 um east
 set status [$tile getPlacementStatus]
 $tile setPlacementStatus PLACED
 lassign [$tile getLocation] x y

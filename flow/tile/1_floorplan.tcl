@@ -24,9 +24,7 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d cells, %.1f um2 of standard cells" $cell_count $cell_area]
 
 # size a square core at 52%
-# Synthesis gives 49,462 cells (5,313 flops) averaging 0.127 um2, 6,274 um2
-# in all, so the core is 6,274 / 0.52 = 12,065 um2, a square of 109.8 um.
-# The side is rounded up to whole rows (0.27 um, five sites), 109.89 um.
+# The side is rounded up to whole rows (0.27 um, five sites).
 set row 0.27
 set side [expr {ceil(sqrt($cell_area / 0.52) / $row) * $row}]
 set margin 1.08

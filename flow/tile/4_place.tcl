@@ -34,9 +34,9 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
 # trade SLVT for LVT off the critical paths
-# Synthesis maps about a third of the cells to SLVT, over the 28% cap. A
-# cell with more than 100 ps of slack goes back to the LVT cell of the same
-# size and footprint, and a second repair mends the few paths this tips over.
+# Synthesis maps more cells to SLVT than the 28% cap allows. A cell with
+# more than 100 ps of slack goes back to the LVT cell of the same size and
+# footprint, and a second repair mends the few paths this tips over.
 set swapped 0
 foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
   set slack 1e9

@@ -41,16 +41,12 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair with global-route parasitics
-# Wires found by the router put setup 50 to 60 ps behind the tree's estimate
-# at SS, so the repairs of the tree stage run once more here.
-# Slew is repaired with a margin, because four select nets of the register
-# file, each a BUFx24 with about 125 loads, came out of extraction at up to
-# 392 ps against the 320 ps limit after passing here without one.
-# Even with the margin, six select nets of 100 to 111 loads came out of
-# extraction at 281 to 344 ps (tile-route-3), where this stage's estimates
-# of the register file's nets of over 96 loads were up to 2.2 times low.
-# A fanout limit of 96, set here only, splits every such net before the
-# detailed route, so that the ECO on the routed database need not.
+# Wires found by the router put setup behind the tree stage's estimate at
+# SS, so the repairs of the tree stage run once more here. The register
+# file's select nets of over 96 loads come out of extraction well above
+# this stage's estimates, so slew is repaired with a margin and a fanout
+# limit of 96, set here only, splits every such net before the detailed
+# route.
 set_max_fanout 96 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10

@@ -40,10 +40,9 @@ foreach inst [$block getInsts] {
 }
 
 # split the nets that break the slew limit
-# repair_design reports the register file's widest select nets, each a
-# BUFx24 driving about 125 loads, and changes nothing, so each is split by
-# hand: its loads, ordered by position, go in groups of at most 32 to new
-# buffers beside them.
+# repair_design reports the register file's widest select nets and changes
+# nothing, so each is split by hand. Its loads, ordered by x, go in groups
+# of at most 32 to new buffers beside them.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]

@@ -18,7 +18,7 @@ $(TILE)/6_1_groute.odb: $(TILE_STAMPS)/groute
 	@mkdir -p $(TILE_LOGS) $(TILE)/reports
 	timeout 3600 $(OPENROAD) flow/tile/6_1_groute.tcl 2>&1 | tee $(TILE_LOGS)/6_1_groute.log
 
-# Detailed routing runs on eight threads, the only stage that does.
+# detailed route
 $(TILE_STAMPS)/droute: $(TILE)/6_1_groute.odb flow/tile/6_2_droute.tcl FORCE
 	$(call stamp)
 

@@ -84,13 +84,8 @@ puts [format "floorplan: tile %.3f x %.3f, store SRAM %.3f x %.3f, delay SRAM %.
   $tile_width $tile_height $store_width $store_height $delay_width $delay_height]
 
 # Derive the die
-# The array is four tiles and three 10 um channels each way. A 5 um margin
-# lies west, east and north of it. The spine holds the delay line SRAMs (the
-# tallest macros, 46.8 um), a 2 um row halo above them and a 16 um band for
-# the bus pipe at the foot of each column. A column's bus pipe is about 1,700
-# cells and 250 um2 with its scan flops, a sixth of a band as wide as a tile.
-# The spine is then 67 um tall, and the plan's 95 um tiles would give a die
-# of about 420 um by 480 um. The tile's LEF sets the real size.
+# The spine below the array holds the delay line SRAMs, a row halo above
+# them and a 16 um band at the foot of each column for its bus pipe.
 set channel 10.0
 set halo 2.0
 set foot_band 16.0
@@ -99,7 +94,7 @@ set array_x [snap 5.0 0.432]
 
 # Step the columns by a multiple of 0.432 um, the common grid of the sites
 # and the M5 tracks, so that every tile's pins land on the top's tracks. The
-# channels between columns are then 9.774 um wide.
+# channels between columns are then a little under 10 um wide.
 set column_pitch [expr {floor(($tile_width + $channel) / 0.432 + 1e-6) * 0.432}]
 set spine_top [snap [expr {$core_margin + max($store_height, $delay_height) + $halo + $foot_band}] 2.16]
 set die_width [snap [expr {2 * $array_x + 3 * $column_pitch + $tile_width}] 0.054]
@@ -139,7 +134,7 @@ foreach tile $tiles {
 # Place the matrix store in the middle, leaving a strip for the host
 # Words 0 and 1 sit west of the strip facing east, words 2 to 4 east of it
 # facing west, so every pin edge looks at the loader. Each SRAM whose pins
-# face another SRAM's back gets a gap for its hold buffers and wires.
+# face another SRAM's back gets a gap for its input registers and wires.
 set middle [expr {$die_width / 2.0}]
 set host_strip 50.0
 set store_gap 8.0
@@ -165,8 +160,7 @@ foreach {w place} $store_places {
 }
 
 # Place the delay line at the east end, facing the output stage between them
-# The gap holds the output stage and about five hold buffers for each of the
-# 528 SRAM inputs.
+# The gap holds the output stage and the input registers of both halves.
 set output_gap 36.0
 set delay [instances_of $delay_master 2]
 set delay_east [expr {floor(($die_width - $core_margin - $delay_width) / 0.432) * 0.432}]

@@ -93,8 +93,7 @@ puts "scan: [llength [dict get $domains clk]] flops on clk, [llength [dict get $
 # Place once to find where the flops go
 # This placement only orders the chains. The placement stage starts afresh,
 # and the flops settle near the same spots because the chains follow them.
-# The bins are about 2 um a side. The default grid, with bins the size of a
-# cell on a die that is mostly macros, diverged.
+# The bins are those of the placement stage.
 global_placement -density 0.6 -skip_io -bin_grid_count 256
 
 # Order flops along a serpentine of 5.4 um columns, south to north and back

@@ -31,11 +31,9 @@ buffer_ports
 set_case_analysis 0 $test_controls
 
 # Put each SRAM's input registers beside its pins
-# Every address, enable and write data pin of an SRAM is driven by a register
-# of its wrapper, through at most two buffers or inverters. The register goes
-# into the first free sites of its pin's row, or a nearby row, just outside
-# the macro's halo, and is locked there, so that the wire to the pin stays a
-# few microns long and the macro's early clock covers its hold.
+# Each register is locked in free sites just outside the macro's halo, so
+# that its wire to the pin stays a few microns long and the macro's early
+# clock covers its hold.
 set block [ord::get_db_block]
 set site_width [[lindex [$block getRows] 0] getSite]
 set site_width [$site_width getWidth]
@@ -180,8 +178,8 @@ foreach macro [$block getInsts] {
 puts "place: [llength $input_registers] SRAM input registers locked beside their pins"
 
 # Place for timing
-# The bins are about 2 um a side. The default grid, with bins the size of a
-# cell on a die that is mostly macros, diverged.
+# The bins are set to about 2 um a side, because the default grid diverges
+# on a die that is mostly macros.
 global_placement -timing_driven -routability_driven -density 0.6 -bin_grid_count 256
 estimate_parasitics -placement
 puts "place: after global placement"
@@ -189,10 +187,10 @@ report_worst_slack -max
 report_tns
 
 # Bring down the cells left above the spine
-# The placer leaves a few thousand cells over the channels and tiles, bus
-# pipe logic pulled towards the tile pins and its own repeaters, up to a row
-# of tiles above the spine. That is too far for the legalizer to search, so
-# each is dropped straight down into the spine's top band first.
+# The placer pulls bus pipe logic and its repeaters towards the tile pins,
+# up to a row of tiles above the spine. That is too far for the legalizer to
+# search, so each such cell is dropped straight down into the spine's top
+# band first.
 set spine_top {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cfr_tile"} {

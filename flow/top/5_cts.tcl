@@ -8,9 +8,9 @@ read_top_liberty {SS FF}
 set ::clock_tree_built 0
 read_sdc $top_root/constraints/cfr_top.func.sdc
 source $platform/setRC.tcl
-# Clock wires are estimated as M5: with the M7 estimate, the clock tree's
-# gated branches came out up to 86 ps later on global-route parasitics, and
-# hold at FF fell from +14 to -72 ps (output-stage scan inputs).
+# Estimate clock wires on M5
+# The M7 estimate is too optimistic for the gated branches, which then come
+# out later on global-route parasitics and cost hold at FF.
 set_wire_rc -clock -layer M5
 set_top_dont_use
 set block [ord::get_db_block]
@@ -93,8 +93,8 @@ puts "cts: [llength $tile_pins] tile pins, [llength $sram_pins] SRAM pins, [llen
 # Lay out the H-tree from the pins
 # Pins stand on a grid of one tile pitch. Every leaf buffer sits 3.5 um below
 # its pin, in the channel or at the top of the spine. The quadrant and middle
-# points are centred between the leaves, so every path from the centre is
-# 122.05 + 122.05 + 122.05 um long, with its horizontal runs over the tiles.
+# points are centred between the leaves, so every path from the centre has
+# the same length, with its horizontal runs over the tiles.
 set pin_xs {}
 set pin_ys {}
 foreach iterm $tile_pins {
@@ -151,17 +151,14 @@ foreach side {0 1} {
 }
 
 # Run the spine's branch to the middle of the spine
-# The branch starts at a buffer of its own beside the clock port, of the
-# kind of the trunk's first buffer, which then drives the H-tree alone: on
-# top-route-2 it drove both, and tiles 9 and 13 came out 2.7 ps over the
-# insertion limit. One more buffer of the same kind stands at the middle of
-# the spine, 50 um from the port. The spine's own tree takes 330 to 390 ps
-# at SS from there to its registers (seven levels over 5,360 registers), so
-# a branch that copied the H-tree's length (two more buffers and 300 um of
-# wire, about 150 ps) held every spine register later than the tiles', and
-# the H-tree was delayed at its root to meet them (top-route-6: spine
-# registers to 677.8 ps at global route). The branch is now as short as the
-# spine allows, and the balance below adds what the spine lacks at its root.
+# The branch starts at a root buffer of its own beside the clock port, so
+# that the trunk's first buffer drives the H-tree alone. Its one other
+# buffer stands about 50 um north of the port. The spine's own tree is
+# several levels deep, so the branch is kept as short as the spine allows,
+# and the balance below delays whichever root is earlier.
+# The point is 114.1 um less one trunk leg east of the port and 70 um below
+# the trunk's middle buffer. With legs of about 120 um it lies about 6 um
+# west of the port and 50 um above the trunk's first buffer.
 set spine_points [list \
   [list [expr {$port_x - 100.0 - $leg + 92.05 + 122.05}] [expr {$trunk_y + $leg - 70.0}]]]
 set spine_net [add_clock_buffer clk_spine_0 [expr {$port_x - 2.0}] $trunk_y $port_net]
@@ -180,13 +177,10 @@ foreach iterm $spine_sinks {
 $spine_net setSigType CLOCK
 
 # Give the spine's clock gates a tree of their own
-# Left among the registers, the input stage's 16 beat gates shared one leaf
-# buffer at the far end of a 69 ps wire, and with the gate and two levels
-# of buffers behind it their registers came out 96 ps after the ungated
-# ones (top-route-2). On a branch of their own from the spine's root, the
-# gates are clocked about two levels earlier than the registers, so that
-# the registers behind them arrive with the rest; the gates are then
-# moved along the tree by their registers' arrival below.
+# On a branch of their own from the spine's root, the gates are clocked
+# about two levels ahead of the registers, so that the registers behind
+# them arrive with the rest. The gates are then moved along the tree by
+# their registers' arrival below.
 set gate_sinks {}
 set gate_x 0.0
 set gate_y 0.0
@@ -212,9 +206,9 @@ foreach iterm $gate_sinks {
 puts [format "cts: %d spine clock gates on their own branch from %.2f %.2f" [llength $gate_sinks] $gate_x $gate_y]
 
 # Run the host clock beside the spine branch
-# Its first buffer sits at its port and the next two beside the spine
-# branch's buffers, so both clocks reach the spine through the same cells
-# and wires and track each other across corners.
+# Its first buffer sits at its port and the next beside the spine branch's
+# buffer, so both clocks reach the spine through matching cells and wires
+# and track each other across corners.
 set host_port [$block findBTerm axil_clk]
 set host_port_net [$host_port getNet]
 set host_sinks [$host_port_net getITerms]
@@ -309,13 +303,8 @@ proc report_arrivals {corner} {
 
 # Delay a tree's root by one buffer
 # The buffer goes beside the net's driver and takes all its loads, so the
-# wires stay as they were. Beside the first load, which on the spine's root
-# net is the clock gates' branch buffer 120 um away, a second buffer added
-# 115 ps where the first had added 53.
-# A leaf net's delay buffer drives a few microns of wire and is a BUFx4.
-# A root's last delay buffer drives the long wire to its tree, where a BUFx4
-# gave 381 ps of slew at the host tree's first buffer (top-route-3, global
-# route), so the roots take the designed buffers' BUFx12f.
+# wires stay as they were. A root's delay buffer drives the long wire to its
+# tree, so roots take the designed buffers' BUFx12f and leaf nets a BUFx4.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set root_delay_master [[ord::get_db] findMaster $clock_buffer]
 proc delay_root {net name {master ""}} {
@@ -341,12 +330,12 @@ proc delay_root {net name {master ""}} {
 
 # Move each clock gate to the tree level that suits its subtree
 # The builder balances every gate's subtree against the deepest one, so the
-# registers behind a small gate arrive up to 100 ps before the others. Each
-# gate is moved to the net, within reach, whose arrival brings the mean of
-# its own registers to the mean of the ungated registers of its clock, plus
-# an offset. The
-# wire to the new net is taken as 0.15 ps a micron. The gate takes the
-# latest net that does not overshoot, and buffers after it make up the rest.
+# registers behind a small gate arrive well before the others. Each gate is
+# moved to the net within reach whose arrival brings the mean of its own
+# registers to the mean of the ungated registers of its clock, plus an
+# offset. The wire to the new net is taken as 0.15 ps a micron. The gate
+# takes the latest net that does not overshoot, and buffers after it make
+# up the rest.
 proc tree_nets {root} {
   set nets [list $root]
   set pending [list $root]
@@ -443,17 +432,17 @@ proc rehang_gates {root clock corner reach offset} {
   puts [format "cts: %d gates of %s moved towards %.1f ps, %d buffers after them" [llength $gates] $clock [expr {$reference + $offset}] $added]
 }
 
-# The host's gates stay within 80 um: reaching 150 um put their clock pins
-# at the end of long wires, 349 ps of slew against 320 ps.
+# Keep the host's gates within 80 um
+# A longer reach leaves their clock pins at the end of long wires, over the
+# slew limit.
 rehang_gates $spine_net clk SS 150.0 0.0
 rehang_gates $host_net axil_clk SS 80.0 0.0
 
 # Judge the trees on a global route from here on
-# Placement estimates put the spine's registers at 567.6 to 620.0 ps at SS,
-# and global route then at 571.1 to 670.5 ps, while the H-tree came out
-# 40 ps earlier (top-route-5): leaf nets run on M2 and M3, the H-tree on M4
-# to M7. The leaf padding, the roots' balance and the SRAMs' taps are
-# therefore set on global-route parasitics, under incremental routing.
+# Leaf nets run on M2 and M3 and the H-tree on M4 to M7, so placement
+# estimates and global-route parasitics differ by tens of ps. The leaf
+# padding, the roots' balance and the SRAMs' taps are therefore set on
+# global-route parasitics, under incremental routing.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
@@ -485,19 +474,13 @@ proc tree_parent {net} {
 }
 
 # Bring the spine's leaf nets to one arrival
-# After the gates had moved, the registers of the input stage's beat gates
-# still arrived 60 to 70 ps after the ungated ones at SS (late, estimated),
-# 560 to 630 ps in all: no tree net near enough to them was earlier. Each
-# net that clocks registers of clk is given delay buffers beside its
-# driver, so that the mean of its registers comes up to the latest net's
-# mean as it was before any was added, overshooting by 8 ps at most. The
-# spread is so taken out at the leaves, and the root's balance below sets
-# the level. A buffer is taken as 30 ps at first, and each later pass uses
-# the delay that the last one measured. A target that moved with the
-# latest net after each pass overshot pass by pass: 1,341 buffers in three.
-# Aiming the gated registers 30 ps after the rest, with the third quartile
-# of the ungated nets as the target, left the spine at 513 to 633 ps and
-# setup at -142 ps after repair, since the beat gates found no earlier net.
+# Each net that clocks registers of clk gets delay buffers beside its driver
+# until the mean of its registers reaches the target, overshooting by 8 ps
+# at most. The target is the 95th percentile of the leaf means, fixed before
+# the first pass, because a target that follows the latest net grows with
+# the padding. A buffer is taken as 30 ps at first, and each later pass uses
+# the delay that the last one measured. The root's balance below sets the
+# level.
 proc leaf_means {clock corner} {
   set groups [dict create]
   foreach pin [register_clock_pins $clock] {
@@ -517,11 +500,9 @@ proc leaf_means {clock corner} {
 # Put one delay buffer on a leaf net
 # The buffer goes ahead of the net's driver when that is a tree buffer, so
 # that the driver keeps its registers and the delay buffer drives only the
-# driver's input: padding that drove the registers itself was a BUFx4 with
-# a whole cluster on it, whose delay moved from the stage's estimate to
-# global route (a leaf padded with three came out 40 ps over its target on
-# top-route-6's global route). A net driven by a clock gate or a designed
-# buffer is padded below its driver as before.
+# driver's input. A BUFx4 with a whole cluster on it changes its delay from
+# this stage's estimate to global route. A net driven by a clock gate or a
+# designed buffer is padded below its driver.
 proc delay_leaf {net name} {
   global block delay_master
   set driver [net_driver $net]
@@ -595,13 +576,11 @@ set ::leaf_delays 0
 set ::leaf_target [equalize_leaves clk SS 3]
 
 # Move each gate whose registers stay late up its tree
-# The leaves are brought to the 95th percentile of their means, not to the
-# latest: the input stage's beat gates, whose 64 registers each spread over
-# about 70 um beside the delay line, came out up to 100 ps after the
-# ungated registers, and padding every leaf up to them put the spine's
-# registers at 600 to 655 ps. Each late gate is moved to the parent of its
-# net while that brings its registers earlier, measured after every move,
-# and the leaves are padded again to the same target.
+# The target is not the latest leaf, because padding every leaf up to the
+# registers behind the input stage's beat gates would make the whole spine
+# late. Each late gate is instead moved to the parent of its net while that
+# brings its registers earlier, measured after every move, and the leaves
+# are padded again to the same target.
 proc gated_mean {gate clock corner} {
   set gated {}
   foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
@@ -652,16 +631,12 @@ pull_late_gates clk SS $::leaf_target
 equalize_leaves clk SS 2 $::leaf_target
 
 # Move the delay that every leaf behind a gate shares to the gate's input
-# A gate pulled up its tree and then padded below gets its clock early by
-# the padding: the input stage's beat gates were clocked at 316 to 336 ps at
-# SS against their registers' 600 ps (trial on top-route-6's trees), and
-# their enables, from s_axis_tvalid, missed setup by up to 44.4 ps at global
-# route. The delay buffers that all the gate's leaf nets carry are taken
-# off the leaves and put, as many, in a chain of the gate's own ahead of its
-# clock pin: the registers keep their arrival, and the gate is clocked that
-# much later. A gate with any register on an unpadded net keeps its place.
-# The lowest net of a leaf's padding: the leaf net itself when its driver
-# is a delay buffer, else the net into its driver
+# A gate pulled up its tree and then padded below is clocked early by the
+# padding, which its enable path pays for in setup. The delay buffers that
+# all the gate's leaf nets carry are taken off the leaves and put, as many,
+# in a chain ahead of its clock pin. The registers keep their arrival, and
+# the gate is clocked that much later. A gate with any register on an
+# unpadded net keeps its place.
 proc padding_net {net} {
   set driver [net_driver $net]
   if {[string match leaf_delay_* [$driver getName]]} {
@@ -779,13 +754,11 @@ foreach pin [register_clock_pins clk] {
 puts "cts: [llength $spine_pins] spine registers, [llength $host_pins] host registers"
 
 # Balance the spine to the tiles and the host clock to the spine at SS
-# The spine's mean goes to the tiles' mean, unless its latest register
-# would then pass 575 ps: the specification's 590 ps bounds every
-# register of clk, and the routed wires came out up to 17 ps later than
-# this stage's estimate for the spine (top-route-2). Each root gets a chain
-# of buffers, as many as the gap holds at the last measured delay of one,
-# 30 ps at first (a BUFx12f with one short load). A buffer added whenever the gap was over 8 ps overshot
-# by 46 ps on a 10 ps gap.
+# The spine's mean goes to the tiles' mean unless its latest register would
+# then pass 575 ps, which leaves 15 ps under the 590 ps insertion limit for
+# routed wires that come out later than this stage's estimate. Each root
+# gets a chain of buffers, as many as the gap holds at the last measured
+# delay of one, 30 ps at first (a BUFx12f with one short load).
 proc spine_target {tiles spine} {
   global spine_pins
   set latest [tcl::mathfunc::max {*}[arrivals $spine_pins clk SS]]
@@ -894,16 +867,11 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 # Regroup each chain's top flops by clock leaf
-# Neighbours on a chain sit a few microns apart, so their shift path is
-# short and any skew between their leaf nets falls on its hold. With the
-# chains ordered by place alone, neighbours changed leaf net at most links,
-# and the tree stage put 5,658 of its 6,657 hold buffers on SI pins. Each
-# chain now visits the flops of one leaf net in a row, latest first, and
-# goes on to the nearest leaf net that is clocked no later than the flop it
-# leaves, if one lies within 60 um, else to the nearest. Most links then run
-# from a later clock to an earlier one and need no hold buffer. The chain
-# keeps its first and last flop, so its ends stay where the scan stage put
-# them.
+# Any skew between the leaf nets of two neighbours on a chain falls on the
+# hold of their short shift path. Each chain visits the flops of one leaf
+# net in a row, latest first, and goes on to a nearby leaf net clocked no
+# later, so most links need no hold buffer. The chain's first and last
+# flops stay where the scan stage put them.
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -1073,10 +1041,8 @@ for {set k 0} {$k <= 16} {incr k} {
 }
 
 # Give each leaf net's flops to the compute chain that holds most of them
-# A leaf net split between chains costs a leaf change in each. On
-# top-route-6's bare trees this took the leaf changes from about 75 to about
-# 37 a chain and the SI pins short of hold at FF from 415 to 216, and the
-# chains then hold 289 to 405 of the top's flops where each held 335.
+# A leaf net split between chains costs a leaf change in each. The chains
+# then differ in length.
 set leaf_votes {}
 for {set k 0} {$k < 16} {incr k} {
   foreach flop [lrange [dict get $old_chains $k] 1 end-1] {
@@ -1183,10 +1149,10 @@ report_checks -corner FF -path_delay min -group_path_count 2 -digits 1 -format f
 write_db $top_build/5_cts_trees.odb
 
 # repair setup with the trees in place
-# Hold is left to global route, which mends it on its own parasitics: here
-# the trees are balanced on a global route but repaired on placement
-# estimates, and hold repair on those put in 4,055 buffers where global
-# route alone then needed 2,348 (top-route-6 and its trial).
+# Hold is left to global route, which mends it on its own parasitics. The
+# trees here are balanced on a global route but repaired on placement
+# estimates, and hold repair on those puts in far more buffers than global
+# route then needs.
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
@@ -1220,24 +1186,6 @@ foreach corner {SS FF} {
   report_clock_groups cts $corner
 }
 
-# Shift-mode hold on the reset bypass
-# In test mode each reset synchronizer passes its reset port straight to the
-# registers, and shift mode gives the port no hold exception: on top-route-2
-# shift hold was -120.2 ps at SS and -79.8 ps at FF from axil_rst_n into the
-# D inputs of the host's reset synchronizer and registers, which func-mode
-# repair never sees. The func constraints stay loaded, and test mode's
-# differences are laid over them for the measure: test mode held at 1, the
-# reset ports' hold exceptions lifted and their shift input delays set.
-# Scan enable stays free, as the flow leaves it, since OpenSTA passes no
-# rising edge through a clock gate whose test input is held at 1 and would
-# leave the gated registers out. A chain of buffers then goes between each
-# reset port and its loads. In func mode those loads are the first
-# stage of the synchronizer alone, on an asynchronous path under
-# set_max_delay, so only test mode's timing changes. Each round adds as
-# many buffers as the deficit holds at 12 ps each, until the worst hold from
-# the port is 8 ps over the limit at SS and FF. It runs last in the clock
-# tree stage, on placement parasitics, so that global route routes the
-# chains with the rest.
 # the loads of a port's own net, often its input buffer alone
 proc port_loads {port} {
   set loads {}
@@ -1263,6 +1211,9 @@ proc port_hold_slack {port} {
 
 proc mend_shift_hold {} {
   global top_root
+  # Lay test mode over the func constraints
+  # scan_en stays free, because OpenSTA passes no rising edge through a
+  # clock gate whose test input is held at 1.
   set_case_analysis 1 [get_ports test_mode]
   unset_path_exceptions -hold -from [get_ports rst_n]
   unset_path_exceptions -hold -from [get_ports axil_rst_n]
@@ -1308,13 +1259,16 @@ proc mend_shift_hold {} {
       puts [format "hold: shift mode, %s still %.1f ps after %d bypass buffers" $port $slack $added]
     }
   }
-  # The constraints are left in test mode: the stage writes its database
-  # next and ends. Putting func's settings back (test mode at 0, the
-  # reset ports false again) stopped the global route stage twice with a
-  # Tcl list error, which this procedure alone on the same database did
-  # not give.
+  # The constraints are left in test mode, because the stage only writes
+  # its database after this and the next stage reads its own.
 }
 
+# Mend shift-mode hold on the reset bypass
+# In test mode each reset synchronizer passes its reset port straight to
+# its registers, on a hold path that func-mode repair never sees. Buffers go
+# between each reset port and its loads, which in func mode are only the
+# synchronizer's first stage on a set_max_delay path, so func timing does
+# not change.
 mend_shift_hold
 detailed_placement
 check_placement -verbose

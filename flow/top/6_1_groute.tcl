@@ -15,12 +15,9 @@ set_max_transition 320 [current_design]
 
 # route M2 to M7, clocks on M4 to M7
 # The spine holds most of the demand on M2 and M3, so those layers give up
-# more of their tracks. M6 and M7 keep all of theirs: over the delay-line
-# SRAM only M6 runs east-west, and the launch vector crosses it to the pins
-# on its east edge. With 15% taken from M6 too, the route overflowed there
-# (111 edges at x 380 to 400 um, y 30 to 70 um) and did not converge in 50
-# extra iterations; with M6 and M7 whole it had no overflow, and M6 carries
-# about 7% of its tracks.
+# more of their tracks. M6 and M7 keep all of theirs, because over the
+# delay-line SRAM only M6 runs east-west and the launch vector crosses it to
+# the pins on its east edge. M6 overflows there if it gives up tracks too.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
@@ -38,14 +35,10 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair slew, then route again
-# Slew is repaired with a margin: on the routed wires of top-route-2, whose
-# global route had left 13 nets over the limit, 397 pins were over it, up to
-# 454 ps, mostly long nets of one load from small drivers (u_turn_e2, the
-# bus pipes' wire buffers). A 35% margin asks for 208 ps on these estimates.
-# With global-route parasitics every repeater reroutes the nets around it,
-# in incremental mode or not: with the margin, repair_design sat 20 minutes
-# on its first nets. It runs on placement parasitics here, and the global
-# route is run again over the repaired placement.
+# Slew is repaired with a margin, because long nets of one load from small
+# drivers come out of extraction well over this stage's estimates. Repair
+# runs on placement parasitics, since with global-route parasitics every
+# repeater reroutes the nets around it and repair_design stalls.
 estimate_parasitics -placement
 repair_design -slew_margin 35 -cap_margin 15
 detailed_placement -max_displacement {100 100}
@@ -58,30 +51,25 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance
 
 # repair timing with global-route parasitics
-# Buffer removal is left out: removing a buffer under incremental routing
-# stopped the stage with GRT-0229 (an edge usage of 65535, top-route-5).
+# Buffer removal is left out, because removing a buffer under incremental
+# routing stops the stage with GRT-0229 (an edge usage of 65535).
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # Repair buffers on nets that cross a tile land over it, where no row is
-# free: the default search (27 um) failed on 40 of them, so the search
-# reaches the nearest channel as placement's does.
+# free, so the search reaches the nearest channel as placement's does.
 detailed_placement -max_displacement {100 100}
-# Hold is mended here by hand, so that the ECO on the routed database has
-# few cells to add: its detailed route had 4,058 nets to reroute after
-# 1,315 hold buffers (top-route-1). repair_timing -hold sat over 15 minutes
-# on its first iteration (792 endpoints) under incremental global routing
-# and inserted nothing. The limit and setup room are the ECO's.
+# Hold is mended here, so that the ECO on the routed database has few cells
+# to add, and by hand, because repair_timing -hold stalls under incremental
+# global routing. The limit and setup room are the ECO's.
 mend_hold groute_hold 8 3.0 30.0
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_repaired.rpt
 
 # mend hold again on the repaired global route, with the routed wires' margin
-# The first pass reads the estimates of the incremental route, and after
-# its end the delay line SRAMs' data pins were at -11.7 ps again
-# (top-route-3). On top-route-2 the worst hold slack fell by 8.8 ps from
-# global route (-0.6 ps) to the extracted wires (-9.4 ps), so this pass
-# mends every endpoint under 10 ps, with the same setup room.
+# The first pass reads the incremental route's estimates, and hold falls
+# further from global route to the extracted wires, so this pass mends
+# every endpoint under 10 ps with the same setup room.
 estimate_parasitics -global_routing
 global_route -start_incremental
 mend_hold groute_hold_final 3 10.0 30.0

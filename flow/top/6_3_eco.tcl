@@ -1,6 +1,4 @@
 # Top ECO on the routed database
-# Repairs slew, setup and hold on the routed wires' extracted parasitics,
-# places the new cells, and reroutes only the nets whose cells changed.
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. eco_reroute.tcl]
@@ -75,12 +73,12 @@ if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
 
 # mend setup alone by threshold-voltage swaps
 # ASAP7's L, R and SL cells of one function and drive share their outline
-# and pin shapes, so a swap needs no new wire and no legalization: only the
-# GDS changes. When setup is the only miss, the cells of the failing paths
-# are moved one flavour faster (R to L, L to SL), a round at a time, and
-# the database is written unrerouted if setup then passes with hold, slew
-# and capacitance still clean; otherwise the full repair below follows. Clock-tree cells, registers and clock gates
-# keep their flavour.
+# and pin shapes, so a swap needs no new wire and no legalization. When
+# setup is the only miss, the cells of the failing paths go one flavour
+# faster (R to L, L to SL), a round at a time. If setup then passes with
+# hold, slew and capacitance still clean, the database is written without a
+# reroute, and otherwise the full repair below follows. Clock-tree cells,
+# registers and clock gates keep their flavour.
 proc faster_flavour {master} {
   if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
     return [expr {$flavour eq "R" ? "${base}L" : "${base}SL"}]
@@ -126,10 +124,8 @@ proc swap_setup_paths {rounds} {
   return $swapped
 }
 
-# Drivers of nets over the slew limit are moved one flavour faster too,
-# a round at a time. repair_design leaves clock nets alone, and the host
-# clock's root delay buffers (BUFx4) drove its clock gates at 349 ps after
-# the clock tree stage.
+# Move the drivers of nets over the slew limit one flavour faster
+# This reaches the clock nets too, which repair_design leaves alone.
 proc swap_slew_drivers {rounds} {
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -221,9 +217,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 # repair_timing -hold stalls under incremental global routing, so hold
-# buffers are put by hand, with 3 ps over the limit, where setup at SS has
-# 30 ps of room: a BUFx2 beside the pin takes under 20 ps there. insert_buffer
-# stops with a floating-point fault until the detailed placer has run once.
+# buffers are put by hand, 3 ps over the limit, where setup at SS has 30 ps
+# of room (a BUFx2 beside the pin takes under 20 ps). insert_buffer stops
+# with a floating-point fault until the detailed placer has run once.
 eco_legalize $block $before
 mend_hold eco_hold 8 3.0 30.0
 # New buffers on nets over a tile find rows only in the channels.

@@ -1,16 +1,4 @@
 # Top mend on the routed, repaired database
-# Mends, on the extracted wires of 6_4_swap, the misses that sign-off
-# measures and the earlier repair does not see, and reroutes only the nets
-# that the changes touch:
-#   - hold at the tiles' input pins and setup on paths out of the tiles,
-#     with margins for the tile's timing views, which flat timing reads up
-#     to 10 ps (hold) and 16 ps (setup) worse, by threshold-voltage swaps,
-#     which need no new wire;
-#   - clock pins over the typical-corner clock slew limit, by giving the far
-#     sinks of their leaf net a sibling buffer;
-#   - slew and capacitance, with a margin, by repair_design;
-#   - supply rails that end far from their last strap beside a macro, by a
-#     strap pair at the rails' end.
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. eco_reroute.tcl]
@@ -36,8 +24,9 @@ set_top_dont_use
 set_max_transition 320 [current_design]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The kit has one set of extraction rules, so every corner reads the same
-# SPEF, extracted in a session of its own.
+# Read the same SPEF into every corner
+# The kit has one set of extraction rules, and the SPEF is extracted in a
+# session of its own.
 foreach corner {SS TT FF} {
   read_spef -corner $corner $top_build/6_4_swap.spef
 }
@@ -83,12 +72,12 @@ mend_report "before"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# 1. hold margin at the tiles' input pins
-# The launch register of each tile input whose hold slack at FF is under the
-# margin goes one flavour slower (SL to L, L to R): same outline and pins, so
-# no wire changes, and about 8 ps more clock-to-output at FF. The swap is
-# undone where it would leave setup from or into the register under the
-# room at SS, or hold into it negative at FF.
+# Slow down the launchers of tile inputs short of hold margin
+# The launch register of each tile input under the margin at FF goes one
+# flavour slower (SL to L, L to R), for about 8 ps more clock-to-output and
+# no new wire. The margin covers the gap between the tile's timing views and
+# flat timing. The swap is undone where setup from or into the register
+# would fall under the room at SS, or hold into it under zero at FF.
 proc slower_flavour {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} {
     return [expr {$flavour eq "SL" ? "${base}L" : "${base}R"}]
@@ -148,13 +137,13 @@ foreach name [dict keys $launchers] {
 }
 puts "mend: $tile_pins tile input pins under $hold_margin ps of hold at FF, [dict size $launchers] launch registers, $swapped one flavour slower, $kept kept"
 
-# 1b. setup margin on paths out of the tiles
-# Flat timing reads the paths from a tile's registers to the top's up to
-# 16 ps worse than the tile's timing view does (the column buses from the
-# top row into the column feet). The top's cells on each such path with
-# less than the margin at SS go one flavour faster (R to L, L to SL), a
-# round at a time; registers, clock gates and clock buffers keep theirs. A
-# path whose endpoint would then miss hold at FF gets its cells back.
+# Speed up the paths out of the tiles short of setup margin
+# Flat timing reads the paths from a tile's registers to the top's worse
+# than the tile's timing view does, most of all on the column buses from
+# the top row. The top's cells on each such path under the margin at SS go
+# one flavour faster (R to L, L to SL), a round at a time, and registers,
+# clock gates and clock buffers keep theirs. A path whose endpoint would
+# then miss hold at FF gets its cells back.
 proc faster_flavour {master} {
   if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
     return [expr {$flavour eq "R" ? "${base}L" : "${base}SL"}]
@@ -215,20 +204,21 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "mend: $faster cells on paths from the tiles one flavour faster"
 
-# Cells are noted after the swaps, which need no new wire: what differs
-# from here on is placed and rerouted.
+# Note every cell after the swaps
+# The swaps need no new wire, so only what changes from here on is placed
+# and rerouted.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# 2. clock pins over the slew limit at TT
+# Split the clock leaves over the slew limit at TT
 # A leaf net that spans a macro reaches its far sinks through a long wire.
 # Its sinks are split in two groups about the farthest sink, and the far
 # group gets a buffer of the leaf driver's master, driven from the leaf
-# driver's input and placed at the group's centre: the same depth of tree.
-# OpenSTA's -clock_path limit is not checked at register clock pins, so
-# each pin's slew is read from report_slews.
+# driver's input and placed at the group's centre, so the tree keeps its
+# depth. OpenSTA does not check its -clock_path limit at register clock
+# pins, so each pin's slew is read from report_slews.
 proc clock_pins_over {corner limit} {
   set over {}
   foreach pin [all_registers -clock_pins] {
@@ -320,29 +310,26 @@ dict for {name db_net} $leaf_nets {
 }
 puts "mend: $split clock leaf nets split"
 
-# 3. slew and capacitance with a margin
-# The earlier repair brought every pin under the limits on the wires of its
-# own global route, and the detailed route left a few just over.
+# Repair slew and capacitance with a margin
+# The detailed route leaves a few pins just over the limits that the
+# earlier repair met on its global route.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 eco_legalize $block $before
-# New buffers can take a few ps of hold: mend what falls under zero.
+# Mend the hold that the new buffers take
 mend_hold mend_hold 4 0.0 30.0
 eco_legalize $block $before
 check_placement -verbose
 mend_report "after swaps, clock splits and repair_design"
 
-# 4. straps at rails that end far from their last strap
-# The core grid's M5 straps stand 10.8 um apart, so a rail fed from both
-# sides reaches at most 5.4 um from a strap. Where a strap falls into a
-# macro's halo, the rails beside the macro end up to 10.4 um past their last
-# strap and are fed from one side only; clock buffers piled at those ends
-# made the top's worst drop. Each run of such rail ends gets a copy of the
-# last strap pair, its vias and their landing shapes, moved toward the end
-# by a whole number of M3 and M5 track pitches (0.144 um) to about 2.5 um
-# inside it. Signal wires on the new shapes lose their wires and are
-# rerouted with the rest.
+# Add straps where rails end far from their last strap
+# Where an M5 strap falls into a macro's halo, the rails beside the macro
+# end far past their last strap and are fed from one side only, which gives
+# the worst drop where clock buffers pile up at those ends. Each run of such
+# rail ends gets a copy of the last strap pair, its vias and their landing
+# shapes, moved by whole M3 and M5 track pitches (0.144 um) to about 2.5 um
+# inside the end. Signal nets on the new shapes are rerouted with the rest.
 set pitch [expr {round(0.144 * $dbu)}]
 set rail_vias [dict create]
 set rail_segments {}
@@ -363,7 +350,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-# rail ends by side and end x: {side x} -> {y last_via_x}
+# Group the rail ends by side and end x
 set runs [dict create]
 foreach segment $rail_segments {
   lassign $segment y x0 x1
@@ -401,7 +388,7 @@ dict for {key ends} $runs {
   set source_x [lindex [lindex $ends 0] 1]
   set target [expr {$side eq "R" ? $end_x - round(2.5 * $dbu) : $end_x + round(2.5 * $dbu)}]
   set shift [expr {round(double($target - $source_x) / $pitch) * $pitch}]
-  # the source strap pair: every VDD and VSS shape within 0.4 um of it
+  # copy every VDD and VSS shape within 0.4 um of the source strap pair
   set window_low [expr {$source_x - round(0.4 * $dbu)}]
   set window_high [expr {$source_x + round(0.4 * $dbu)}]
   set copied 0
@@ -461,8 +448,7 @@ dict for {key ends} $runs {
 }
 puts "mend: $straps strap pairs"
 
-# signal nets with a wire on or beside a new shape, on a metal layer that
-# both use
+# Find signal nets with a wire on or beside a new shape on a shared layer
 proc shape_layers {shape} {
   if {[$shape isVia]} {
     set via [$shape getTechVia]
@@ -550,7 +536,7 @@ dict for {name net} $strap_nets {
 }
 puts "mend: [dict size $strap_nets] signal nets on the new straps lose their wires"
 
-# The split leaf nets keep wires to the sinks that they no longer drive.
+# Unroute the split leaf nets, whose wires still reach the moved sinks
 foreach net $split_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

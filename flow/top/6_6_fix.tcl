@@ -35,9 +35,8 @@ remove_fillers
 global_route -start_incremental
 
 # Upsize the drivers of clock pins over the TT slew limit
-# The mend's straps and reroute lengthened a few leaf wires. One size up
-# keeps the leaf's place in the tree; a sibling buffer would load the net
-# above it and move every leaf there.
+# One size up keeps the leaf's place in the tree, where a sibling buffer
+# would load the net above it and move every leaf there.
 set clock_slew_target 55.0
 set larger {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set upsized [dict create]
@@ -68,8 +67,8 @@ foreach pin [all_registers -clock_pins] {
 puts "fix: [dict size $upsized] clock drivers one size up"
 
 # Buffer the nets over the slew or capacitance limit
-# repair_design times the routed nets on wire load models here, so it left
-# these. A capacitance miss gets a buffer beside its driver; a slew miss gets
+# repair_design times the routed nets on wire load models here and leaves
+# them. A capacitance miss gets a buffer beside its driver, and a slew miss
 # one halfway from its driver to the pin.
 proc net_driver {net} {
   return [get_pins -of_objects $net -filter "direction == output"]

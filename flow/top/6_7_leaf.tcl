@@ -36,10 +36,9 @@ global_route -start_incremental
 
 # Buffer the clock pins over the TT slew limit
 # A register placed across a macro from its leaf driver takes its clock
-# through a long wire, which a larger driver does not shorten (the fix
-# stage's BUFx16f left one such pin at 72.0 ps). A buffer beside the pin
-# drives it over a short wire; the register's clock comes about one buffer
-# later, and hold is mended below.
+# through a long wire, which a larger driver does not shorten. A buffer
+# beside the pin drives it over a short wire. The register's clock then
+# comes about one buffer later, and hold is mended below.
 set clock_slew_target 55.0
 set inserted 0
 foreach pin [all_registers -clock_pins] {

@@ -20,11 +20,8 @@ proc tile_insertion {corner {kind mean}} {
 }
 
 # Rising arrivals in ps at a set of pins for one clock and corner
-# At SS the late arrival is read, with the SDC's derates, as the flat check
-# judges insertion and skew by it: the mean of early and late, read before,
-# put the registers behind the input stage's beat gates 45 ps earlier than
-# their late arrival and left them 96 ps after the ungated registers on the
-# routed wires (top-route-2). FF is reported as the mean of both.
+# SS gives the late arrival with the SDC's derates, because the flat check
+# judges insertion and skew by it. FF gives the mean of early and late.
 proc arrivals {pins clock corner} {
   sta::worst_slack_cmd max
   set found_all {}

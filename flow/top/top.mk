@@ -139,12 +139,10 @@ $(eval $(call extract_stage,$(TOP),6_route,3600))
 
 # TOP_ECO chooses what this stage does, and is part of its stamp:
 #   1    (the default) adds the full repair (buffers, resizing, hold buffers)
-#        and reroutes the nets that it touches; in top-route-7 it mended 32
-#        hold and 179 slew misses that swaps leave, and its reroute took
-#        1 h 20 min on eight threads;
+#        and reroutes the nets that it touches
 #   swap makes only threshold-voltage swaps, which need no new wire, and
-#        passes on whatever misses they leave (top-route-4);
-#   0    passes the routed database through unrepaired (top-route-2).
+#        passes on whatever misses they leave
+#   0    passes the routed database through unrepaired
 TOP_ECO ?= 1
 
 $(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
@@ -155,9 +153,8 @@ $(TOP)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	TOP_ECO=$(TOP_ECO) timeout 10800 $(OPENROAD12) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_3_eco.log
 
 # second round on the repaired and rerouted wires, threshold-voltage swaps only
-# The reroute of top-route-7's ECO moved setup from 0.0 to -19.6 ps at SS,
-# so the swaps run again on the new wires' extraction; with nothing to mend
-# the database passes through unchanged.
+# The ECO's reroute can move setup, so the swaps run again on the new wires'
+# extraction. With nothing to mend, the database passes through unchanged.
 $(eval $(call extract_stage,$(TOP),6_3_eco,3600))
 
 $(TOP_STAMPS)/swap: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
@@ -167,10 +164,7 @@ $(TOP)/6_4_swap.odb: $(TOP_STAMPS)/swap
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	ECO_IN=6_3_eco ECO_OUT=6_4_swap TOP_ECO=swap timeout 3600 $(OPENROAD) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_4_swap.log
 
-# mend on the swapped database's extracted wires: margins for the tile's
-# views by swaps, clock leaves over the slew limit at TT, slew and
-# capacitance with a margin, and straps where rails end far from their last
-# strap beside a macro (flow/top/6_5_mend.tcl)
+# mend on the swapped database's extracted wires
 $(eval $(call extract_stage,$(TOP),6_4_swap,3600))
 
 $(TOP_STAMPS)/mend: $(TOP)/6_4_swap.odb $(TOP)/6_4_swap.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_5_mend.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
@@ -180,9 +174,7 @@ $(TOP)/6_5_mend.odb: $(TOP_STAMPS)/mend
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	timeout 10800 $(OPENROAD12) flow/top/6_5_mend.tcl 2>&1 | tee $(TOP_LOGS)/6_5_mend.log
 
-# fix on the mend's extracted wires: clock leaf drivers one size up, buffers
-# on the nets that repair_design left over the slew or capacitance limit,
-# and hold (flow/top/6_6_fix.tcl)
+# fix on the mend's extracted wires
 $(eval $(call extract_stage,$(TOP),6_5_mend,3600))
 
 $(TOP_STAMPS)/fix: $(TOP)/6_5_mend.odb $(TOP)/6_5_mend.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_6_fix.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
@@ -192,8 +184,7 @@ $(TOP)/6_6_fix.odb: $(TOP_STAMPS)/fix
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	timeout 10800 $(OPENROAD12) flow/top/6_6_fix.tcl 2>&1 | tee $(TOP_LOGS)/6_6_fix.log
 
-# leaf fix on the fix stage's extracted wires: a buffer beside each register
-# clock pin still over the slew limit at TT, and hold (flow/top/6_7_leaf.tcl)
+# leaf fix on the fix stage's extracted wires
 $(eval $(call extract_stage,$(TOP),6_6_fix,3600))
 
 $(TOP_STAMPS)/leaf: $(TOP)/6_6_fix.odb $(TOP)/6_6_fix.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_7_leaf.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
@@ -203,9 +194,7 @@ $(TOP)/6_7_leaf.odb: $(TOP_STAMPS)/leaf
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	timeout 10800 $(OPENROAD12) flow/top/6_7_leaf.tcl 2>&1 | tee $(TOP_LOGS)/6_7_leaf.log
 
-# last swap round on the leaf fix's wires: slew drivers and setup paths one
-# flavour faster, no new wire (the leaf fix's reroute left one tile pin at
-# 320.08 ps of slew)
+# last swap round on the leaf fix's wires, with no new wire
 $(eval $(call extract_stage,$(TOP),6_7_leaf,3600))
 
 $(TOP_STAMPS)/swap2: $(TOP)/6_7_leaf.odb $(TOP)/6_7_leaf.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
