@@ -2,13 +2,14 @@
 Hoatzin-CFR design review
 =========================
 
-The plan was reviewed before design work, with only the requirements beside
-it. Each finding below is a fault shown with a concrete failing case, and the
-plan was changed for each of them. Findings R1 to R10 come from that review.
-Findings R11 to R16 were found afterwards by reading the plan against the
-requirements, and are held against the plan in the same way. R17 was found
-while raising the testbench's coverage. Any later change
-to the architecture is reviewed the same way and added here.
+The specification as first issued was reviewed before design work, with
+only the requirements beside it. Each finding below is a fault shown with a
+concrete failing case, and the specification was changed for each of them.
+Findings R1 to R10 come from that review. Findings R11 to R16 were found
+afterwards by reading the specification against the requirements, and are
+held against it in the same way. R17 was found while raising the
+testbench's coverage. Any later change to the architecture is reviewed the
+same way and added here.
 
 Findings C1 to C4 come from the review of the changes made after the first
 routed tops, to the sizes, the SRAM interfaces, the scan ports and the clock
@@ -18,8 +19,10 @@ top-route-7 (the spine's short branch, and the wide rule on the H-tree's
 nets that was tried beside it), read with only the requirements and the
 specification.
 
-Bench runs are named by their plusarg (``test=...``). Flow runs are named by
-their record in ``runs/``, and a run that has not been made yet by its stage.
+Bench runs are named by their plusarg (``test=...``), and every one of them
+passes in function-3, on the RTL of the final databases. Flow runs are named
+by their record in ``runs/``. The final databases are tile-route-4 and
+top-mend-2.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +101,9 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        one-cycle read.
      - Ports 0 and 2 read the row entries only, and ports 1 and 3 the column
        entries only.
-     - tile-synth-1 (register file cell count), tile-place-1 (worst slack of
-       each read port)
+     - tile-synth-1 counted the register file under its estimate, and on
+       tile-route-4 every read port keeps far more slack than the tile's
+       worst path (the specification, Tile and Port budgets)
    * - R7
      - medium
      - A bit-exact 16-bit square root of a 31-bit value takes about 16
@@ -108,8 +112,10 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        raises the latency table from 293 to about 309 cycles.
      - The clip unit compares squared values and forms ``T / |z|`` from a
        reciprocal square root table after normalization, with a multiply and
-       a shift, in 10 stages. The plan's latency table is 301 cycles.
-     - tile-place-1 (clip unit timing), function-2 (``test=latency``)
+       a shift, in 10 stages. The latency table of the first issue is 301
+       cycles.
+     - tile-route-4, whose SIGNOFF PASS includes the clip unit's timing at
+       SS, and ``test=latency`` (function-3)
    * - R8
      - medium
      - The path from the clock port to a tile pin is about 287 ps at SS and
@@ -120,9 +126,11 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - Each tile keeps its skew within 50 ps, which leaves 50 ps across tiles
        and the spine. The spine's branch copies the path to a tile pin in wire
        and buffers. Clock buffers are LVT at both levels, and insertion and
-       skew are measured at SS and FF.
-     - clock tree insertion and routing of the top, not run yet (insertion
-       at every tile and skew, at SS and FF)
+       skew are measured at SS and FF. The copied branch was replaced by a
+       short one in top-route-7 (K1 to K8).
+     - ``make flat-timing`` on top-mend-2 at SS and FF. No tile has more than
+       24.2 ps of skew, the block's skew is inside 100 ps (K4), and the
+       integration notes, Clocks, give the insertion at every tile.
    * - R9
      - medium
      - The seven SRAMs have 898 inputs with 50 ps of hold, 55 ps after a 10%
@@ -144,7 +152,7 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        file is long by a similar amount. The first synthesis counts each
        unit, and the split is corrected from that count before
        ``MATRIX_SETS`` is fixed. After the count ``MATRIX_SETS`` stays at 2.
-     - tile-synth-1 (cell count per unit)
+     - tile-synth-1, whose count per unit bore the shortfall out (C2)
    * - R11
      - high
      - A load into the active set did not hold off new vectors, so a vector
@@ -159,8 +167,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        burst and shift its filter taps.
      - Once a vector of the next burst has launched, empty slots pass as
        bubbles. The latency table gains one possible slot of 16 cycles, which
-       gives 317 of the 320 allowed in the plan and 318 in the count from the
-       RTL.
+       gives 317 cycles in the first issue's table and 318 in the count from
+       the RTL, against the bound of 320.
      - ``test=bursts``, ``test=latency``
    * - R13
      - high
@@ -194,7 +202,8 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - Each toggle detector is masked directly by the other domain's
        synchronized reset, on a timed synchronous path. The one-register copy
        is kept for clearing the toggle ends.
-     - ``test=resets`` at both clock phases, and the host unit testbench
+     - ``test=resets`` at both clock phases, and the host unit testbench,
+       which has no run record
    * - R17
      - low
      - A command write accepted while the synchronized compute reset was still
@@ -213,12 +222,12 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        to 331, against the bound of 320.
      - None needed. They are stages 1, 5 and 9 of the clip unit's ten and lie
        within the filter's ten cycles, which the latency table already counts
-       from the RTL (318 at worst). The SRAM input registers leave the table
-       unchanged, because the delay line's read request moves one cycle
-       earlier.
-     - ``test=latency`` (``FIGURE latency_cycles``, 301 in function-2, before
-       the SRAM input registers), and the specification's table recounted
-       after the SRAM interface change
+       from the RTL (the specification, Latency). The SRAM input registers
+       leave the table unchanged, because the delay line's read request
+       moves one cycle earlier.
+     - ``test=latency`` measured 301 cycles with the SRAM input registers
+       (function-3), and the specification's table, recounted after the SRAM
+       interface change, kept its worst case
    * - C2
      - low
      - The tile synthesized to 49,462 cells against 28,000, and the top's own
@@ -226,39 +235,36 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        1,000 to 2,000 of the tile's extra cells, and the top's growth had no
        stated cause.
      - The counts become the planned sizes, with the first estimates and the
-       reason beside them. The register file takes 6,185 cells (7,000
-       estimated), the multiply-accumulators 20,216 (16,000), and the clip
-       unit, filter and control 22,722 (5,000), as R10 foresaw. In the top the
-       512-bit vector buffers of the input and output stages and the column
-       foot registers of every bus take 17,726 cells. No logic is added or
-       removed to move the count.
-     - tile-synth-1 and top-place-2 (cells per unit), in the specification's
-       Tile and Top sections
+       reason beside them (the specification, Tile and Top). The clip unit,
+       filter and control take most of the tile's growth, as R10 foresaw, and
+       the 512-bit vector buffers and the column foot registers of every bus
+       most of the top's. No logic is added or removed to move the count.
+     - tile-synth-1 and top-place-2, whose counts per unit the specification
+       gives
    * - C3
      - medium
-     - The plan still gave a 95 um tile and a 420 by 485 um die. Bus repeaters
-       and the 600 ps tile port budget would then be sized for a column about
-       40 um shorter than built.
-     - The specification gives the built sizes, a 112.05 um tile and a 487.9
-       by 550.5 um die (488.6 by 550.5 um in top-place-2, before the columns
-       were put on the 0.432 um grid), and the longest column bus, about
-       370 um from its foot to the pins of the north row.
-     - ``make flat-timing`` on the next routed top at SS, the column buses
-       into tiles 12 to 15, not run yet. On the unrepaired routed top of
-       top-route-2 it missed setup by 66.4 ps on column 3's ``bc_e2`` bus
-       into tile 15.
+     - The specification as first issued still gave a 95 um tile and a 420
+       by 485 um die. Bus repeaters and the 600 ps tile port budget would
+       then be sized for a column about 40 um shorter than built.
+     - The specification, Floorplan, gives the built tile and die and the
+       length of the longest column bus from its foot to the pins of the
+       north row.
+     - ``make flat-timing`` at SS. On top-route-2, before its ECO, it missed
+       setup by 66.4 ps on column 3's ``bc_e2`` bus into tile 15. On
+       top-mend-2 it passes, so every column bus into tiles 12 to 15 meets
+       setup.
    * - C4
      - medium
      - A register at 570 ps at SS arrives at 598.5 ps on the clock that
-       sign-off derates by 5% late, over the 590 ps bound, although the plan
-       counted it 20 ps inside.
+       sign-off derates by 5% late, over the 590 ps bound, although the
+       specification as first issued counted it 20 ps inside.
      - The 20 ps margin is taken on the arrival that the flat timing reports,
        which is the late arrival with the SDC's 5% derate. Delay padding on
        the spine's leaf nets is judged on global route or extracted
        parasitics, never on placement estimates alone.
-     - ``make flat-timing`` on the next routed top at SS and FF, not run yet
-       (insertion at every tile and at the top's registers). Its limit is
-       590 ps, so the margin is read from the reported arrival.
+     - ``make flat-timing`` on top-mend-2 at SS and FF, which reports the
+       arrival with the derate at every tile and at the top's registers. The
+       latest register misses the margin (K1).
    * - C5
      - high
      - The SRAM inputs need 55 ps of hold, and the first routed tops launched
@@ -272,16 +278,21 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - Every SRAM wrapper registers the macro's enables, address and write
        data in flops placed beside its pins, and the macro's clock pin is
        taken from the first tree level that gives it a lead of at least
-       60 ps at FF, in a window of 39.5 to 100.6 ps. The enables take the synchronous compute
-       reset, so a write held in an input register lands when a compute reset
-       follows. The delay line's read request moves one cycle earlier, and
-       the store's extra read cycle stays in the loader behind its single
-       arbiter.
-     - hold buffer count at the clock tree stage and global route
-       (top-route-5 and top-route-6: 4,055 and 520, 802 of them in the delay
-       line's channel, most on scan inputs and none at the SRAM pins), and
-       ``test=sram_resets`` (each reset alone while an input register holds
-       a write), ``test=loads``, ``test=latency`` (function-3)
+       60 ps at FF, inside the window that the specification derives (SRAM
+       interfaces, Early SRAM clock). The enables take the synchronous
+       compute reset, so a write held in an input register lands when a
+       compute reset follows. The delay line's read request moves one cycle
+       earlier, and the store's extra read cycle stays in the loader behind
+       its single arbiter.
+     - Hold buffer count at the clock tree stage and global route. top-route-7
+       needed none at the clock tree stage and 2,312 at global route, 648 of
+       them in the delay line's channel, most at the D pins of
+       ``u_ram_high``'s write data registers. Its detailed route converged,
+       but the count is not yet the few hundred aimed at and stands open. ``test=sram_resets`` (each
+       reset alone while an input register holds a write) checks the store's
+       case at the ports. The delay line's case was seen only by a probe
+       outside the repository, and that weakness stands open too.
+       ``test=loads`` and ``test=latency`` cover the extra cycles.
    * - C6
      - medium
      - The top's scan step moved each tile's ``scan_in[0]`` from its
@@ -296,9 +307,9 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        and the scan data ports carry no function, so setup from ``scan_in``
        and to ``scan_out`` is a false path there. The scan ports are timed in
        ``shift`` at 100 MHz.
-     - equivalence and RTL checks of the top's sign-off run, ``make scan-top``
-       (a flush of every chain) and shift-mode timing, on the next routed top,
-       not run yet
+     - On top-mend-2 the equivalence and RTL checks of the sign-off passed,
+       ``make scan-top`` flushed all 17 chains of the final netlist, and the
+       flat timing in ``shift`` passed at SS and FF
    * - K1
      - high
      - The block's latest register must arrive 20 ps before 590 ps at SS on
@@ -306,12 +317,13 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        route the latest tile register is at 595.8 ps and the latest spine
        register at 580.2 ps, and the path from the port to a tile pin alone
        takes 379.0 to 393.2 ps against its 300 ps share.
-     - Open. The short branch took the block's latest register from
-       677.8 ps (top-route-6) to 595.8 ps on the estimate, and the tiles now
-       set it. Wide H-tree nets brought the tile pins to 334.7 to 340.4 ps in
-       a trial whose detailed route did not converge, so they are not in
-       the flow. The miss stands in the pending list.
-     - ``make flat-timing`` on top-route-7 at SS: the latest register at 587.4 ps with the derate (tiles 0, 1, 4 and 5), inside 590 ps but not 20 ps inside it, so the miss of the margin stands
+     - None. Three attempts (top-route-4, top-route-6 and top-route-7)
+       missed the margin, and the miss stands open. The short branch took the
+       block's latest register from 677.8 ps (top-route-6) to 595.8 ps at
+       global route, and the tiles now set it. The wide H-tree nets of K6
+       are not in the flow.
+     - ``make flat-timing`` on top-mend-2 at SS puts the latest register at
+       587.4 ps with the derate, inside 590 ps but not 20 ps inside it
    * - K2
      - high
      - The tiles and the spine share only the clock port, so the whole
@@ -319,56 +331,59 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
        the late end feeding an early tile loses the skew and the derate on
        setup at SS, and an early spine register feeding a late tile pin needs
        hold delay at FF.
-     - No change to the structure in this pass. The flow's hold repair sees
-       the tile pins through the tile's timing views at FF, and the flat
-       timing checks both sides of every tile pin at SS and FF. Clocking the
-       column buses' foot registers from the H-tree is the fix if the flat
-       timing shows a miss there.
-     - ``make flat-timing`` on top-route-7 missed hold by 5.6 ps at FF into
-       tiles 0 and 1 and setup by 14.9 ps at SS from tile 12 into column
-       0's foot, where the tile views passed. The mend stage keeps 12 ps of
-       hold at the tile inputs and 20 ps of setup out of the tiles, and the
-       flat timing of top-mend-2 passes at SS and FF in both modes
+     - The clock structure was left as it is, because the flat timing of
+       the final top passes without a change to it. The flow's hold repair
+       sees the tile pins through the tile's timing views at FF, the mend
+       stage adds the margins that the views miss (the specification, Top
+       floorplan), and the flat timing checks both sides of every tile pin at
+       SS and FF. Clocking the column buses' foot registers from the H-tree
+       is the fix if the flat timing shows a miss there.
+     - ``make flat-timing``. On top-route-7 it missed hold by 5.6 ps at FF
+       into tiles 0 and 1, and setup by 14.9 ps at SS from tile 12 into
+       column 0's foot register, where the tile views passed. On top-mend-2
+       it passes at SS and FF in both modes.
    * - K3
      - medium
      - Leaf padding under the point where an SRAM's clock is taken would
        lengthen the lead past the read data's hold at SS.
      - None needed. The stage takes each SRAM's clock from the padded,
        balanced tree, after the padding and the roots' balance, and measures
-       the lead at FF and SS there. On top-route-7's global route the leads
-       are 60.8 to 72.0 ps at FF and 109.2 to 123.2 ps at SS, inside the
-       window.
-     - clock report at global route (top-route-7) and the sign-off's hold at
-       the read data registers at SS passed (the sign-off's slack check passed at every corner)
+       the lead at FF and SS there.
+     - The clock report at global route (top-route-7) put every lead inside
+       the window (the specification, Early SRAM clock), and the sign-off's
+       slack check of top-mend-2, hold at the read data registers included,
+       passed at every corner
    * - K4
      - medium
      - The spine's own spread is 70 ps at SS on the estimate (509.9 to
        580.2 ps), which leaves little of the block's 100 ps and has no line
        in the budget.
-     - Open. The spine's leaves are padded to their 95th percentile, and the
-       latest leaves stay above it. The block's skew is measured by the flat
-       timing against its 100 ps.
-     - ``make flat-timing`` on top-mend-2: block skew 97.4 ps at SS and
-       91.7 ps at FF, the top's own registers at 490.0 to 561.1 ps at SS
+     - The budget gained no line for the spine, because its spread is
+       measured inside the block's 100 ps. The spine's leaves are padded to
+       their 95th percentile, and the latest leaves stay above it.
+     - ``make flat-timing`` on top-mend-2 gives a block skew of 97.4 ps at SS
+       and 91.7 ps at FF, with the spine's registers at 490.0 to 561.1 ps at
+       SS
    * - K5
      - medium
      - The port budgets count from one clock arrival. Port registers that
        are clocked well before the mean lose part of their internal share
        against a far end clocked at the stated arrival.
-     - None in this pass. The constraints take each budget from the register
-       closest to the mean arrival at every corner, which is what the
-       integration notes give you, with the arrival of every group of
+     - The budget reference was not changed, because the sign-off's port
+       checks pass with it. The constraints take each budget from the
+       register closest to the mean arrival at every corner, and the
+       integration notes, Clocks, give the arrival of every group of
        registers at SS and FF.
-     - the sign-off's port checks at SS and FF on top-mend-2 passed, and the
+     - The sign-off's port checks at SS and FF on top-mend-2 passed, and the
        flat timing takes its budgets from the same registers
    * - K6
      - medium
      - The wide rule's gain on the H-tree rests on a global-route estimate.
      - The rule is not in the flow. Its trial in top-route-7 gave 334.7 to
-       340.4 ps at the tile pins on global route, and its detailed route did
-       not converge (97 violations after 17 iterations), so no extracted
-       figure exists.
-     - trial C of top-route-7; no extracted run
+       340.4 ps at the tile pins on global route, but its detailed route went
+       from 134 down to 97 violations and back to 163 in the 18th iteration,
+       where the system stopped it for memory. No extracted figure exists.
+     - trial C of top-route-7, which has no extracted run
    * - K7
      - low
      - The wide nets take about three tracks each on M6 and M7.
@@ -379,10 +394,10 @@ their record in ``runs/``, and a run that has not been made yet by its stage.
      - The spine's clock path is almost all cells while the tiles' holds
        616 um of wire, so a static drop at the spine's clock buffers slows
        the spine alone.
-     - None in this pass. The top's drop is measured by the sign-off's ``ir``
-       check, and the clock buffers' own drops are not compared.
-     - the sign-off's ``ir`` check on top-route-7 failed at 2.034% on VDD,
-       worst at a clock buffer beside the delay line, where the rails ran
-       10.4 um past their last strap. With strap pairs at such rail ends it
-       passed at 1.64% on VDD and 1.67% on VSS (top-mend-2), worst at
-       tiles 9 and 10
+     - The clock buffers' own drops are not compared with the registers',
+       because the sign-off's ``ir`` check measures the drop at every cell of
+       the top, clock buffers included.
+     - The sign-off's ``ir`` check failed on top-route-7, worst at a clock
+       buffer beside the delay line, where the rails ran past their last
+       strap. With strap pairs at such rail ends (the specification, Power
+       and IR drop) it passed on top-mend-2, worst at tiles 9 and 10

@@ -2,18 +2,17 @@
 Hoatzin-CFR integration notes
 =============================
 
-Hoatzin-CFR is a hardened block of 487.9 by 550.5 um (top-mend-2) that sits
-between the precoder and digital predistortion of one polarization. It
-contains 16 copies of the hardened tile ``cfr_tile`` (112.05 um square) in a
-4 by 4 array over a spine along the south edge, and seven SRAMs in the spine.
-You connect the precoder stream on the west edge, the predistortion stream on
-the east edge, and the clocks, resets, AXI4-Lite slave, slot strobe and test
-ports on the south edge. The ports and registers are specified in
-*Hoatzin-CFR interface*, and the design and its budgets in *Hoatzin-CFR
-specification*.
+Hoatzin-CFR is a hardened block that sits between the precoder and digital
+predistortion of one polarization. It contains 16 copies of the hardened tile
+``cfr_tile`` in a 4 by 4 array over a spine along the south edge, and seven
+SRAMs in the spine. You connect the precoder stream on the west edge, the
+predistortion stream on the east edge, and the clocks, resets, AXI4-Lite
+slave, slot strobe and test ports on the south edge. The ports and registers
+are specified in *Hoatzin-CFR interface*, and the design, its sizes and its
+budgets in *Hoatzin-CFR specification*.
 
-The block is not signed off yet. The figures in these notes name the run that
-measured them, and the items still open are listed at the end.
+The block is not signed off. The views come from the final databases of the
+top (top-mend-2) and of the tile (tile-route-4).
 
 Hand-off views
 ==============
@@ -39,12 +38,16 @@ and FF (0.77 V, 0 C) of the ASAP7 PDK.
        obstruction over every layer from M1 to M7.
    * - ``cfr_top_SS.lib``, ``cfr_top_TT.lib``, ``cfr_top_FF.lib``
      - Timing model of the block in ``func`` mode with the port timing, one
-       corner in each file.
+       corner in each file. The models were written without
+       ``set_driving_cell``, which would otherwise put the clock port's
+       driver into every arc, so apply your own drivers and loads in the SoC.
    * - ``cfr_top.v``
      - Final netlist after scan stitching and routing, with the tiles as
        ``cfr_tile`` instances.
    * - ``cfr_top_SS.spef``, ``cfr_top_TT.spef``, ``cfr_top_FF.spef``
-     - Parasitics of the top's own wires.
+     - Parasitics of the top's own wires. The kit has one set of extraction
+       rules, so the three files are the same extraction under each corner's
+       name.
    * - ``cfr_top.func.sdc``, ``cfr_top.shift.sdc``
      - Constraints of the two modes.
    * - ``cfr_tile/``
@@ -57,17 +60,13 @@ Note these points about the views:
   timing reads as it is with a 10% derate. Every figure that rests on an SRAM
   is an estimate, and the SS and FF models say so in their ``comment``
   attribute, with the number of port paths that start or end at an SRAM.
-* The kit has one set of extraction rules, so the three SPEF files of a level
-  are the same extraction under each corner's name.
-* Each timing model was written from the ``func`` constraints without
-  ``set_driving_cell``, because the model would otherwise carry the clock
-  port's driver in every arc. Apply your own drivers and loads in the SoC.
 * The SDC files count each port's external delay from the mean arrival of
-  its clock at the block's registers, through ``at_mean_arrival``, a
-  procedure of the sign-off tool (``/opt/signoff/sdc.tcl``). Where that tool
-  is not installed, replace ``[at_mean_arrival clk]`` by ``-clock clk``
-  (and the same for ``axil_clk``) and allow for the insertion delay below,
-  because the budgets start at the registers and not at the port.
+  its clock at the top's own registers, through ``at_mean_arrival``, a
+  procedure that they source from the sign-off command's installation. That
+  procedure is not part of the views. In your own tools, remove the
+  ``source`` line, replace ``[at_mean_arrival clk]`` by ``-clock clk`` (and
+  the same for ``axil_clk``), and allow for the insertion delay given under
+  Clocks, because the budgets start at the registers and not at the port.
 
 Clocks
 ======
@@ -82,22 +81,21 @@ every rising edge of ``axil_clk`` is a rising edge of ``clk``. The block times
 the paths between them as synchronous and has no synchronizer between them.
 The AXI4-Lite master must be clocked by the same ``axil_clk``.
 
-The block is built for an insertion delay of ``clk`` of at most 590 ps from
-the port to any register at SS and FF, and a skew of at most 80 ps within a
-tile and 100 ps across the block. The figures below are the late arrivals of the rising edge
-at the registers, with the 5% late derate of sign-off, counted from the port
-with a ``BUFx4_ASAP7_75t_R`` driving it. The SRAM clock pins are listed apart,
-because the SRAMs are clocked early on purpose to meet their input hold. Tile
-``Tk`` is instance ``gen_tile[k].u_tile``, in row ``k / 4`` and column
-``k mod 4`` from the south-west corner.
+The tables below give the late arrival of the rising edge at the registers,
+with the 5% late derate of sign-off, counted from the port with a
+``BUFx4_ASAP7_75t_R`` driving it. The limits on insertion and skew are those
+of the specification, Clock tree and timing budgets. The SRAM clock pins are
+listed apart, because the SRAMs are clocked early on purpose to meet their
+input hold. Tile ``Tk`` is instance ``gen_tile[k].u_tile``, in row ``k / 4``
+and column ``k mod 4`` from the south-west corner.
 
 .. include:: integration_tables.rst
    :start-after: .. begin insertion
    :end-before: .. end insertion
 
 Balance the SoC's clock to the three blocks so that the precoder's and
-predistortion's registers see the same edge as this block's registers. The
-port budgets below assume it.
+predistortion's registers see the same edge as this block's registers, as
+the specification, Port budgets, assumes.
 
 Register file read ports
 ========================
@@ -115,7 +113,7 @@ Port budgets
 ============
 
 The block was closed with these external delays, counted from the mean arrival
-of the port's clock at the block's registers. The minimum delay is 0 on every
+of the port's clock at the top's own registers. The minimum delay is 0 on every
 port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads
 10 fF. The setup uncertainty is 30 ps on ``clk`` and 60 ps on ``axil_clk`` and
 between the two clocks, and the hold uncertainty 10 ps.
@@ -237,8 +235,8 @@ Streams
 Both streams are 64-bit AXI4-Stream with 8 beats per vector and ``tlast`` on
 beat 7. The latency from an input beat to the output beat of the same sample is
 at most 320 cycles while the precoder delivers at 61.44 Msps or faster and
-``m_axis_tready`` keeps up. The testbench measured 301 cycles and one vector
-every 16.00 cycles in its sustained workload (function-3).
+``m_axis_tready`` keeps up. The testbench measured a latency of 301 cycles
+and, in its sustained workload, one vector every 16 cycles (function-3).
 
 * Within a burst, never leave ``s_axis_tvalid`` low for 16 consecutive
   cycles. Such a gap ends the burst, and a vector that is partly received
@@ -278,12 +276,12 @@ flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
      - the AXI4-Lite domain's flops
      - 291
 
-The tile's chains come from tile-route-4. The top's share of each chain is
-set by the clock tree stage, which gives the flops of each clock leaf net
-to one chain so that the chains change leaf net as seldom as possible. The
-lengths above are those of the final database (top-mend-2), whose 17
-chains ``make scan-top`` flushes. ``make check-top-final`` traces them, and the
-chain file ``build/cfr_top/scan_chains.txt`` lists each chain in shift
+The tile's chains are those of tile-route-4. The top's share of each chain
+follows its clock leaf nets (see the specification, Design for test). The
+lengths were counted when ``make scan-top`` flushed the chains of
+top-mend-1. The stages of top-mend-2 added no flop, and ``make scan-top``
+flushed all 17 of its chains too. ``make check-top-final`` traces them, and
+the chain file ``build/cfr_top/scan_chains.txt`` lists each chain in shift
 order.
 
 Power
@@ -294,18 +292,15 @@ to south over the whole die, 0.544 um wide, with one ``VDD`` and one ``VSS``
 strap every 21.6 um, and each strap is a supply pin of the abstract. Below
 them the top's M6 straps tie into the tiles' M5 straps and into an M5 grid
 over each SRAM, and the spine's cells take their supply through M5 straps
-and the M1 and M2 rails. Where rails end beside an SRAM more than 8.1 um
-past their last strap, an extra M5 pair stands 2.5 um inside their end
-(three places, beside ``u_ram_low`` and two of the matrix store's SRAMs). Each tile's own grid runs from its M5 straps
+and the M1 and M2 rails. Each tile's own grid runs from its M5 straps
 (0.12 um wide, one pair every 5.4 um) through M4 straps to the M1 and M2
 rails.
 
 The static IR drop analysis fed each level over the whole length of its supply
 pins on their highest layer, with no other source. For the top these are its
 M7 straps, so you must contact every strap of both nets from above, along its
-whole length, or the drop will exceed the figures below. The 3% limit is
-shared as 1% inside a tile and 2% in the top, because the drops of the two
-levels add.
+whole length, or the drop will exceed the figures below. Each level's limit
+is its share of the 3% that the specification, Power and IR drop, sets out.
 
 .. list-table::
    :header-rows: 1
@@ -321,15 +316,15 @@ levels add.
      - tile-route-4
    * - top, fed at its M7 straps
      - 2%
-     - 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10)
+     - 1.670% VSS, 1.645% VDD, worst at tiles 9 and 10
      - top-mend-2
    * - block
      - 3%
-     - 1.89% at most
-     - both
+     - 1.89% at most, the sum of the two
+     - tile-route-4, top-mend-2
 
-The drop and the power were analyzed at the typical corner (0.7 V), with the
-activity of the testbench's sustained workload. The block draws 332.6 mW
+The drop and the power were analyzed at the corner and activity that the
+specification, Power and IR drop, gives. The block draws 332.6 mW
 (top-mend-2). That figure counts each tile at 16.6 mW, the power of its own
 sign-off run (tile-route-4), and each of the seven SRAMs at the 4 mW that the
 specification allows for it, since their model is a typical-only stand-in.
@@ -342,9 +337,8 @@ A dual-polarized 32T32R panel carries two instances, one for each
 polarization. Each has its own streams, AXI4-Lite slave, registers, matrix
 sets and scan chains, and no signal passes between the two blocks.
 
-* Drive both from the same ``clk`` and ``axil_clk``, balanced so that the
-  registers of both blocks and of the precoder and predistortion see the same
-  edge.
+* Drive both from the same ``clk`` and ``axil_clk``, balanced as under
+  Clocks.
 * Give each AXI4-Lite slave its own 64 KB window, because its addresses are
   16 bits wide. Both return the same ``ID``, so the address alone tells them
   apart.
@@ -354,14 +348,16 @@ sets and scan chains, and no signal passes between the two blocks.
   falls on the same vector of both streams only if their first beats arrive in
   the same cycle.
 * You can share the resets, or reset each block alone.
-* Each block needs its own supply feed on its own M7 straps, and draws its
-  own power (332.6 mW in top-mend-2, so about 665 mW for the pair).
+* Each block needs its own supply feed on its own M7 straps, and each draws
+  the power given under Power.
 * The two blocks together have 34 scan chains, 17 on each.
 
 Open items
 ==========
 
-The items below stand open in ``signoff/pending``, each with its latest figure.
+The items below stand open in ``signoff/pending``, each with its latest
+figure. The hand-off SDC also still depends on a procedure of the sign-off
+command (see Hand-off views).
 
 .. include:: integration_tables.rst
    :start-after: .. begin open items

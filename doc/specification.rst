@@ -513,7 +513,7 @@ total                                               302     counted
 one more slot after a burst restart                 16      from the fill rule
 worst case                                          318     counted
 bound                                               320     requirement
-measured, ``FIGURE latency_cycles``                 301     function-2
+measured, ``FIGURE latency_cycles``                 301     function-3
 ==================================================  ======  ======================
 
 A vector whose eighth beat is accepted in a launch cycle is launched in that
@@ -525,10 +525,10 @@ column foot register, the combine straight from the column foot and the output
 register take 3 cycles. From the launch to the output beat the rows add up to
 158 cycles.
 
-The count is 1 cycle over the plan's 301. The multiply-accumulator's extra
-stage costs 4 cycles, the launch reaches the tile's ports 1 cycle earlier than
-planned, and the gather of ``f`` takes 4 cycles with the tile's gather register
-against 6 planned.
+The count is 1 cycle over the 301 of this specification's first issue. The
+multiply-accumulator's extra stage costs 4 cycles, the launch reaches the
+tile's ports 1 cycle earlier than planned, and the gather of ``f`` takes
+4 cycles with the tile's gather register against 6 planned.
 
 The byte-product registers are already in the count. In the clip unit they are
 stages 1, 5 and 9 of the 10 (see Clip unit stages), and in the filter they lie
@@ -540,14 +540,14 @@ delay line's read request is issued one cycle earlier, which is exactly the
 cycle that the input register adds, so the delayed vector reaches the combine
 in the same cycle as before. The matrix store is not on the stream's path.
 
-The bench measures 301 cycles (function-2), with the input paced at 61.44 Msps
-and with burst ends and restarts. That run predates the SRAM input registers.
-The count takes every row at its maximum and leaves 2 cycles of reserve after
-a burst restart and 18 otherwise. The bench's largest figure is 1 cycle under
-the count without a restart, and none of its restarts reached the counted
-worst case of 318. The datapath's development testbench (``tb/top_dev``),
-whose stand-in tiles follow the same schedule, swept 64 restart phases and
-reached 313.
+The bench's figure (function-3) is measured on the RTL with the SRAM input
+registers, with the input paced at 61.44 Msps and with burst ends and
+restarts. The count takes every row at its maximum and leaves 2 cycles of
+reserve after a burst restart and 18 otherwise. The bench's largest figure is
+1 cycle under the count without a restart, and none of its restarts reached
+the counted worst case of 318. The datapath's development testbench
+(``tb/top_dev``), whose stand-in tiles follow the same schedule, swept 64
+restart phases and reached 313.
 
 At the end of a burst, fill vectors take the place of the seven further
 vectors and the last vector leaves within the same total. The extra slot
@@ -643,9 +643,10 @@ The 512-bit vector buffers of the input and output stages and the column foot
 registers of every broadcast and gather bus take most of the cells, 17,726 of
 them in the input stage, the output stage and the bus pipelines. The SRAM
 input registers (see SRAM interfaces) are not in this count. They add 898
-flops, one for each SRAM input pin. With its buffers the routed block has
-841,720 cells (top-route-2, flat timing), against the requirements' estimate
-of 461,000.
+flops, one for each SRAM input pin. Without fill and tap cells the routed
+block has 843,303 cells, 43,991 of them the top's own (top-mend-2) and
+49,957 in each tile (tile-route-4). The first estimates gave about 461,000
+(16 tiles of 28,000 and a top of 13,500).
 
 The delay line is two ``fakeram7_64x256`` macros that together hold one
 512-bit vector per word. The output stage writes each real vector as it passes
@@ -729,10 +730,9 @@ late, which is the 10% derate that the SDC gives their delays. The flops take
 the 5% derate of sign-off. The flow reads the one typical view at every
 corner, so the SRAM's clock-to-output is the same at SS and FF, but the lead,
 which is made of clock buffers, is about 1.7 times longer at SS than at FF
-(the spine's registers arrive at 531.1 to 564.4 ps at SS and 312.5 to
-344.8 ps at FF in the clock tree stage of top-route-4). The hold of the read
-data at SS therefore sets the upper bound. These figures are read from the
-Liberty files that the flow uses:
+(see the measured leads below). The hold of the read data at SS therefore
+sets the upper bound. These figures are read from the Liberty files that the
+flow uses:
 
 =======================================  =====  ==============================================
 Figure                                   ps     Cell, corner and table point
@@ -775,9 +775,9 @@ gains the lead and needs no bound. The window leaves out the 5% derate of the
 clock paths that the macro and its registers do not share, which takes a few
 picoseconds off each end, and the flow's timing includes it.
 
-In top-route-5 the clock tree stage gave leads of 64.5 to 79.1 ps at FF and
-108.6 to 143.4 ps at SS on placement estimates, and 66.0 to 79.3 ps at FF and
-119.3 to 144.4 ps at SS on its global route.
+On the global route of top-route-7, whose clock trees the final database
+keeps, the leads are 60.8 to 72.0 ps at FF and 109.2 to 123.2 ps at SS, all
+inside the window.
 
 Clocks, resets and modes
 ========================
@@ -859,9 +859,9 @@ cells and timing repair the placed cells fill 55.0% of the core
 The register file was planned for the middle of the tile, with the four
 multiply-accumulators around it and their operand registers at its boundary.
 The placer puts it on the west side instead, and no fence is used because
-every read port keeps at least 190 ps of slack there on the routed tile
-(tile-route-4). The clip
-unit, the filter and the edge registers lie in the band along the pin edge.
+every read port keeps far more slack there than the tile's worst path on the
+routed tile (see Port budgets). The clip unit, the filter and the edge
+registers lie in the band along the pin edge.
 Each read port's first mux level sits beside its group of entries, so only the
 narrower outputs cross the array.
 
@@ -915,10 +915,9 @@ array height  478.2    4 tiles of 112.05 and 3 channels of 10
 die height    550.5    66.96 + 478.2 + 5.184, rounded up to whole rows of 0.27
 ============  =======  ==========================================================
 
-The routed tops (top-route-2 to top-route-4) have this die, with the 12
-channels between columns at 9.774 um and the 12 between rows at 10.000 um
-(top-route-2). The earlier top-place-2 placed the columns 122.05 um apart and
-had a die of 488.6 by 550.5 um.
+Every routed top, from top-route-2 to the final top-mend-2, has this die.
+The earlier top-place-2 placed the columns 122.05 um apart, on a die of
+488.6 by 550.5 um.
 
 The spine is 487.9 by 67.0 um (about 32,700 um²). Its SRAMs take 6,623 um²
 (``fakeram_256x64`` is 16.72 by 42.0 um and ``fakeram7_64x256`` 33.25 by
@@ -937,13 +936,10 @@ five store macros stand on both sides of the loader, mirrored on the west
 side, and the delay line macros face the output stage.
 
 Each SRAM's input registers are placed beside its pin edge (see SRAM
-interfaces), so the spine needs no rows of hold buffers in front of the
-macros. The routed tops so far launched the SRAM inputs from registers far
-away in the spine, clocked with the macros. In top-route-4 the clock tree
-stage added 6,593 hold buffers and global route 1,494 more, 507 of which drive
-an SRAM input directly. Global route put 601 of them in the 36 um channel
-between the delay line's two macros, where the detailed route did not
-converge.
+interfaces), so the SRAM pins need no hold buffers. The hold buffers that
+the first routed tops put in front of the macros, and those that the final
+top still needs in the delay line's channel, are counted in *Hoatzin-CFR
+design review*, C5.
 
 A tile column is reached from its foot in the spine on M7 over the lower
 tiles, and drops to the pins in the channel below each tile. Over a tile of
@@ -956,9 +952,11 @@ runs about 370 um from its column foot register to the pins of tiles 12 to 15.
 The tile's port budget allows up to 400 um of wire (see Port budgets). The
 placed top has no failing setup path between the column feet and the tiles
 (top-place-2). On the final routed top the flat timing meets setup on every
-column bus at SS (top-mend-2). The tile's timing view reads the paths out of
-a tile up to 16 ps better than the flat netlist does, so the top keeps
-20 ps of setup on them and 12 ps of hold at the tiles' input pins.
+column bus at SS (top-mend-2). The tile's timing view reads setup on the
+paths out of a tile up to 16 ps better, and hold at its input pins up to
+10 ps better, than the flat netlist does (top-route-7). The top therefore
+keeps 20 ps of setup on those paths and 12 ps of hold at the tiles' input
+pins.
 
 The top routes on M1 to M7. It uses M6 and M7 over the tiles for its buses,
 its clock and its power straps, ties its grid into the tiles' M5 straps and
@@ -973,31 +971,28 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. A trunk runs north through the
 channel between columns 1 and 2 to the center of the array, and a designed
-H-tree on M6 and M7 reaches the 16 tile clock pins at equal lengths. For the
-placed die the trunk is 250.0 um long and each H-tree path 366.2 um (122.05,
-122.05, 61.0 and 61.0 um). Each tile pin is therefore 616.2 um of wire from
-the port.
+H-tree on M6 and M7 reaches the 16 tile clock pins at equal lengths. On the
+built floorplan (see Top floorplan) the trunk runs 246.5 um from the port to
+the center. Each H-tree path then runs one and a half column pitches across
+and one and a half row pitches of 122.05 um along the columns, 365.8 um in
+all, to a leaf buffer 3.5 um below its pin. Each tile pin is therefore about
+616 um of wire from the port.
 
-The spine's flops and SRAMs are clocked from a short branch of their own: a
-buffer beside the port and one at the middle of the spine, 50 um to the
-north. The spine's tree below it has seven levels over 5,360 registers and
-takes about 330 to 390 ps at SS, so the branch adds no wire of its own. The
-branch is balanced to the tiles at SS by buffers at its root, and the
-spine's leaf nets are padded to one arrival, both judged on a global route.
-Each SRAM's clock pin is taken from an earlier point of the spine's tree
-than the registers around it (see SRAM interfaces). ``axil_clk`` has a
-small tree balanced to the arrival of ``clk`` at the spine.
+The spine's flops and SRAMs are clocked from a short branch of their own,
+with one buffer beside the port and one at the middle of the spine, 50 um to
+the north. The spine's tree below it has seven levels over 5,360 registers
+and takes about 330 to 390 ps at SS by itself (top-route-7), about as long
+as the path from the port to a tile pin. A branch as long as the tiles' path
+would put every spine register after the tiles. The branch is balanced to
+the tiles at SS by buffers at its root, and the spine's leaf nets are padded
+to one arrival, both judged on a global route. Each SRAM's clock pin is
+taken from an earlier point of the spine's tree than the registers around it
+(see SRAM interfaces). ``axil_clk`` has a small tree balanced to the arrival
+of ``clk`` at the spine.
 
-Up to top-route-6 the branch copied the path to a tile pin in wire length
-and buffers, so that it would track the tiles across corners. With the
-spine's own tree below that copy, every spine register arrived after the
-tiles' latest, and the H-tree had to be delayed at its root to meet them
-(spine registers up to 677.8 ps at SS on top-route-6's global route). The
-short branch tracks the tiles less closely, because the spine's path is
-made mostly of buffers and the tiles' path holds more wire. On top-route-7's
-global route the spine's registers arrive at 509.9 to 580.2 ps at SS and
-291.0 to 352.8 ps at FF, and the tiles' at 548.4 to 595.8 ps and 341.9 to
-378.2 ps.
+The short branch tracks the tiles less closely across corners than a copy
+of their path would, because the spine's path is made mostly of buffers and
+the tiles' path holds more wire.
 
 Clock buffers are LVT at both levels, because RVT buffers on the same path put
 the insertion near 610 ps.
@@ -1005,14 +1000,14 @@ the insertion near 610 ps.
 ============================  ===  =====================================
 Budget                        ps   Notes
 ============================  ===  =====================================
-insertion, top                300  port to tile pin, 379 to 393 at SS
+insertion, top                300  port to tile pin
 insertion, tile               250  tile pin to register
 insertion, reserve            40
 insertion, total              590  port to any register, at SS and FF
 skew within a tile            50   80 allowed, 30 kept for the top
 skew between tiles and spine  50
 skew across the block         100  50 + 50
-SRAM clock lead, FF           70   39.5 to 100.6 allowed
+SRAM clock lead, FF           60   at least, see Early SRAM clock
 ============================  ===  =====================================
 
 A tile that used its full 80 ps of skew would leave the top only 20 ps. The
@@ -1022,19 +1017,18 @@ The path from the port to a tile pin takes 379.0 to 393.2 ps at SS on
 top-route-7's global route, over its 300 ps share, and the wire is about
 half of each of its stages. Routed at twice the default width and spacing,
 the trunk's and H-tree's nets brought the tile pins to 334.7 to 340.4 ps in
-a trial on the same placement (top-route-7), which the flow does not yet
-use.
+trial C of top-route-7. That trial's detailed route did not converge, so the
+flow keeps the default rule.
 
 The latest register of the block must arrive at least 20 ps before 590 ps at
 SS on extracted wires. The margin is taken on the arrival that the flat
-timing reports, which includes the SDC's 5% late derate, because a register
-at 570 ps without the derate arrives at 598.5 ps with it. Any delay padding
-on the spine's leaf nets is judged on global route or extracted parasitics,
-never on placement estimates alone. On the final routed top the flat timing
-gives 521.8 to 587.4 ps at the tiles' registers and 490.0 to 561.1 ps at the
-top's own, with 97.4 ps of skew across the block at SS and 91.7 ps at FF
-(top-mend-2). The latest register is therefore 2.6 ps inside the bound, not
-20 ps, and that miss is listed as open.
+timing reports, which includes the SDC's 5% late derate (see *Hoatzin-CFR
+design review*, C4). Any delay padding on the spine's leaf nets is judged on
+global route or extracted parasitics, never on placement estimates alone.
+On the final routed top (top-mend-2) the latest register is 2.6 ps inside
+the bound, not 20 ps, and that miss is listed as open. The integration
+notes, Clocks, give the arrival at every tile and group of registers and
+the skew at SS and FF.
 
 Port budgets
 ------------
@@ -1081,33 +1075,34 @@ Port  Phase  Worst slack (ps)
 ====  =====  ================
 
 SLVT cells are used only on the paths that need them and are at most 28% of
-all cells. They are 4.1% of the routed tile's cells (tile-route-4).
+all cells. They are 4.1% of the routed tile's cells (tile-route-4) and
+18.0% of the top's own cells (top-mend-2).
 
 Power and IR drop
 =================
 
 The static IR drop limit of 3% per rail is shared between the levels, because
-their drops add.
+their drops add. The drop is analyzed at the typical corner (0.7 V), with the
+activity of the testbench's sustained workload, so the shares are given in
+millivolts at 0.7 V.
 
 ======================  =====  ====
 Part                    Share  mV
 ======================  =====  ====
-tile, from its M5 pins  1%     6.3
-top, from its M7 feed   2%     12.6
-block                   3%     18.9
+tile, from its M5 pins  1%     7.0
+top, from its M7 feed   2%     14.0
+block                   3%     21.0
 ======================  =====  ====
 
-Each SRAM counts 4 mW, which is 6.3 mA at 0.63 V and 44 mA for all seven.
+Each SRAM counts 4 mW, which is 5.7 mA at 0.7 V and 40 mA for all seven.
 The top's M5 straps stand 10.8 um apart, so a rail fed from both sides is
 never more than 5.4 um from a strap. Where a strap falls into an SRAM's
 halo, the rails beside the macro end up to 10.4 um past their last strap
 and are fed from one side only. Every such run of rails longer than 8.1 um
 gets an extra strap pair 2.5 um inside its end, because the clock buffers
 that the tree places on the last sites before a macro otherwise set the
-top's worst drop (2.034% in top-route-7). With the extra pairs the top
-drops 1.64% on VDD and 1.67% on VSS, at tiles 9 and 10, and the block draws
-332.6 mW at the sustained workload's activity (top-mend-2). The tile drops
-0.22% (tile-route-4).
+top's worst drop (2.034% in top-route-7). The measured drop of each level and
+the block's power are given in *Hoatzin-CFR integration notes*, Power.
 
 Design for test
 ===============
@@ -1123,25 +1118,23 @@ the reset ports, and each tile takes its ``rst_n`` port directly instead of its
 edge register, so that test patterns control all resets. No chain crosses a
 clock domain.
 
-============  ======  ===============================================  ===============
-Level         Chains  Contents, in shift order                         Length (flops)
-============  ======  ===============================================  ===============
-``cfr_tile``  2       the tile's 5,313 flops                           2,656 and 2,657
-``cfr_top``   16      chain ``k``: ``scan_in[k]``, the first and       5,591 or 5,592
-                      second chains of tile ``k``, 278 or 279 of the
-                      top's ``clk`` flops, ``scan_out[k]``
-``cfr_top``   1       chain 16: the ``axil_clk`` flops                 291
-============  ======  ===============================================  ===============
+============  ======  ==========================================================
+Level         Chains  Contents, in shift order
+============  ======  ==========================================================
+``cfr_tile``  2       the tile's 5,313 flops, split evenly
+``cfr_top``   16      chain ``k``: ``scan_in[k]``, the first and second chains of
+                      tile ``k``, a share of the top's ``clk`` flops,
+                      ``scan_out[k]``
+``cfr_top``   1       chain 16: the ``axil_clk`` flops
+============  ======  ==========================================================
 
 The RTL connects tile ``k``'s first chain to ``scan_in[k]`` and its second
 chain behind the first, and the top's scan step links the top's own flops of
 chain ``k`` between the tile's second chain and ``scan_out[k]``. The final
-netlist therefore matches the RTL at every tile pin. The lengths come from
-tile-place-1 and from the scan step of top-place-2, where ten compute chains
-took 278 of the top's flops and six took 279, in the earlier order that put
-the top's flops ahead of the tile. The SRAM input registers add 898 ``clk``
-flops to the compute chains, and the next scan insertion will give the new
-lengths.
+netlist therefore matches the RTL at every tile pin. The clock tree stage
+gives the top's flops of each clock leaf net to one chain, so that the chains
+change leaf net as seldom as possible. The integration notes, Scan and test
+mode, give the length of every chain in the final netlists.
 
 In ``func`` mode ``scan_en`` is held at 0 by case analysis. No flop then
 takes its scan input and ``scan_out`` only repeats a register, so the scan
