@@ -11,8 +11,10 @@ slave, slot strobe and test ports on the south edge. The ports and registers
 are specified in *Hoatzin-CFR interface*, and the design, its sizes and its
 budgets in *Hoatzin-CFR specification*.
 
-The block is not signed off. The views come from the final databases of the
-top (top-mend-2) and of the tile (tile-route-4).
+The block is signed off at both levels, with three goals of its closure
+missed (see Open items). The views come from the final databases of the top
+(top-mend-2) and of the tile (tile-route-4), and the figures below from the
+release run release-1.0, which timed and checked those databases.
 
 Hand-off views
 ==============
@@ -278,9 +280,8 @@ flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
 
 The tile's chains are those of tile-route-4. The top's share of each chain
 follows its clock leaf nets (see the specification, Design for test). The
-lengths were counted when ``make scan-top`` flushed the chains of
-top-mend-1. The stages of top-mend-2 added no flop, and ``make scan-top``
-flushed all 17 of its chains too. ``make check-top-final`` traces them, and
+lengths are those that ``make scan-top`` counted when it flushed all 17
+chains of the final netlist in release-1.0. ``make check-top-final`` traces them, and
 the chain file ``build/cfr_top/scan_chains.txt`` lists each chain in shift
 order.
 
@@ -313,20 +314,20 @@ is its share of the 3% that the specification, Power and IR drop, sets out.
    * - tile, fed at its M5 pins (21 for each net)
      - 1%
      - 0.22% VSS, 0.18% VDD
-     - tile-route-4
+     - release-1.0
    * - top, fed at its M7 straps
      - 2%
      - 1.670% VSS, 1.645% VDD, worst at tiles 9 and 10
-     - top-mend-2
+     - release-1.0
    * - block
      - 3%
      - 1.89% at most, the sum of the two
-     - tile-route-4, top-mend-2
+     - release-1.0
 
 The drop and the power were analyzed at the corner and activity that the
 specification, Power and IR drop, gives. The block draws 332.6 mW
-(top-mend-2). That figure counts each tile at 16.6 mW, the power of its own
-sign-off run (tile-route-4), and each of the seven SRAMs at the 4 mW that the
+(release-1.0). That figure counts each tile at 16.6 mW, the power of the
+tile's own sign-off run, and each of the seven SRAMs at the 4 mW that the
 specification allows for it, since their model is a typical-only stand-in.
 The SRAMs' share and every drop that includes it are therefore estimates.
 

@@ -230,3 +230,13 @@ figure does not exist at that stage.
      - 0 (router), drc passed
      - 43,991 own cells, 18.0% SLVT
      - top-mend-2
+   * - release-1.0
+     - both
+     - ``make signoff`` on a clean checkout of ``75c9a1b`` with the build kept (tile-route-4, top-mend-2): SIGNOFF PASS at ``cfr_tile`` (27 checks) and ``cfr_top`` (29 checks), every own check passed
+     - tile +13.7; top +1.2, flat +1.2
+     - 0.0
+     - tile +3.0; top +0.03, flat 0.0
+     - 0
+     - 0 (router), drc passed
+     - 49,957 tile cells, 43,991 own top cells
+     - release-1.0

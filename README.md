@@ -11,16 +11,15 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-The design is not signed off. `cfr_tile` is routed, extracted, streamed to
-GDS and signed off (SIGNOFF PASS, tile-route-4). The top's final database is
-top-mend-2: top-route-7's route, repaired on its extracted wires by the ECO,
-mend, fix and leaf stages and two swap rounds, and streamed to GDS with the
-16 tiles merged in. Its whole `signoff run` passed 28 checks, drc, lvs, ir,
-electrical, crossings, slack at every corner and mode, equivalence and the
-RTL check among them. The only failed check was clocks, and only on a
-pending row that no longer matched anything. That row is removed, and clocks
-passes when run again, but no whole run has been made since. Every open
-item, with its figure and cause, is in `signoff/pending`.
+Both levels are signed off. In the release run release-1.0, `signoff run`
+gave SIGNOFF PASS at `cfr_tile` and at `cfr_top`, and the project's own
+checks passed (see Release 1.0). The tile's final database is tile-route-4.
+The top's is top-mend-2, which is top-route-7's route repaired on its
+extracted wires by the ECO, mend, fix and leaf stages and two swap rounds,
+and streamed to GDS with the 16 tiles merged in. Three goals of the closure
+are missed, and each stands in `signoff/pending` with its best figure and
+cause. These are the 20 ps insertion margin, a few hundred hold buffers,
+and an ECO reroute of under an hour.
 
 ![cfr_top routed (top-mend-2), M5 to M7 of the GDS](runs/top-mend-2.png)
 
@@ -35,78 +34,102 @@ macros.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| compute clock, tile | 1.0 GHz | setup +13.7 ps at SS, hold +3.0 ps at FF (sign-off) | tile-route-4 |
-| compute clock, top | 1.0 GHz | setup +1.2 ps at SS, hold 0.0 ps at FF (flat, func); setup +1.2 ps, hold +0.03 ps (sign-off, tile views) | top-mend-2 |
-| AXI4-Lite clock | 500 MHz | setup +107.2 ps at SS (flat) | top-mend-2 |
-| hold in shift mode | 0 ps | +6.3 ps at SS, 0.0 ps at FF (flat); +0.03 ps at FF (sign-off) | top-mend-2 |
-| register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps | tile-route-4 |
-| throughput, `FIGURE vector_cycles` | 16 | 16.00 | function-3 |
-| latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | function-3 |
-| tile utilization | 52% | 55.0% placed, 58.2% routed without fill | tile-place-1, tile-route-4 |
-| tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | tile-place-1 |
-| channels between tiles | at most 10 um | 9.774 um between columns, 10.000 um between rows | top-place-2 |
-| SLVT share | at most 28% | 4.1% of the tile's 49,957 cells, 18.0% of the top's 43,991 own cells | tile-route-4, top-mend-2 |
+| compute clock, tile | 1.0 GHz | setup +13.7 ps at SS, hold +3.0 ps at FF (sign-off) | release-1.0 |
+| compute clock, top | 1.0 GHz | setup +1.2 ps at SS, hold 0.0 ps at FF (flat, func); setup +1.2 ps, hold +0.03 ps (sign-off, tile views) | release-1.0 |
+| AXI4-Lite clock | 500 MHz | setup +107.2 ps at SS (flat) | release-1.0 |
+| hold in shift mode | 0 ps | +6.3 ps at SS, 0.0 ps at FF (flat); +0.03 ps at FF (sign-off) | release-1.0 |
+| register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps, the same at every tile (flat) | release-1.0 |
+| throughput, `FIGURE vector_cycles` | 16 | 16.00 | release-1.0 |
+| latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | release-1.0, function-3 |
+| tile utilization | 52% | 55.0% placed, 58.2% routed without fill | tile-place-1, release-1.0 |
+| tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | release-1.0 |
+| channels between tiles | at most 10 um | 9.774 um between columns, 10.000 um between rows | release-1.0 |
+| SLVT share | at most 28% | 4.1% of the tile's 49,957 cells, 18.0% of the top's 43,991 own cells | release-1.0 |
 | tile size | 49,500 cells planned | 49,462 cells | tile-synth-1 |
-| top's own logic | 26,700 cells planned | 26,701 cells at synthesis, 43,991 routed with buffers | top-place-2, top-mend-2 |
-| insertion and skew inside a tile | 250 ps, 80 ps | 212.5 ps from the tile's root buffers, 24.2 ps skew (flat, SS) | top-mend-2 |
-| insertion and skew of the block | 590 ps, 100 ps | latest register 587.4 ps at SS, skew 97.4 ps at SS and 91.7 ps at FF (flat) | top-mend-2 |
-| insertion margin | 20 ps under 590 ps | 2.6 ps (missed, see `signoff/pending`) | top-mend-2 |
-| static IR drop | 1% tile, 2% top | tile 0.22%, top 1.67% VSS, 1.64% VDD (11.7 mV, at tiles 9 and 10) | tile-route-4, top-mend-2 |
-| mutants | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | function-3 |
+| top's own logic | 26,700 cells planned | 26,701 cells at synthesis, 43,991 routed with buffers | top-place-2, release-1.0 |
+| insertion and skew inside a tile | 250 ps, 80 ps | 212.5 ps from the tile's root buffers, 24.2 ps skew (flat, SS) | release-1.0 |
+| insertion and skew of the block | 590 ps, 100 ps | latest register 587.4 ps at SS, skew 97.4 ps at SS and 91.7 ps at FF (flat) | release-1.0 |
+| insertion margin | 20 ps under 590 ps | 2.6 ps (missed, see `signoff/pending`) | release-1.0 |
+| static IR drop | 1% tile, 2% top | tile 0.22%, top 1.67% VSS and 1.64% VDD (at tiles 10 and 9) | release-1.0 |
+| mutants, all and control | 85%, 70% | top 100% (30 of 30) and 100% (20 of 20), tile 100% (30 of 30) and 95% (19 of 20) | release-1.0 |
+| line and branch coverage | 90% | top 99.8% (1,110 of 1,112) and 99.6% (559 of 561), tile 100% | release-1.0 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the bit-exact
 model, the full RTL at its planned sizes, the testbench and its mutant
-bars, the tile (signed off), and the top through routing, repair and GDS.
-At the top, drc, lvs, the equivalence and RTL checks, slack at every corner
-and mode, electrical limits, crossings and the static drop pass in
-sign-off, and the flat timing passes at SS and FF in func and shift mode. The scan
-chains of both levels flush (`make scan-tile`, `make scan-top`), and the
-four-state reset check passes (`make xcheck`).
+bars, and both levels through routing, repair, GDS and sign-off. The
+project's own checks pass on the final databases. These are the flat
+timing at SS and FF in func and shift mode, the register file's read ports
+and the SLVT share, the floorplan and scan targets of both routed levels,
+the scan flush of every chain (`make scan-tile`, `make scan-top`) and the
+four-state reset check (`make xcheck`). Each of those checks fails as it
+should on a bad input (`make bad-inputs`, 8 of 8 cases, run for
+release-1.0).
 
-Open, each with its reason in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending`:
 
-- Insertion margin: the latest register arrives at 587.4 ps at SS, inside
+- Insertion margin. The latest register arrives at 587.4 ps at SS, inside
   590 ps but not 20 ps inside it, after three attempts. The tiles set it,
   because the path from the port to a tile pin takes 379 to 393 ps against
   its 300 ps share.
-- Hold buffers: top-route-7 needed 2,312 at global route, most of them in
+- Hold buffers. top-route-7 needed 2,312 at global route, most of them in
   the delay line's channel, where a few hundred were the goal.
-- Reroute time: each ECO reroute on the routed top takes about an hour or
-  more, because the router's first iteration spans the whole die.
-- Weaknesses listed in `signoff/pending`: the tile's timing views read
-  10 ps (hold) and 16 ps (setup) better than flat timing at the tile pins,
-  so the top closes with margins there. 18 compare points of the RTL check
-  rest on random cycles. The delay line case of `test=sram_resets` is
-  checked only by a probe outside the repository, and two further mutant
-  draws left survivors. Tile mutant 97 survives and is equivalent under
-  legal inputs.
+- Reroute time. Each ECO reroute on the routed top takes an hour or more,
+  because the router's first two iterations span the whole die. The route
+  and its repairs take over six hours, so the flow from an empty build does
+  not fit one working session.
+- Weaknesses. The tile's timing views read 10 ps (hold) and 16 ps (setup)
+  better than flat timing at the tile pins, so the top closes with margins
+  there. 18 compare points of the RTL check rest on random cycles. The
+  delay line case of `test=sram_resets` is checked only by a probe outside
+  the repository, and two further mutant draws left survivors. Tile mutant
+  97 survives and is equivalent under legal inputs.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, whose figures this README gives.
+Its release run, release-1.0 (record in `runs/release-1.0.rst`), ran
+`make signoff` on a clean checkout of commit `75c9a1b` and ended with
+SIGNOFF PASS at `cfr_tile` (27 checks passed) and at `cfr_top` (29 checks
+passed), and every own check passed. The build folder of the runs that made
+the final databases (tile-route-4, top-mend-2) was kept, and since no stage's
+inputs had changed in content, no flow stage was run again. The commits
+between `75c9a1b` and `v1.0` change comments, documents and run records
+only. A `make signoff` from an empty build folder runs the whole flow first,
+which takes longer than a working session, and was not run for this
+release.
 
 ## RTL freeze
 
-The RTL was frozen at commit `3bffc9c`. Two changes have come since. The first, for a
-failing test: the top's gate-level simulation starts the top's reset
-synchronizer from random values, so the tiles saw `rst_n` high before any
-reset, and the launch-spacing and clip-unit assertions of `cfr_filter` and
-`cfr_tile_ctrl` failed at 1,000 ps in every test. Both assertions now wait
-until their unit has been held in reset once; the flag that says so is
-simulation-only (outside `SYNTHESIS`), so the synthesized logic is the same. CI runs line and branch coverage of both levels' benches through
-`signoff run --only coverage`: 99.8% of the top's lines (1,082 of 1,084)
-and 99.6% of its branches (555 of 557), and all 573 lines and 312 branches
-of the tile (bar 90%), on commit `f91364f`. The top's uncovered points are the AXI4-Lite slave's
-unreachable `default` state and the `SLAVE_ISSUE` state's wait for the
-link, which no bench run holds off. From the freeze on, an RTL change names
-in its commit the report, review finding or failing test that calls for it.
-The second change since the freeze registers every SRAM input beside its
-macro (commit `c0bd6ec`, for top-route-4's SRAM input hold): the delay
-line's read request moves one cycle ahead and the loader's store read
-pipeline gains a stage, so the bench's latency stays 301 cycles.
+The RTL was frozen at commit `3bffc9c`, and two changes have come since.
+From the freeze on, an RTL change names in its commit the report, review
+finding or failing test that calls for it.
+
+The first change answers a failing test. The top's gate-level simulation
+starts the top's reset synchronizer from random values, so the tiles saw
+`rst_n` high before any reset, and the launch-spacing and clip-unit
+assertions of `cfr_filter` and `cfr_tile_ctrl` failed at 1,000 ps in every
+test. Both assertions now wait until their unit has been held in reset
+once. The flag that says so is simulation-only (outside `SYNTHESIS`), so the
+synthesized logic is the same.
+
+The second change registers every SRAM input beside its macro (commit
+`c0bd6ec`, for top-route-4's SRAM input hold). The delay line's read
+request moves one cycle ahead and the loader's store read pipeline gains a
+stage, so the bench's latency stays 301 cycles.
+
+Line and branch coverage of both levels' benches runs in sign-off and in CI
+(`signoff run --only coverage`). In release-1.0 the top's benches covered
+1,110 of 1,112 lines and 559 of 561 branches, and the tile's every line and
+branch. The two lines and two branches left are in the AXI4-Lite slave
+(`cfr_axil_regs`): the state register's unreachable `default` arm, and the
+`SLAVE_ISSUE` state's wait for the link, which no bench run holds off.
 
 ## Using the repository
 
-Required tools: `signoff` (the sign-off command of this machine, which
-judges every check; only its SIGNOFF PASS signs the design off), Verilator,
+Required tools: `signoff` (the sign-off command of this machine, whose
+SIGNOFF PASS alone signs the design off), Verilator,
 Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 (`FLOW_HOME`), KLayout and Python 3 with pytest.
 
@@ -118,12 +141,16 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through an ECO on the routed wires' extraction (`make top-eco`), a swap round, a mend (margins for the tile views, clock leaves, slew and capacitance, straps at rails that end far from a strap beside a macro) a fix and a leaf stage and a last swap round, each on the extraction of the one before |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through an ECO on the routed wires' extraction (`make top-eco`), a swap round, a mend (margins for the tile views, clock leaves, slew and capacitance, straps at rails that end far from a strap beside a macro), a fix stage, a leaf stage and a last swap round, each on the extraction of the one before |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make integration-tables INTEGRATION_RUN=run` | the integration notes' per-tile tables from the flat timing's logs of the named run |
 | `make signoff` | both `signoff run`s and the project's own checks |
 
-Build output goes to `build/`. Documents are in `doc/`: the specification,
-the interface, the design review and the integration notes.
+Build output goes to `build/`. Each flow stage is stamped on the content of
+its inputs, with whole-line comments left out, so a stage runs again only
+when one of its inputs changes in content. A build folder kept from an
+earlier checkout therefore serves a new one. Documents are in `doc/`: the
+specification, the interface, the design review and the integration
+notes.
