@@ -240,3 +240,13 @@ figure does not exist at that stage.
      - 0 (router), drc passed
      - 49,957 tile cells, 43,991 own top cells
      - release-1.0
+   * - top-reroute-1
+     - ``cfr_top``
+     - trial on copies of the leaf stage's reroute (197 nets): the flow's way 1 h 31 min to 0 violations; every other net held fixed 1 h 25 min to 1 violation, then a crash; the flow is unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (A), 1 (B, router)
+     - \-
+     - top-reroute-1

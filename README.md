@@ -76,7 +76,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - Hold buffers. top-route-7 needed 2,312 at global route, most of them in
   the delay line's channel, where a few hundred were the goal.
 - Reroute time. Each ECO reroute on the routed top takes an hour or more,
-  because the router's first two iterations span the whole die. The route
+  because the router's first two iterations span the whole die. Holding
+  every other net fixed cut those iterations to a fifth, but did not
+  converge (top-reroute-1). The route
   and its repairs take over six hours, so the flow from an empty build does
   not fit one working session.
 - Weaknesses. The tile's timing views read 10 ps (hold) and 16 ps (setup)
