@@ -151,6 +151,9 @@ include flow/checks/checks.mk
 # hand-off views
 include flow/handoff.mk
 
+# layout pictures of the final databases
+include flow/pictures.mk
+
 # whole sign-off of both levels and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails at the
 # end if any did.
@@ -159,6 +162,7 @@ signoff: handoff
 	@failed=0; \
 	for step in "signoff run signoff/cfr_tile.toml --out build/signoff/cfr_tile" \
 	            "signoff run signoff/cfr_top.toml --out build/signoff/cfr_top" \
+	            "$(MAKE) handoff-signoff" \
 	            "$(MAKE) scan-tile" "$(MAKE) scan-top" "$(MAKE) xcheck" \
 	            "$(MAKE) flat-timing" "$(MAKE) tile-metrics" \
 	            "$(MAKE) check-tile-final" "$(MAKE) check-top-final"; do \

@@ -50,8 +50,10 @@ and FF (0.77 V, 0 C) of the ASAP7 PDK.
      - Parasitics of the top's own wires. The kit has one set of extraction
        rules, so the three files are the same extraction under each corner's
        name.
-   * - ``cfr_top.func.sdc``, ``cfr_top.shift.sdc``
-     - Constraints of the two modes.
+   * - ``cfr_top.func.SS.sdc`` and the other five
+     - Constraints of the two modes (``func``, ``shift``), one file for each
+       corner, with every port budget written as a number (see Hand-off
+       constraints).
    * - ``cfr_tile/``
      - The same views of the tile. You need them only to time the block
        flat, with the tile's netlist and SPEF in every tile.
@@ -62,13 +64,111 @@ Note these points about the views:
   timing reads as it is with a 10% derate. Every figure that rests on an SRAM
   is an estimate, and the SS and FF models say so in their ``comment``
   attribute, with the number of port paths that start or end at an SRAM.
-* The SDC files count each port's external delay from the mean arrival of
-  its clock at the top's own registers, through ``at_mean_arrival``, a
-  procedure that they source from the sign-off command's installation. That
-  procedure is not part of the views. In your own tools, remove the
-  ``source`` line, replace ``[at_mean_arrival clk]`` by ``-clock clk`` (and
-  the same for ``axil_clk``), and allow for the insertion delay given under
-  Clocks, because the budgets start at the registers and not at the port.
+* ``make handoff`` also times each level in each mode and corner from these
+  views alone (see Hand-off constraints), and fails if a port's slack differs
+  from the closed block's by more than 0.5 ps.
+* ``views/`` in the repository holds the released LEF, Liberty, SDC and
+  netlists of both levels. Sign-off compares every rebuilt view with them.
+
+Hand-off constraints
+====================
+
+The block was closed with port budgets that count from the clock's arrival
+at one of the top's own registers, the one nearest the mean arrival of that
+clock at every corner. The hand-off SDC gives each budget as a plain number
+at one corner, so that any STA tool reads it as it is. Each file names the
+reference register and gives its early and late arrival above the budgets.
+An input delay is the budget plus the arrival, and an output delay is the
+budget less the arrival. The late arrival goes into ``-max`` and the early
+one into ``-min``. For example the precoder inputs have a 400 ps budget, so
+at SS their ``-max`` delay is 400 + 516.643 = 916.643 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 42 12 12
+
+   * - Level
+     - Clock
+     - Corner
+     - Reference register (clock pin)
+     - Early (ps)
+     - Late (ps)
+   * - ``cfr_top``
+     - ``clk``
+     - SS
+     - ``u_host/u_matrix_store/gen_ram[3].u_ram/wd_q[5]$_DFF_P_``
+     - 450.966
+     - 516.643
+   * - ``cfr_top``
+     - ``clk``
+     - TT
+     - ``u_datapath/gen_column[1].u_bus_pipe/y1_column[29]$_DFF_P_``
+     - 341.990
+     - 389.842
+   * - ``cfr_top``
+     - ``clk``
+     - FF
+     - ``u_datapath/u_output_stage/gen_slot[0].contents[118]$_DFF_P_``
+     - 279.028
+     - 319.898
+   * - ``cfr_top``
+     - ``axil_clk``
+     - SS
+     - ``u_host/u_axil_regs/gen_wdata[7].lane_value[4]$_DFF_P_``
+     - 442.833
+     - 525.178
+   * - ``cfr_top``
+     - ``axil_clk``
+     - TT
+     - ``u_host/u_axil_regs/gen_config[0].gen_lane[0].lane_value[1]$_DFF_P_``
+     - 341.281
+     - 404.809
+   * - ``cfr_top``
+     - ``axil_clk``
+     - FF
+     - ``u_host/u_axil_regs/gen_wdata[2].lane_value[4]$_DFF_P_``
+     - 286.189
+     - 339.933
+   * - ``cfr_tile``
+     - ``clk``
+     - SS
+     - ``u_cmac3/imag_carry_q[12]$_DFF_P_``
+     - 196.638
+     - 227.056
+   * - ``cfr_tile``
+     - ``clk``
+     - TT
+     - ``u_ctrl/filter_coef[28]$_SDFFE_PN0P_``
+     - 144.742
+     - 166.896
+   * - ``cfr_tile``
+     - ``clk``
+     - FF
+     - ``u_clip/valid[1]$_SDFF_PN0_``
+     - 115.927
+     - 133.154
+
+Both modes use the same reference at each corner. The rest of each file is
+as the block was closed: clocks and uncertainty, propagated clocks, the 5%
+derates (10% on the SRAMs), the mode's case analysis, the
+``BUFx4_ASAP7_75t_R`` drivers and output loads, the reset exceptions of
+``func`` mode and the false paths on the scan ports. ``flow/handoff_sdc.tcl``
+writes the files from the final databases and the project's own constraints.
+
+``make handoff`` then reads only the hand-off views (netlist, SPEF, LEF and
+Liberty of the tile, the kit's cells and SRAMs) and each hand-off SDC, in an
+OpenROAD session with the sign-off installation off the search path. In the
+release-1.0.1 run all 12 sessions gave the closed block's worst setup and
+hold slack and every port's slack within 0.002 ps, and after sign-off the
+worst setup and hold slack of each mode and corner agreed with the sign-off
+run's within 0.05 ps.
+
+Note that the kit's clock gate (``ICGx*``) arcs carry a ``when`` condition on
+``ENA`` and ``SE``, and OpenSTA passes no clock edge through such an arc while
+``SE`` is held at 1. In ``shift`` mode the registers behind the 52 clock gates
+of the top and the 77 of each tile would then go untimed. The check reads a
+run-time copy of the kit's sequential Liberty with that condition removed
+from the timing arcs, and you should do the same in your own STA session.
 
 Clocks
 ======
@@ -357,8 +457,7 @@ Open items
 ==========
 
 The items below stand open in ``signoff/pending``, each with its latest
-figure. The hand-off SDC also still depends on a procedure of the sign-off
-command (see Hand-off views).
+figure.
 
 .. include:: integration_tables.rst
    :start-after: .. begin open items

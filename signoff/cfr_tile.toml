@@ -39,3 +39,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the two chains are stitched after placement"
+
+# released hand-off views against the ones that make handoff builds
+[[rebuilt]]
+committed = "views/cfr_tile/cfr_tile.lef"
+built = "build/handoff/cfr_tile/cfr_tile.lef"
+
+[[rebuilt]]
+committed = "views/cfr_tile/cfr_tile_*.lib"
+built = "build/handoff/cfr_tile/cfr_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/cfr_tile/cfr_tile.*.sdc"
+built = "build/handoff/cfr_tile/cfr_tile.*.sdc"
+
+[[rebuilt]]
+committed = "views/cfr_tile/cfr_tile.v"
+built = "build/handoff/cfr_tile/cfr_tile.v"

@@ -81,3 +81,20 @@ reason = "the interface specifies only the OKAY and SLVERR responses, whose bit 
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "the interface addresses 32-bit registers and ignores address bits 1:0"
+
+# released hand-off views against the ones that make handoff builds
+[[rebuilt]]
+committed = "views/cfr_top/cfr_top.lef"
+built = "build/handoff/cfr_top.lef"
+
+[[rebuilt]]
+committed = "views/cfr_top/cfr_top_*.lib"
+built = "build/handoff/cfr_top_*.lib"
+
+[[rebuilt]]
+committed = "views/cfr_top/cfr_top.*.sdc"
+built = "build/handoff/cfr_top.*.sdc"
+
+[[rebuilt]]
+committed = "views/cfr_top/cfr_top.v"
+built = "build/handoff/cfr_top.v"

@@ -51,6 +51,38 @@ expect tile_stream_no_library 'uses no library cell' \
 expect tile_stream_tile_as_library 'has child cells' \
   python3 flow/top/tile_stream.py build/cfr_tile/6_final.gds "$out/tile_stream.gds" build/cfr_tile/6_final.gds
 
+# hand-off timing on the project's own constraints, which need the sign-off
+# helper, and on a tile budget moved by 50 ps
+no_signoff_path=$(echo "$PATH" | tr ':' '\n' | grep -vxF "$(dirname "$(command -v signoff || echo /nonexistent/signoff)")" | paste -sd:)
+openroad_bin=$(command -v openroad)
+handoff_session() {
+  local level=$1 views=$2 sdc=$3
+  shift 3
+  env PATH="$no_signoff_path" CHECK_OUT="$out/handoff" CHECK_LEVEL=$level CHECK_MODE=func CHECK_CORNER=SS \
+    CHECK_NETLIST=$views/$level.v CHECK_SPEF=${views}/${level}_SS.spef CHECK_SDC="$sdc" \
+    CHECK_REFERENCE=build/handoff_work/$level.func.SS.slack.tsv "$@" \
+    timeout 1800 "$openroad_bin" -threads 4 -no_splash -exit flow/checks/handoff_timing.tcl
+}
+expect handoff_unresolved 'handoff: FAIL unresolved constraint' \
+  handoff_session cfr_top build/handoff constraints/cfr_top.func.sdc \
+  CHECK_TILE_LEF=build/handoff/cfr_tile/cfr_tile.lef CHECK_TILE_LIB=build/handoff/cfr_tile/cfr_tile_SS.lib
+awk 'moved == 0 && /^set_input_delay .* -max / {
+       for (i = 1; i < NF; i++) if ($i == "-max") { $(i + 1) = sprintf("%.3f", $(i + 1) + 50); moved = 1; break }
+     } { print }' build/handoff/cfr_tile/cfr_tile.func.SS.sdc > "$out/handoff_moved.sdc"
+if cmp -s build/handoff/cfr_tile/cfr_tile.func.SS.sdc "$out/handoff_moved.sdc"; then
+  echo "bad-inputs: MISS  handoff_budget_moved: no input budget was moved"
+  misses=$((misses + 1))
+else
+  expect handoff_budget_moved 'handoff: FAIL port slacks' \
+    handoff_session cfr_tile build/handoff/cfr_tile "$out/handoff_moved.sdc"
+fi
+
+# the tile's sign-off figures with its slow-corner setup 1 ps off
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["setup_slack_func_SS_ns"] += 0.001; json.dump(report, open(sys.argv[2], "w"))' \
+  build/signoff/cfr_tile/report.json "$out/report_moved.json"
+expect handoff_signoff_moved 'handoff signoff: FAIL func SS worst setup' \
+  python3 flow/checks/handoff_signoff.py --level cfr_tile --report "$out/report_moved.json" --work build/handoff_work
+
 if [ $misses -eq 0 ]; then
   echo "bad-inputs: PASS, every case failed as expected"
 else
