@@ -14,7 +14,8 @@ budgets in *Hoatzin-CFR specification*.
 The block is signed off at both levels, with three goals of its closure
 missed (see Open items). The views come from the final databases of the top
 (top-mend-2) and of the tile (tile-route-4), and the figures below from the
-release run release-1.0, which timed and checked those databases.
+release runs release-1.0 and release-1.0.1, which timed and checked those
+databases and gave the same figures.
 
 Hand-off views
 ==============
@@ -161,7 +162,7 @@ OpenROAD session with the sign-off installation off the search path. In the
 release-1.0.1 run all 12 sessions gave the closed block's worst setup and
 hold slack and every port's slack within 0.002 ps, and after sign-off the
 worst setup and hold slack of each mode and corner agreed with the sign-off
-run's within 0.05 ps.
+run's within 0.043 ps.
 
 Note that the kit's clock gate (``ICGx*``) arcs carry a ``when`` condition on
 ``ENA`` and ``SE``, and OpenSTA passes no clock edge through such an arc while

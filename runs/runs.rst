@@ -240,6 +240,16 @@ figure does not exist at that stage.
      - 0 (router), drc passed
      - 49,957 tile cells, 43,991 own top cells
      - release-1.0
+   * - release-1.0.1
+     - both
+     - ``make signoff`` on a clean checkout of ``84193c4`` with the build kept (tile-route-4, top-mend-2): SIGNOFF PASS at ``cfr_tile`` (28 checks) and ``cfr_top`` (30 checks), ``rebuilt`` included; 12 hand-off timing sessions within 0.002 ps of the closed block; every own check passed
+     - tile +13.7; top +1.2, flat +1.2
+     - 0.0
+     - tile +3.0; top +0.03, flat 0.0
+     - 0
+     - 0 (router), drc passed
+     - 49,957 tile cells, 43,991 own top cells
+     - release-1.0.1
    * - top-reroute-1
      - ``cfr_top``
      - trial on copies of the leaf stage's reroute (197 nets): the flow's way 1 h 31 min to 0 violations; every other net held fixed 1 h 25 min to 1 violation, then a crash; the flow is unchanged

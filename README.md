@@ -11,9 +11,9 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-Both levels are signed off. In the release run release-1.0, `signoff run`
-gave SIGNOFF PASS at `cfr_tile` and at `cfr_top`, and the project's own
-checks passed (see Release 1.0). The tile's final database is tile-route-4.
+Both levels are signed off. In the release runs release-1.0 and
+release-1.0.1, `signoff run` gave SIGNOFF PASS at `cfr_tile` and at
+`cfr_top`, and the project's own checks passed (see Release 1.0.1). The tile's final database is tile-route-4.
 The top's is top-mend-2, which is top-route-7's route repaired on its
 extracted wires by the ECO, mend, fix and leaf stages and two swap rounds,
 and streamed to GDS with the 16 tiles merged in. Three goals of the closure
@@ -21,7 +21,13 @@ are missed, and each stands in `signoff/pending` with its best figure and
 cause. These are the 20 ps insertion margin, a few hundred hold buffers,
 and an ECO reroute of under an hour.
 
-![cfr_top routed (top-mend-2), M5 to M7 of the GDS](runs/top-mend-2.png)
+![cfr_top routed (top-mend-2): tiles, SRAMs and spine cells by class, routing faint](runs/top-mend-2-instances.png)
+
+![cfr_top routed (top-mend-2): routing by layer, M2 to M7](runs/top-mend-2-routing.png)
+
+The tile's pictures are `runs/tile-route-4-instances.png` and
+`runs/tile-route-4-routing.png`. `make pictures` draws all four from the
+final databases (`flow/picture_layout.tcl` and `flow/picture_layout.py`).
 
 ## Targets and results
 
@@ -73,14 +79,25 @@ Open, each with its figure and cause in `signoff/pending`:
   590 ps but not 20 ps inside it, after three attempts. The tiles set it,
   because the path from the port to a tile pin takes 379 to 393 ps against
   its 300 ps share.
-- Hold buffers. top-route-7 needed 2,312 at global route, most of them in
-  the delay line's channel, where a few hundred were the goal.
+- Hold buffers. top-route-7 needed 2,312 at global route, where a few
+  hundred were the goal. Counted by the pin they feed, 703 stand at the
+  AXI4-Lite registers, 582 at the delay line's write-data registers, 636 at
+  the inputs of the tiles in row 0 and 391 at scan inputs and other
+  registers.
 - Reroute time. Each ECO reroute on the routed top takes an hour or more,
   because the router's first two iterations span the whole die. Holding
   every other net fixed cut those iterations to a fifth, but did not
-  converge (top-reroute-1). The route
-  and its repairs take over six hours, so the flow from an empty build does
-  not fit one working session.
+  converge (top-reroute-1). The route and its repairs take over six hours.
+- A rebuild from an empty build folder. The flow has not been run from an
+  empty build folder to both final databases in one folder. The tile's
+  stages ran in one `make` call from empty. The top's ran by `make` from
+  empty through global route (top-route-5), but its final database comes
+  from four runs, and four of its stages ran by script in folders of their
+  own: top-route-7's clock tree stage, global route and detailed route, and
+  top-mend-2's leaf stage, which ran on ten threads. Three stages ran on
+  fewer threads than the Makefile pins now. `runs/final-stages.rst` gives
+  every stage of both final databases with its threads, its time and its
+  folder.
 - Weaknesses. The tile's timing views read 10 ps (hold) and 16 ps (setup)
   better than flat timing at the tile pins, so the top closes with margins
   there. 18 compare points of the RTL check rest on random cycles. The
@@ -88,9 +105,34 @@ Open, each with its figure and cause in `signoff/pending`:
   the repository, and two further mutant draws left survivors. Tile mutant
   97 survives and is equivalent under legal inputs.
 
+## Release 1.0.1
+
+Release 1.0.1 is the commit tagged `v1.0.1`. It keeps the layout of
+release 1.0 and changes its hand-off. Its release run, release-1.0.1
+(record in `runs/release-1.0.1.rst`), ran `make signoff` on a clean
+checkout of commit `84193c4` with the build folder of the final databases
+kept, rebuilt no flow stage, and ended with SIGNOFF PASS at `cfr_tile` (28
+checks passed) and at `cfr_top` (30 checks passed). Every own check passed,
+and every figure of this README is that of release-1.0.
+
+- The hand-off SDC of each level is written for each mode and corner from
+  the final database, with every port budget a number and the register
+  arrival that it counts from given in a comment. It needs no part of the
+  sign-off installation. `make handoff` times each level from the hand-off
+  views alone and matched the closed block's port slacks within 0.002 ps in
+  all 12 sessions.
+- `views/` holds the released LEF, Liberty at SS, TT and FF, SDC and final
+  netlists of both levels. Sign-off's `rebuilt` check compares every
+  rebuild with them, and passed at both levels.
+- The record gives the SHA-256 of each GDS, SPEF and final database, which
+  are too large to commit.
+- `runs/final-stages.rst` gives each stage of both final databases with its
+  threads, its time and its folder. The flow has not been run from an
+  empty build folder to the end (see the open items).
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose figures this README gives.
+Release 1.0 is the commit tagged `v1.0`.
 Its release run, release-1.0 (record in `runs/release-1.0.rst`), ran
 `make signoff` on a clean checkout of commit `75c9a1b` and ended with
 SIGNOFF PASS at `cfr_tile` (27 checks passed) and at `cfr_top` (29 checks
@@ -146,7 +188,9 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through an ECO on the routed wires' extraction (`make top-eco`), a swap round, a mend (margins for the tile views, clock leaves, slew and capacitance, straps at rails that end far from a strap beside a macro), a fix stage, a leaf stage and a last swap round, each on the extraction of the one before |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode and corner of both levels in `build/handoff`, and a timing session on the views alone for each level, mode and corner |
+| `make handoff-signoff` | the hand-off sessions' worst slacks against the last `signoff run` of each level |
+| `make pictures` | the layout pictures of both final databases in `build/pictures` |
 | `make integration-tables INTEGRATION_RUN=run` | the integration notes' per-tile tables from the flat timing's logs of the named run |
 | `make signoff` | both `signoff run`s and the project's own checks |
 
