@@ -13,60 +13,21 @@ set die [$block getDieArea]
 puts $out "units\t[$block getDbUnitsPerMicron]"
 puts $out "die\t[$die xMin]\t[$die yMin]\t[$die xMax]\t[$die yMax]"
 
-# Sort every instance into one class. The rules are tried in this order:
-#   macro     a block master (tile, SRAM)
-#   physical  tap, filler, decap and edge cells, by master type
-#   clock     a clock gate (ICG), or any other cell that is not a register
-#             and has a pin on a net of signal type CLOCK (tree buffers,
-#             delay buffers, CTS dummy loads)
-#   hold      hold buffers, by name: hold<n> from repair_timing -hold,
-#             <stage>_hold_<n> and <stage>_hold_final_<n> from mend_hold,
-#             and <port>_bypass_<n> from the shift-mode hold fix of the clock
-#             tree stage
-#   repair    buffers and clones of the resizer and of the flow's fixes, by
-#             name: input<n>, output<n>, wire<n>, place<n>, load_slew<n>,
-#             max_cap<n>, max_length<n>, rebuffer<n>, split<n>, clone<n>,
-#             fix_<kind>_<n> and eco_split_<n>
-#   register  flops and latches, by master name
-#   logic     every other cell, tie cells included
+# Sort every instance into one class (flow/cell_class.tcl)
 # The unit is the first level of the instance name.
+source [file join [file dirname [info script]] cell_class.tcl]
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  set type [$master getType]
   set name [string map {\\ {}} [$inst getName]]
   set box [$inst getBBox]
   set corners "[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
-
-  if {[$master isBlock]} {
+  set class [cell_class $inst]
+  if {$class eq "macro"} {
     puts $out "macro\t$master_name\t$name\t$corners"
     dict incr counts macro
     continue
-  }
-
-  set register [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $master_name]
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set on_clock 1
-      break
-    }
-  }
-
-  if {[regexp {^(CORE_SPACER|CORE_WELLTAP|CORE_ANTENNACELL|ENDCAP)} $type]} {
-    set class physical
-  } elseif {[string match ICG* $master_name] || (!$register && $on_clock)} {
-    set class clock
-  } elseif {[regexp {^([a-z_]+_)?hold(_final)?_?[0-9]+$|_bypass_[0-9]+$} $name]} {
-    set class hold
-  } elseif {[regexp {^(input|output|wire|place|load_slew|max_cap|max_length|rebuffer|split|clone)[0-9]|^(fix_[a-z]+|eco_split)_[0-9]} $name]} {
-    set class repair
-  } elseif {$register} {
-    set class register
-  } else {
-    set class logic
   }
   set unit [lindex [split $name /] 0]
   if {$unit eq $name} {

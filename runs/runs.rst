@@ -260,3 +260,13 @@ figure does not exist at that stage.
      - 0 (A), 1 (B, router)
      - \-
      - top-reroute-1
+   * - top-hold-1
+     - ``cfr_top``
+     - trials of the clock tree stage and global route on top-route-7's placement: hold cells 2,312 (reference), 1,525 (A, shared cells by size), 1,298 (B, and late leaves moved up), 1,460 (C, and derated tile views, SRAM taps at the driver, gate balance, slow leaves split); rebuild folder: tile by ``make`` from empty as tile-route-4, top through placement
+     - -0.9 (C, global route)
+     - \-
+     - +9.8 (C, global route)
+     - 0
+     - \-
+     - hold cells 102.4 um2 (B), 122.5 um2 (C), against 168.5
+     - top-hold-1

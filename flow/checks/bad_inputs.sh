@@ -77,6 +77,10 @@ else
     handoff_session cfr_tile build/handoff/cfr_tile "$out/handoff_moved.sdc"
 fi
 
+# the cell report on a database that does not exist
+expect cell_classes_missing 'cells: FAIL no database' \
+  env CELL_DB="$out/missing.odb" openroad -threads 4 -no_splash -exit flow/checks/cell_classes.tcl
+
 # the tile's sign-off figures with its slow-corner setup 1 ps off
 python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["setup_slack_func_SS_ns"] += 0.001; json.dump(report, open(sys.argv[2], "w"))' \
   build/signoff/cfr_tile/report.json "$out/report_moved.json"

@@ -50,6 +50,12 @@ flat-timing:
 tile-metrics:
 	$(call run_check,flow/checks/tile_metrics.tcl,$(CHECK_OUT)/tile_metrics.log,tile,)
 
+# cells and cell area of a level's own by class
+CELL_DB ?= build/cfr_top/6_final.odb
+.PHONY: cell-classes
+cell-classes:
+	CELL_DB=$(CELL_DB) timeout 1800 openroad -threads 4 -no_splash -exit flow/checks/cell_classes.tcl
+
 # each check above, and the channel item of the targets check, once on a bad input
 .PHONY: bad-inputs
 bad-inputs:

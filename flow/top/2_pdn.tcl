@@ -1,6 +1,7 @@
 # Top power grid
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] rail_straps.tcl]
 
 read_db $top_build/1_floorplan.odb
 
@@ -38,6 +39,9 @@ define_pdn_grid -name tile -macro -cells cfr_tile -voltage_domains CORE -halo {0
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen
+
+# Feed the rails that end far past their last strap beside a macro
+add_rail_straps [ord::get_db_block] 8.1 pdn
 
 # Check every supply net
 foreach net {VDD VSS} {

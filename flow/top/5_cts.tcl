@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $top_build/4_place.odb
-read_top_liberty {SS FF}
+read_top_liberty {SS TT FF}
 set ::clock_tree_built 0
 read_sdc $top_root/constraints/cfr_top.func.sdc
 source $platform/setRC.tcl
@@ -454,9 +454,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set ::clock_parasitics global
 
+# The routes here only give the trees their parasitics, so a little
+# overflow is let through. The global route stage routes in full.
 proc refresh_parasitics {} {
   if {$::clock_parasitics eq "global"} {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     global_route -start_incremental
   } else {
@@ -628,6 +630,48 @@ proc pull_late_gates {clock corner target} {
   puts "cts: $moves moves of late clock gates"
 }
 pull_late_gates clk SS $::leaf_target
+
+# Move each late leaf up its tree
+# A leaf net whose registers stay later than the target once the others are
+# padded sets the spine's skew. Its buffer is fed from the parent of its
+# input net instead, a level at a time while that brings its registers
+# earlier, and the leaves are padded again to the same target.
+proc pull_late_leaves {clock corner target} {
+  set moves 0
+  dict for {name entry} [leaf_means $clock $corner] {
+    lassign $entry mean pins
+    if {$mean <= $target + 8.0} {
+      continue
+    }
+    set driver [net_driver [sta::sta_to_db_net [get_nets $name]]]
+    if {![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set input [$driver findITerm A]
+    for {set level 0} {$level < 2 && $mean > $target + 8.0} {incr level} {
+      set current [$input getNet]
+      set parent [tree_parent $current]
+      if {$parent eq ""} {
+        break
+      }
+      $input disconnect
+      $input connect $parent
+      refresh_parasitics
+      set moved [mean_arrival $pins $clock $corner]
+      if {$moved >= $mean} {
+        $input disconnect
+        $input connect $current
+        refresh_parasitics
+        break
+      }
+      puts [format "cts: leaf $name up to [$parent getName], registers %.1f to %.1f ps" $mean $moved]
+      set mean $moved
+      incr moves
+    }
+  }
+  puts "cts: $moves moves of late leaves"
+}
+pull_late_leaves clk SS $::leaf_target
 equalize_leaves clk SS 2 $::leaf_target
 
 # Move the delay that every leaf behind a gate shares to the gate's input
@@ -817,6 +861,15 @@ puts "cts: [dict get $added spine] delay buffers on the spine root, [dict get $a
 # window's lower part (40 to 100 ps at FF).
 set sram_lead 60.0
 
+# The tap's buffer stands beside the driver of the net it taps, so that the
+# long wire to the macro hangs on the buffer and not on a net of the tree,
+# whose other leaves it would make late.
+proc driver_point {net} {
+  set driver [net_driver $net]
+  set box [$driver getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMax]]]
+}
+
 foreach iterm $sram_pins {
   set macro [$iterm getInst]
   set register_pins {}
@@ -837,13 +890,14 @@ foreach iterm $sram_pins {
   if {$tap eq ""} {
     error "cts: the leaf net $leaf of [$macro getName] has no parent in the tree"
   }
-  lassign [pin_center $iterm] x y
   set name [string map {/ _ \\ {} [ {} ] {}} [$macro getName]]_clk
+  lassign [driver_point $tap] x y
   set sram_net [add_clock_buffer $name $x $y $tap]
   $iterm connect $sram_net
   set buffer [net_driver $sram_net]
   set sram_pin [get_pins [$macro getName]/clk]
   while {1} {
+    detailed_placement
     refresh_parasitics
     set lead [expr {[mean_arrival $register_pins clk FF] - [mean_arrival [list $sram_pin] clk FF]}]
     puts [format "cts: [$macro getName] from [$tap getName], lead %.1f ps at FF" $lead]
@@ -858,6 +912,8 @@ foreach iterm $sram_pins {
     set tap $next
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $tap
+    lassign [driver_point $tap] x y
+    $buffer setLocation [expr {[dbu $x] - [[$buffer getMaster] getWidth] / 2}] [dbu $y]
   }
   set lead_ss [expr {[mean_arrival $register_pins clk SS] - [mean_arrival [list $sram_pin] clk SS]}]
   puts [format "cts: [$macro getName] leads its [llength $register_pins] input registers by %.1f ps at FF, %.1f ps at SS" $lead $lead_ss]
@@ -866,6 +922,191 @@ foreach iterm $sram_pins {
   }
 }
 detailed_placement
+
+# Bring the gated groups to the ungated registers
+# The gates' padding is set before the roots' balance and the SRAMs' taps,
+# and a gated group that ends early launches into ungated registers that
+# then need hold cells. Each gate whose registers arrive more than 10 ps
+# before the ungated registers of its clock takes delay buffers ahead of
+# its clock pin, as many as the gap holds at the last measured delay of one.
+proc balance_gate_groups {clock corner} {
+  global block delay_master spine_pins
+  set gated_pins {}
+  set gates {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+      lappend pins {*}[net_registers $net]
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set clocks [get_property [lindex $pins 0] clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock} {
+      continue
+    }
+    lappend gates $gate
+    foreach pin $pins {
+      dict set gated_pins [get_full_name $pin] 1
+    }
+  }
+  set ungated [lmap pin $spine_pins {expr {[dict exists $gated_pins [get_full_name $pin]] ? [continue] : $pin}}]
+  set step 25.0
+  set added 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set reference [mean_arrival $ungated $clock $corner]
+    set moved {}
+    foreach gate $gates {
+      set mean [gated_mean $gate $clock $corner]
+      set count [expr {int(floor(($reference - $mean) / $step + 0.3))}]
+      if {$reference - $mean <= 10.0 || $count <= 0} {
+        continue
+      }
+      set clock_iterm [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set name gate_balance_[incr ::gate_balances]
+        set inst [odb::dbInst_create $block $delay_master $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set output_net [odb::dbNet_create $block ${name}_out]
+        $output_net setSigType CLOCK
+        [$inst findITerm A] connect [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $output_net
+        [$inst findITerm Y] connect $output_net
+      }
+      lappend moved [list $gate $count $mean]
+      incr added $count
+    }
+    if {[llength $moved] == 0} {
+      break
+    }
+    detailed_placement
+    refresh_parasitics
+    set gained 0.0
+    set buffers 0
+    foreach entry $moved {
+      lassign $entry gate count mean
+      set now [gated_mean $gate $clock $corner]
+      puts [format "cts: [$gate getName] takes %d delay buffers, registers %.1f to %.1f ps against %.1f ps" $count $mean $now $reference]
+      set gained [expr {$gained + $now - $mean}]
+      incr buffers $count
+    }
+    if {$gained > 0} {
+      set step [expr {$gained / $buffers}]
+    }
+  }
+  puts "cts: $added delay buffers ahead of the gates of $clock"
+}
+
+# Split the leaves whose far registers see a slow clock at TT
+# A leaf net that spans a macro reaches its far registers through a long
+# wire, which a larger driver does not shorten. Its sinks are split about
+# the farthest one, and the far group gets a buffer of the leaf driver's
+# master at its centre, driven from the driver's input, so the tree keeps
+# its depth. The limit leaves 10 ps of the 60 ps at TT for the routed wires.
+# OpenSTA does not check a clock slew limit at register clock pins, so each
+# pin's slew is read from report_slews.
+proc clock_pins_over {corner limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    utl::redirectStringBegin
+    report_slews -corner $corner $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "cts: no slew read for [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+proc split_slow_leaves {corner limit} {
+  global block dbu
+  set over [clock_pins_over $corner $limit]
+  puts "cts: [llength $over] register clock pins over $limit ps of slew at $corner"
+  set leaf_nets [dict create]
+  foreach pin $over {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set leaf_nets [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $leaf_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
+      puts "cts: $name has no buffer driving two sinks or more, left"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_distance -1
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far_x $x
+        set far_y $y
+      }
+    }
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+        lappend group $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $group] == 0 || [llength $group] == [llength $sinks]} {
+      puts "cts: $name cannot be split, left"
+      continue
+    }
+    set master [$driver_inst getMaster]
+    set buffer [odb::dbInst_create $block $master leaf_split_$split]
+    set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block leaf_split_${split}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "cts: %s split, %d of %d sinks to leaf_split_%d at (%.1f, %.1f)" $name \
+      [llength $group] [llength $sinks] $split [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr split
+  }
+  puts "cts: $split clock leaf nets split"
+  if {$split > 0} {
+    detailed_placement
+    refresh_parasitics
+  }
+}
+split_slow_leaves TT 50.0
+
+set ::gate_balances 0
+balance_gate_groups clk SS
+
 # Regroup each chain's top flops by clock leaf
 # Any skew between the leaf nets of two neighbours on a chain falls on the
 # hold of their short shift path. Each chain visits the flops of one leaf

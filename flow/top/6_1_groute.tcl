@@ -1,6 +1,7 @@
 # Top global route
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 read_db $top_build/5_cts.odb
@@ -60,8 +61,9 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement {100 100}
 # Hold is mended here, so that the ECO on the routed database has few cells
 # to add, and by hand, because repair_timing -hold stalls under incremental
-# global routing. The limit and setup room are the ECO's.
-mend_hold groute_hold 8 3.0 30.0
+# global routing. The limit is that of the pass below, so that each pin
+# takes the cell that covers its whole miss at once.
+mend_hold groute_hold 8 10.0 5.0
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_repaired.rpt
@@ -72,7 +74,7 @@ global_route -end_incremental -verbose -congestion_report_file $top_build/report
 # every endpoint under 10 ps with the same setup room.
 estimate_parasitics -global_routing
 global_route -start_incremental
-mend_hold groute_hold_final 3 10.0 30.0
+mend_hold groute_hold_final 3 10.0 5.0
 detailed_placement -max_displacement {100 100}
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $top_build/reports/6_congestion_final.rpt

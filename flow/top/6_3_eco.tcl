@@ -1,6 +1,7 @@
 # Top ECO on the routed database
 
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 source [file join [file dirname [info script]] .. eco_reroute.tcl]
 
 # input and output databases, 6_route and 6_3_eco unless ECO_IN and ECO_OUT
@@ -217,11 +218,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 # repair_timing -hold stalls under incremental global routing, so hold
-# buffers are put by hand, 3 ps over the limit, where setup at SS has 30 ps
-# of room (a BUFx2 beside the pin takes under 20 ps). insert_buffer stops
-# with a floating-point fault until the detailed placer has run once.
+# cells are put by hand, 3 ps over the limit, where setup at SS keeps 5 ps
+# past the cell. insert_buffer stops with a floating-point fault until the
+# detailed placer has run once.
 eco_legalize $block $before
-mend_hold eco_hold 8 3.0 30.0
+mend_hold eco_hold 8 3.0 5.0
 # New buffers on nets over a tile find rows only in the channels.
 eco_legalize $block $before
 check_placement -verbose

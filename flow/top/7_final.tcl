@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 set results $top_build/results/asap7/cfr_top/base
 
-read_db $top_build/6_8_swap.odb
+read_db $top_build/6_4_swap.odb
 read_top_liberty {SS FF}
 set ::clock_tree_built 1
 read_sdc $top_root/constraints/cfr_top.func.sdc

@@ -115,14 +115,14 @@ $(TOP_STAMPS)/cts: $(TOP)/4_place.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/5_cts
 
 $(TOP)/5_cts.odb: $(TOP_STAMPS)/cts
 	@mkdir -p $(TOP_LOGS)
-	timeout 3600 $(OPENROAD) flow/top/5_cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
+	timeout 7200 $(OPENROAD) flow/top/5_cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
 
-$(TOP_STAMPS)/groute: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_1_groute.tcl flow/top/clock_report.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/groute: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_1_groute.tcl flow/top/clock_report.tcl flow/top/hold.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_1_groute.odb: $(TOP_STAMPS)/groute
 	@mkdir -p $(TOP_LOGS)
-	timeout 3600 $(OPENROAD) flow/top/6_1_groute.tcl 2>&1 | tee $(TOP_LOGS)/6_1_groute.log
+	timeout 5400 $(OPENROAD) flow/top/6_1_groute.tcl 2>&1 | tee $(TOP_LOGS)/6_1_groute.log
 
 $(TOP_STAMPS)/droute: $(TOP)/6_1_groute.odb flow/top/6_2_droute.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
@@ -145,7 +145,7 @@ $(eval $(call extract_stage,$(TOP),6_route,3600))
 #   0    passes the routed database through unrepaired
 TOP_ECO ?= 1
 
-$(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/eco: $(TOP)/6_route.odb $(TOP)/6_route.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl flow/top/hold.tcl $(TOP_COMMON) FORCE
 	$(call stamp,TOP_ECO=$(TOP_ECO))
 
 $(TOP)/6_3_eco.odb: $(TOP_STAMPS)/eco
@@ -157,54 +157,14 @@ $(TOP)/6_3_eco.odb: $(TOP_STAMPS)/eco
 # extraction. With nothing to mend, the database passes through unchanged.
 $(eval $(call extract_stage,$(TOP),6_3_eco,3600))
 
-$(TOP_STAMPS)/swap: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/swap: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl flow/top/hold.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_4_swap.odb: $(TOP_STAMPS)/swap
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	ECO_IN=6_3_eco ECO_OUT=6_4_swap TOP_ECO=swap timeout 3600 $(OPENROAD) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_4_swap.log
 
-# mend on the swapped database's extracted wires
-$(eval $(call extract_stage,$(TOP),6_4_swap,3600))
-
-$(TOP_STAMPS)/mend: $(TOP)/6_4_swap.odb $(TOP)/6_4_swap.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_5_mend.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
-	$(call stamp)
-
-$(TOP)/6_5_mend.odb: $(TOP_STAMPS)/mend
-	@mkdir -p $(TOP_LOGS) $(TOP)/reports
-	timeout 10800 $(OPENROAD12) flow/top/6_5_mend.tcl 2>&1 | tee $(TOP_LOGS)/6_5_mend.log
-
-# fix on the mend's extracted wires
-$(eval $(call extract_stage,$(TOP),6_5_mend,3600))
-
-$(TOP_STAMPS)/fix: $(TOP)/6_5_mend.odb $(TOP)/6_5_mend.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_6_fix.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
-	$(call stamp)
-
-$(TOP)/6_6_fix.odb: $(TOP_STAMPS)/fix
-	@mkdir -p $(TOP_LOGS) $(TOP)/reports
-	timeout 10800 $(OPENROAD12) flow/top/6_6_fix.tcl 2>&1 | tee $(TOP_LOGS)/6_6_fix.log
-
-# leaf fix on the fix stage's extracted wires
-$(eval $(call extract_stage,$(TOP),6_6_fix,3600))
-
-$(TOP_STAMPS)/leaf: $(TOP)/6_6_fix.odb $(TOP)/6_6_fix.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_7_leaf.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
-	$(call stamp)
-
-$(TOP)/6_7_leaf.odb: $(TOP_STAMPS)/leaf
-	@mkdir -p $(TOP_LOGS) $(TOP)/reports
-	timeout 10800 $(OPENROAD12) flow/top/6_7_leaf.tcl 2>&1 | tee $(TOP_LOGS)/6_7_leaf.log
-
-# last swap round on the leaf fix's wires, with no new wire
-$(eval $(call extract_stage,$(TOP),6_7_leaf,3600))
-
-$(TOP_STAMPS)/swap2: $(TOP)/6_7_leaf.odb $(TOP)/6_7_leaf.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_3_eco.tcl flow/eco_reroute.tcl $(TOP_COMMON) FORCE
-	$(call stamp)
-
-$(TOP)/6_8_swap.odb: $(TOP_STAMPS)/swap2
-	@mkdir -p $(TOP_LOGS) $(TOP)/reports
-	ECO_IN=6_7_leaf ECO_OUT=6_8_swap TOP_ECO=swap timeout 3600 $(OPENROAD) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_8_swap.log
-
-$(TOP_STAMPS)/final: $(TOP)/6_8_swap.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
+$(TOP_STAMPS)/final: $(TOP)/6_4_swap.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_final.odb: $(TOP_STAMPS)/final

@@ -83,11 +83,22 @@ Open, each with its figure and cause in `signoff/pending`:
   hundred were the goal. Counted by the pin they feed, 703 stand at the
   AXI4-Lite registers, 582 at the delay line's write-data registers, 636 at
   the inputs of the tiles in row 0 and 391 at scan inputs and other
-  registers.
+  registers. The flow now shares one cell among the misses on a net and
+  sizes it to the miss, and moves late clock leaves up their tree. On
+  top-route-7's placement that gave 1,298 to 1,460 cells at global route
+  (top-hold-1). The rest follows from the tiles' clock, which arrives
+  about 57 ps after the bus pipes on a path that shares nothing with
+  theirs, and from the delay line's write-data registers, which arrive
+  after the rest of the spine.
 - Reroute time. Each ECO reroute on the routed top takes an hour or more,
   because the router's first two iterations span the whole die. Holding
   every other net fixed cut those iterations to a fifth, but did not
-  converge (top-reroute-1). The route and its repairs take over six hours.
+  converge (top-reroute-1). The route and its repairs took over six hours.
+  The flow now has one ECO with one reroute and a swap round after the
+  detailed route. The straps at rail ends beside macros come from the power
+  grid stage, slow clock leaves are split in the clock tree stage, and the
+  tile's views carry the derates, so the mend, fix and leaf stages are gone.
+  No top has yet been routed with this flow.
 - A rebuild from an empty build folder. The flow has not been run from an
   empty build folder to both final databases in one folder. The tile's
   stages ran in one `make` call from empty. The top's ran by `make` from
@@ -97,10 +108,14 @@ Open, each with its figure and cause in `signoff/pending`:
   top-mend-2's leaf stage, which ran on ten threads. Three stages ran on
   fewer threads than the Makefile pins now. `runs/final-stages.rst` gives
   every stage of both final databases with its threads, its time and its
-  folder.
-- Weaknesses. The tile's timing views read 10 ps (hold) and 16 ps (setup)
-  better than flat timing at the tile pins, so the top closes with margins
-  there. 18 compare points of the RTL check rest on random cycles. The
+  folder. A rebuild for the next release runs by `make` in a build folder
+  that started empty. Its tile came out as tile-route-4, and its top has
+  reached the clock tree stage (top-hold-1).
+- Weaknesses. The released tile views read 10 ps (hold) and 16 ps (setup)
+  better than flat timing at the tile pins, so the top closed with margins
+  there. `write_timing_model` leaves the derates out of every arc. The
+  flow's views now carry them and read at most 0.5 ps better than flat
+  timing, but up to 7.9 ps worse (top-hold-1). 18 compare points of the RTL check rest on random cycles. The
   delay line case of `test=sram_resets` is checked only by a probe outside
   the repository, and two further mutant draws left survivors. Tile mutant
   97 survives and is equivalent under legal inputs.
@@ -185,7 +200,8 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through an ECO on the routed wires' extraction (`make top-eco`), a swap round, a mend (margins for the tile views, clock leaves, slew and capacitance, straps at rails that end far from a strap beside a macro), a fix stage, a leaf stage and a last swap round, each on the extraction of the one before |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through one ECO on the routed wires' extraction (`make top-eco`) and a swap round on the ECO's extraction |
+| `make cell-classes CELL_DB=db` | a level's own cells and their area by class (logic, registers, clock tree, hold cells, other repair buffers) |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode and corner of both levels in `build/handoff`, and a timing session on the views alone for each level, mode and corner |
