@@ -19,6 +19,14 @@ top-route-7 (the spine's short branch, and the wide rule on the H-tree's
 nets that was tried beside it), read with only the requirements and the
 specification.
 
+Findings H1 to H14 come from the review of the clock tree and hold repair
+change of top-hold-1 (shared and sized hold cells, late leaves moved up,
+SRAM taps beside the driver, gated groups balanced, slow leaves split,
+strap pairs at rail ends in the power grid stage), read with only the
+requirements, the specification and the change. H1, H3, H5 and H9 were
+fixed before the rebuild's clock tree stage ran. The others wait for a
+routed top of this flow.
+
 Bench runs are named by their plusarg (``test=...``), and every one of them
 passes in function-3, on the RTL of the final databases. Flow runs are named
 by their record in ``runs/``. The final databases are tile-route-4 and
@@ -401,3 +409,73 @@ top-mend-2.
        buffer beside the delay line, where the rails ran past their last
        strap. With strap pairs at such rail ends (the specification, Power
        and IR drop) it passed on top-mend-2, worst at tiles 9 and 10
+   * - H1
+     - high
+     - The slow leaves were split after the SRAM taps set their leads, and nothing measured the leads again, so a split of an SRAM's input register leaf could eat into the macro's input hold.
+     - Fixed: the split now runs before the roots' balance and the taps, which measure the leads after it.
+     - per-pin hold at the SRAMs' input pins at FF in flat timing of the rebuild's top; not yet run
+   * - H2
+     - medium
+     - The split acts on clock pins over 50 ps at TT, a limit that the specification does not give, and leaves on a clock gate's net are only logged.
+     - None yet. The 60 ps at TT is the sign-off's clocks limit on ASAP7; the 10 ps margin covers the routed wires. The specification's Clock tree section is to give it.
+     - sign-off clocks check of the rebuild's top; not yet run
+   * - H3
+     - medium
+     - The gate balance gave no buffer for gaps of 10 to 17.5 ps, though its comment says every gap over 10 ps is mended.
+     - Fixed: every gate over 10 ps gets at least one buffer.
+     - the stage log of the rebuild's clock tree stage
+   * - H4
+     - medium
+     - The split and the gate balance add delay after the 575 ps check of the roots' balance.
+     - None yet. The split now runs before that check; the gate balance still follows it.
+     - latest register at SS in flat timing against 570 ps; not yet run
+   * - H5
+     - medium
+     - A late leaf moved up past its own padding left a padding buffer with no load.
+     - Fixed: padding buffers left without a load are removed, up the chain.
+     - count of clock buffers with no load on the rebuild's 5_cts.odb
+   * - H6
+     - low
+     - A leaf could be lifted onto the spine's root net and miss the root's delay chain.
+     - None. The moves stop at two levels, and the spine's tree is seven levels deep below its root.
+     - the moves listed in the stage log
+   * - H7
+     - medium
+     - The clock tree stage's incremental routes let any overflow through, and the trees are balanced on parasitics of a congested route.
+     - None yet. The global route stage routes in full and fails on overflow.
+     - the overflow of the global route stage of the rebuild
+   * - H8
+     - low
+     - The SRAM lead at SS is printed but not held to a bound, and the tap's path now carries the long wire behind its buffer.
+     - None yet.
+     - read-data hold at SS in flat timing; the stage's SS leads against 171.1 ps
+   * - H9
+     - medium
+     - The SS delays of the hold cells in the table were those of a light rise, below their fall at 2 fF (HB4 94.6 to 114 ps against 73 ps).
+     - Fixed: the table takes the slow fall at SS at about 2 fF.
+     - setup WNS at SS before and after mend_hold at global route
+   * - H10
+     - low
+     - A shared cell with more than four loads is always a BUFx2, with no bound on the loads or their spread.
+     - None yet.
+     - slew and fanout of the hold cells at global route
+   * - H11
+     - medium
+     - mend_hold reads hold at FF only and does not count what it leaves.
+     - None yet. Hold at SS has more room on every path so far.
+     - worst hold at SS and FF after global route
+   * - H12
+     - medium
+     - A copied strap may tie rails that are fed from one side only, without reaching the upper grid.
+     - None yet. The same three pairs that the mend stage added are now put in at the power grid stage.
+     - static IR drop of the rebuild's top
+   * - H13
+     - low
+     - Runs of fewer than eight rails get no strap pair.
+     - None. The one such run (1 rail at 485.73 um) is logged.
+     - the power grid stage's log
+   * - H14
+     - low
+     - A third corner slows the clock tree stage and needs TT views.
+     - None needed. The TT views of the tile and SRAMs exist; the stage's time-out is now 2 h.
+     - the stage's wall time in the rebuild

@@ -209,5 +209,12 @@ and 0) and ECO figures (setup +10.1 ps, hold +5.6 ps). Its netlist and
 SPEF equal tile-route-4's, past their headers. ``make top-groute`` then
 took the top through synthesis, floorplan, power grid (three strap pairs
 at the rail ends beside macros, as the mend stage used to add), scan and
-placement, and its clock tree stage was running when this record was
-written.
+placement. Its clock tree stage stopped twice: once at the congested
+incremental route above, and once when it was stopped for the fixes that
+the review of this change called for (the design review, H1, H3, H5 and
+H9). The split of slow leaves now runs before the roots' balance and the
+SRAM taps, padding buffers that a moved leaf leaves without a load are
+removed, every gated group over 10 ps early gets at least one buffer, and
+the hold cells' SS delays are those of their slow fall at about 2 fF. The
+stage was running again when this record was written. Trial C ran before
+these fixes.

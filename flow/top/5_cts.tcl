@@ -636,6 +636,20 @@ pull_late_gates clk SS $::leaf_target
 # padded sets the spine's skew. Its buffer is fed from the parent of its
 # input net instead, a level at a time while that brings its registers
 # earlier, and the leaves are padded again to the same target.
+# Remove the padding buffers that a move left without a load
+proc drop_unloaded_padding {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {![string match leaf_delay_* [$driver getName]]} {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 proc pull_late_leaves {clock corner target} {
   set moves 0
   dict for {name entry} [leaf_means $clock $corner] {
@@ -667,6 +681,7 @@ proc pull_late_leaves {clock corner target} {
       puts [format "cts: leaf $name up to [$parent getName], registers %.1f to %.1f ps" $mean $moved]
       set mean $moved
       incr moves
+      drop_unloaded_padding $current
     }
   }
   puts "cts: $moves moves of late leaves"
@@ -779,6 +794,107 @@ if {[hoist_gate_padding] > 0} {
   refresh_parasitics
   equalize_leaves clk SS 1 $::leaf_target
 }
+
+# Split the leaves whose far registers see a slow clock at TT
+# A leaf net that spans a macro reaches its far registers through a long
+# wire, which a larger driver does not shorten. Its sinks are split about
+# the farthest one, and the far group gets a buffer of the leaf driver's
+# master at its centre, driven from the driver's input, so the tree keeps
+# its depth. The limit leaves 10 ps of the 60 ps at TT for the routed wires.
+# OpenSTA does not check a clock slew limit at register clock pins, so each
+# pin's slew is read from report_slews.
+proc clock_pins_over {corner limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    utl::redirectStringBegin
+    report_slews -corner $corner $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "cts: no slew read for [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+proc split_slow_leaves {corner limit} {
+  global block dbu
+  set over [clock_pins_over $corner $limit]
+  puts "cts: [llength $over] register clock pins over $limit ps of slew at $corner"
+  set leaf_nets [dict create]
+  foreach pin $over {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set leaf_nets [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $leaf_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
+      puts "cts: $name has no buffer driving two sinks or more, left"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_distance -1
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far_x $x
+        set far_y $y
+      }
+    }
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+        lappend group $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $group] == 0 || [llength $group] == [llength $sinks]} {
+      puts "cts: $name cannot be split, left"
+      continue
+    }
+    set master [$driver_inst getMaster]
+    set buffer [odb::dbInst_create $block $master leaf_split_$split]
+    set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block leaf_split_${split}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "cts: %s split, %d of %d sinks to leaf_split_%d at (%.1f, %.1f)" $name \
+      [llength $group] [llength $sinks] $split [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr split
+  }
+  puts "cts: $split clock leaf nets split"
+  if {$split > 0} {
+    detailed_placement
+    refresh_parasitics
+  }
+}
+split_slow_leaves TT 50.0
 
 # Split the top's registers by clock
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == cfr_tile"] -filter "name == clk"]
@@ -928,7 +1044,8 @@ detailed_placement
 # and a gated group that ends early launches into ungated registers that
 # then need hold cells. Each gate whose registers arrive more than 10 ps
 # before the ungated registers of its clock takes delay buffers ahead of
-# its clock pin, as many as the gap holds at the last measured delay of one.
+# its clock pin, as many as the gap holds at the last measured delay of
+# one, and at least one.
 proc balance_gate_groups {clock corner} {
   global block delay_master spine_pins
   set gated_pins {}
@@ -961,10 +1078,10 @@ proc balance_gate_groups {clock corner} {
     set moved {}
     foreach gate $gates {
       set mean [gated_mean $gate $clock $corner]
-      set count [expr {int(floor(($reference - $mean) / $step + 0.3))}]
-      if {$reference - $mean <= 10.0 || $count <= 0} {
+      if {$reference - $mean <= 10.0} {
         continue
       }
+      set count [expr {max(1, int(floor(($reference - $mean) / $step + 0.5)))}]
       set clock_iterm [$gate findITerm CLK]
       lassign [$gate getLocation] x y
       for {set i 0} {$i < $count} {incr i} {
@@ -1003,106 +1120,6 @@ proc balance_gate_groups {clock corner} {
   puts "cts: $added delay buffers ahead of the gates of $clock"
 }
 
-# Split the leaves whose far registers see a slow clock at TT
-# A leaf net that spans a macro reaches its far registers through a long
-# wire, which a larger driver does not shorten. Its sinks are split about
-# the farthest one, and the far group gets a buffer of the leaf driver's
-# master at its centre, driven from the driver's input, so the tree keeps
-# its depth. The limit leaves 10 ps of the 60 ps at TT for the routed wires.
-# OpenSTA does not check a clock slew limit at register clock pins, so each
-# pin's slew is read from report_slews.
-proc clock_pins_over {corner limit} {
-  set over {}
-  foreach pin [all_registers -clock_pins] {
-    utl::redirectStringBegin
-    report_slews -corner $corner $pin
-    set text [utl::redirectStringEnd]
-    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-      error "cts: no slew read for [get_full_name $pin]: $text"
-    }
-    if {max($rise, $fall) > $limit} {
-      lappend over $pin
-    }
-  }
-  return $over
-}
-
-proc split_slow_leaves {corner limit} {
-  global block dbu
-  set over [clock_pins_over $corner $limit]
-  puts "cts: [llength $over] register clock pins over $limit ps of slew at $corner"
-  set leaf_nets [dict create]
-  foreach pin $over {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set leaf_nets [$net getName] $net
-  }
-  set split 0
-  dict for {name net} $leaf_nets {
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        lappend sinks $iterm
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
-      puts "cts: $name has no buffer driving two sinks or more, left"
-      continue
-    }
-    set driver_inst [$driver getInst]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far_distance -1
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $far_distance} {
-        set far_distance $distance
-        set far_x $x
-        set far_y $y
-      }
-    }
-    set group {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
-        lappend group $iterm
-        incr sum_x $x
-        incr sum_y $y
-      }
-    }
-    if {[llength $group] == 0 || [llength $group] == [llength $sinks]} {
-      puts "cts: $name cannot be split, left"
-      continue
-    }
-    set master [$driver_inst getMaster]
-    set buffer [odb::dbInst_create $block $master leaf_split_$split]
-    set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
-    set y [expr {$sum_y / [llength $group]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block leaf_split_${split}_net]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
-    [$buffer findITerm Y] connect $new_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    puts [format "cts: %s split, %d of %d sinks to leaf_split_%d at (%.1f, %.1f)" $name \
-      [llength $group] [llength $sinks] $split [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr split
-  }
-  puts "cts: $split clock leaf nets split"
-  if {$split > 0} {
-    detailed_placement
-    refresh_parasitics
-  }
-}
-split_slow_leaves TT 50.0
 
 set ::gate_balances 0
 balance_gate_groups clk SS

@@ -8,13 +8,13 @@
 # gets one cell and not one for each. The cell is the
 # smallest of a buffer and the hold cells HB2 to HB4 that covers the miss
 # and fits every pin's room, and a shared cell with more than four loads is
-# a buffer, since the hold cells drive weakly. The delays (ps, FF and SS)
-# are each cell's at a light load. New cells and nets are named from prefix.
+# a buffer, since the hold cells drive weakly. The delays (ps) are each
+# cell's fast rise at FF and its slow fall at SS, at a load of about 2 fF. New cells and nets are named from prefix.
 set hold_cells {
-  BUFx2_ASAP7_75t_R 15.0 30.0
-  HB2xp67_ASAP7_75t_R 20.0 40.0
-  HB3xp67_ASAP7_75t_R 28.0 56.0
-  HB4xp67_ASAP7_75t_R 36.0 73.0
+  BUFx2_ASAP7_75t_R 15.0 35.0
+  HB2xp67_ASAP7_75t_R 20.0 60.0
+  HB3xp67_ASAP7_75t_R 28.0 85.0
+  HB4xp67_ASAP7_75t_R 36.0 115.0
 }
 
 # The places in hold_cells of the cell that covers a miss (ps) and of the
