@@ -87,6 +87,14 @@ python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["fig
 expect handoff_signoff_moved 'handoff signoff: FAIL func SS worst setup' \
   python3 flow/checks/handoff_signoff.py --level cfr_tile --report "$out/report_moved.json" --work build/handoff_work
 
+# the top's power groups from a sign-off run without its clock power
+mkdir -p "$out/power_run/power"
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["clock_power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
+  build/signoff/cfr_top/report.json "$out/power_run/report.json"
+cp build/signoff/cfr_top/power/instances.tsv "$out/power_run/power/instances.tsv"
+expect power_groups_missing 'power groups: FAIL clock_power_mw is missing' \
+  python3 flow/checks/power_groups.py --run "$out/power_run"
+
 if [ $misses -eq 0 ]; then
   echo "bad-inputs: PASS, every case failed as expected"
 else

@@ -56,6 +56,12 @@ CELL_DB ?= build/cfr_top/6_final.odb
 cell-classes:
 	CELL_DB=$(CELL_DB) timeout 1800 openroad -threads 4 -no_splash -exit flow/checks/cell_classes.tcl
 
+# the top's power by group from a sign-off run
+POWER_RUN ?= build/signoff/cfr_top
+.PHONY: power-groups
+power-groups:
+	python3 flow/checks/power_groups.py --run $(POWER_RUN)
+
 # each check above, and the channel item of the targets check, once on a bad input
 .PHONY: bad-inputs
 bad-inputs:
