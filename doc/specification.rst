@@ -994,6 +994,48 @@ The short branch tracks the tiles less closely across corners than a copy
 of their path would, because the spine's path is made mostly of buffers and
 the tiles' path holds more wire.
 
+The clock tree stage builds and balances the trees on an incremental global
+route of the clock nets, in this order:
+
+1. The tree builder makes the spine's and the host's trees below their
+   roots. Each clock gate is then hung on the tree net within 150 um
+   (80 um for the host's) that brings its registers nearest the ungated
+   registers' mean, with delay buffers after it for the rest.
+2. The leaf nets are padded to one arrival. The target is the 95th
+   percentile of the leaf nets' mean arrivals at SS. A clock gate or a leaf
+   net whose registers stay after it is driven from a level nearer the root,
+   a level at a time while that brings them earlier, and padding that such
+   a move leaves without a load is removed. The delay that every leaf net
+   behind a gate shares is moved ahead of the gate.
+3. Slow leaves are split. A leaf net with a register clock pin over 50 ps of
+   slew at TT gets a second buffer of the leaf driver's master at the centre
+   of its far sinks. The sign-off's clock slew limit is 60 ps at TT, and the
+   other 10 ps are left for the routed wires.
+4. The roots are balanced. The spine's mean arrival goes to the tiles' mean
+   at SS unless its latest register would then pass 575 ps, which leaves
+   15 ps of the 590 ps limit for the routed wires. The host's root follows
+   the spine, and the H-tree's root is delayed when the spine cannot come
+   down to the tiles.
+5. Each SRAM's clock pin gets its tap (see Early SRAM clock). The tap's
+   buffer stands beside the driver of the tree net that it taps, so that the
+   long wire to the macro hangs on the tap and not on the tree.
+6. Gated groups are balanced. A clock gate whose registers arrive more than
+   10 ps before the ungated registers at SS gets at least one delay buffer
+   ahead of it.
+7. Each scan chain's top flops are regrouped by leaf net (see Design for
+   test).
+
+The stage repairs setup but not hold. Hold is repaired at global route, at
+FF, on the route's own parasitics, once on the incremental route after the
+repairs and once on the full route. A register pin with less than 10 ps of
+hold slack at FF gets a delay cell, and the pins of one net share one cell.
+The 10 ps cover the change from global route to extracted wires. The cell
+is the smallest of ``BUFx2``, ``HB2xp67``, ``HB3xp67`` and ``HB4xp67`` that
+covers the largest miss on the net (about 15, 20, 28 and 36 ps at FF) and
+whose delay at SS (about 35, 60, 85 and 115 ps) leaves each pin at least
+5 ps of setup slack. A cell with more than four loads is a ``BUFx2``,
+because the hold cells drive weakly.
+
 Clock buffers are LVT at both levels, because RVT buffers on the same path put
 the insertion near 610 ps.
 

@@ -788,10 +788,51 @@ proc hoist_gate_padding {} {
   puts "cts: $hoisted delay buffers moved ahead of $gates clock gates"
   return $hoisted
 }
+# A hoisted buffer is driven from a tree net with a slower ramp than a leaf
+# buffer's, and gave up to 48 ps at SS against a leaf buffer's 25 ps in the
+# rebuild's first clock tree stage, so a gate's registers could come out
+# later than before. Where they come out more than 12 ps later, half a leaf
+# buffer, the buffer next to the gate's clock pin is taken back, and the
+# leaves are padded again.
 set ::gate_hoists 0
+set hoist_before [dict create]
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm GCLK] getNet] ne "NULL"} {
+    set mean [gated_mean $gate clk SS]
+    if {$mean ne {}} {
+      dict set hoist_before $gate $mean
+    }
+  }
+}
 if {[hoist_gate_padding] > 0} {
   detailed_placement
   refresh_parasitics
+  set undone 0
+  dict for {gate before} $hoist_before {
+    set clock_iterm [$gate findITerm CLK]
+    set buffer [net_driver [$clock_iterm getNet]]
+    if {![string match gate_hoist_* [$buffer getName]]} {
+      continue
+    }
+    set after [gated_mean $gate clk SS]
+    if {$after - $before <= 12.0} {
+      continue
+    }
+    set hoisted_net [$clock_iterm getNet]
+    set upper [[$buffer findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $upper
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $hoisted_net
+    incr undone
+    puts [format "cts: [$gate getName] gives back a hoisted buffer, registers %.1f ps before the hoist and %.1f ps after" \
+      $before $after]
+  }
+  puts "cts: $undone hoisted buffers given back"
+  if {$undone > 0} {
+    detailed_placement
+    refresh_parasitics
+  }
   equalize_leaves clk SS 1 $::leaf_target
 }
 
@@ -1042,16 +1083,23 @@ detailed_placement
 # Bring the gated groups to the ungated registers
 # The gates' padding is set before the roots' balance and the SRAMs' taps,
 # and a gated group that ends early launches into ungated registers that
-# then need hold cells. Each gate whose registers arrive more than 10 ps
-# before the ungated registers of its clock takes delay buffers ahead of
-# its clock pin, as many as the gap holds at the last measured delay of
-# one, and at least one.
+# then need hold cells. Each pass gives every gate whose registers arrive
+# more than 10 ps, and more than half a buffer's delay, before the ungated
+# registers of its clock one delay buffer ahead of its clock pin, and then
+# measures what that buffer gave. A buffer ahead of a gate gave 40 to 57 ps
+# at SS in the rebuild's first clock tree stage, where four were put in at
+# once for 25 ps each and the gated registers ended up to 90 ps after the
+# ungated ones, so a gate's later buffers are judged by what its own last
+# one gave. No buffer goes in where it would overshoot by more than it
+# gains, or where the gate's latest register would pass 575 ps, the bound
+# of the roots' balance.
 proc balance_gate_groups {clock corner} {
   global block delay_master spine_pins
   set gated_pins {}
   set gates {}
+  set members [dict create]
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
       continue
     }
     set pins {}
@@ -1066,55 +1114,66 @@ proc balance_gate_groups {clock corner} {
       continue
     }
     lappend gates $gate
+    dict set members $gate $pins
     foreach pin $pins {
       dict set gated_pins [get_full_name $pin] 1
     }
   }
   set ungated [lmap pin $spine_pins {expr {[dict exists $gated_pins [get_full_name $pin]] ? [continue] : $pin}}]
-  set step 25.0
+  set steps [dict create]
+  set counts [dict create]
   set added 0
-  for {set pass 0} {$pass < 2} {incr pass} {
+  for {set pass 0} {$pass < 6} {incr pass} {
     set reference [mean_arrival $ungated $clock $corner]
     set moved {}
     foreach gate $gates {
-      set mean [gated_mean $gate $clock $corner]
-      if {$reference - $mean <= 10.0} {
+      set values [arrivals [dict get $members $gate] $clock $corner]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set latest [tcl::mathfunc::max {*}$values]
+      set step [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : 25.0}]
+      set gap [expr {$reference - $mean}]
+      if {$gap <= 10.0 || $gap <= $step / 2.0 || $latest + $step > 575.0} {
         continue
       }
-      set count [expr {max(1, int(floor(($reference - $mean) / $step + 0.5)))}]
       set clock_iterm [$gate findITerm CLK]
       lassign [$gate getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        set name gate_balance_[incr ::gate_balances]
-        set inst [odb::dbInst_create $block $delay_master $name]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set output_net [odb::dbNet_create $block ${name}_out]
-        $output_net setSigType CLOCK
-        [$inst findITerm A] connect [$clock_iterm getNet]
-        $clock_iterm disconnect
-        $clock_iterm connect $output_net
-        [$inst findITerm Y] connect $output_net
-      }
-      lappend moved [list $gate $count $mean]
-      incr added $count
+      set name gate_balance_[incr ::gate_balances]
+      set inst [odb::dbInst_create $block $delay_master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set output_net [odb::dbNet_create $block ${name}_out]
+      $output_net setSigType CLOCK
+      [$inst findITerm A] connect [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $output_net
+      [$inst findITerm Y] connect $output_net
+      lappend moved [list $gate $mean]
+      dict incr counts $gate
+      incr added
     }
     if {[llength $moved] == 0} {
       break
     }
     detailed_placement
     refresh_parasitics
-    set gained 0.0
-    set buffers 0
     foreach entry $moved {
-      lassign $entry gate count mean
-      set now [gated_mean $gate $clock $corner]
-      puts [format "cts: [$gate getName] takes %d delay buffers, registers %.1f to %.1f ps against %.1f ps" $count $mean $now $reference]
-      set gained [expr {$gained + $now - $mean}]
-      incr buffers $count
+      lassign $entry gate mean
+      set now [mean_arrival [dict get $members $gate] $clock $corner]
+      puts [format "cts: pass %d, [$gate getName] takes a delay buffer, registers %.1f to %.1f ps against %.1f ps" \
+        $pass $mean $now $reference]
+      if {$now > $mean} {
+        dict set steps $gate [expr {$now - $mean}]
+      }
     }
-    if {$gained > 0} {
-      set step [expr {$gained / $buffers}]
+  }
+  set reference [mean_arrival $ungated $clock $corner]
+  foreach gate $gates {
+    set values [arrivals [dict get $members $gate] $clock $corner]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {[dict exists $counts $gate] ? [dict get $counts $gate] : 0}]
+    if {$count > 0 || abs($mean - $reference) > 10.0} {
+      puts [format "cts: [$gate getName], %d delay buffers, registers %.1f ps on average and %.1f ps at the latest against %.1f ps" \
+        $count $mean [tcl::mathfunc::max {*}$values] $reference]
     }
   }
   puts "cts: $added delay buffers ahead of the gates of $clock"

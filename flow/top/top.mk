@@ -115,7 +115,7 @@ $(TOP_STAMPS)/cts: $(TOP)/4_place.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/5_cts
 
 $(TOP)/5_cts.odb: $(TOP_STAMPS)/cts
 	@mkdir -p $(TOP_LOGS)
-	timeout 7200 $(OPENROAD) flow/top/5_cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
+	timeout 10800 $(OPENROAD) flow/top/5_cts.tcl 2>&1 | tee $(TOP_LOGS)/5_cts.log
 
 $(TOP_STAMPS)/groute: $(TOP)/5_cts.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_1_groute.tcl flow/top/clock_report.tcl flow/top/hold.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
