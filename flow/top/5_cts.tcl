@@ -438,6 +438,43 @@ proc rehang_gates {root clock corner reach offset} {
 rehang_gates $spine_net clk SS 150.0 0.0
 rehang_gates $host_net axil_clk SS 80.0 0.0
 
+# Remove the clock buffers that the gates' moves left without a load
+# Every host register sits behind a gate, so the host tree's leaf buffers
+# lose all their loads once the gates move up.
+proc drop_unloaded_buffers {} {
+  global block
+  set dropped 0
+  while {1} {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        lappend unloaded $inst
+      }
+    }
+    if {[llength $unloaded] == 0} {
+      break
+    }
+    foreach inst $unloaded {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr dropped
+    }
+  }
+  puts "cts: $dropped clock buffers without a load removed"
+}
+drop_unloaded_buffers
+
 # Judge the trees on a global route from here on
 # Leaf nets run on M2 and M3 and the H-tree on M4 to M7, so placement
 # estimates and global-route parasitics differ by tens of ps. The leaf
