@@ -826,8 +826,8 @@ proc hoist_gate_padding {} {
   return $hoisted
 }
 # A hoisted buffer is driven from a tree net with a slower ramp than a leaf
-# buffer's, and gave up to 48 ps at SS against a leaf buffer's 25 ps in the
-# rebuild's first clock tree stage, so a gate's registers could come out
+# buffer's, and gave up to 48 ps at SS against a leaf buffer's 25 ps in
+# top-rebuild-1, so a gate's registers could come out
 # later than before. Where they come out more than 12 ps later, half a leaf
 # buffer, the buffer next to the gate's clock pin is taken back, and the
 # leaves are padded again.
@@ -1123,13 +1123,14 @@ detailed_placement
 # then need hold cells. Each pass gives every gate whose registers arrive
 # more than 10 ps, and more than half a buffer's delay, before the ungated
 # registers of its clock one delay buffer ahead of its clock pin, and then
-# measures what that buffer gave. A buffer ahead of a gate gave 40 to 57 ps
-# at SS in the rebuild's first clock tree stage, where four were put in at
-# once for 25 ps each and the gated registers ended up to 90 ps after the
-# ungated ones, so a gate's later buffers are judged by what its own last
-# one gave. No buffer goes in where it would overshoot by more than it
-# gains, or where the gate's latest register would pass 575 ps, the bound
-# of the roots' balance.
+# measures what that buffer gave. Buffers ahead of a gate gave 26 to 77 ps
+# each at SS in top-rebuild-1, where up to four went in at once for an
+# assumed 25 ps and the gated registers ended up to 90 ps after the ungated
+# ones. A gate's first buffer is therefore taken as 30 ps against its gap
+# and as 50 ps against the 575 ps bound of the roots' balance, and its
+# later ones as what its last one gave. No buffer goes in where it would
+# overshoot by more than it gains or pass that bound, and a gate whose
+# buffer gave nothing takes no more.
 proc balance_gate_groups {clock corner} {
   global block delay_master spine_pins
   set gated_pins {}
@@ -1167,9 +1168,15 @@ proc balance_gate_groups {clock corner} {
       set values [arrivals [dict get $members $gate] $clock $corner]
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       set latest [tcl::mathfunc::max {*}$values]
-      set step [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : 25.0}]
+      if {[dict exists $steps $gate]} {
+        set step [dict get $steps $gate]
+        set reach $step
+      } else {
+        set step 30.0
+        set reach 50.0
+      }
       set gap [expr {$reference - $mean}]
-      if {$gap <= 10.0 || $gap <= $step / 2.0 || $latest + $step > 575.0} {
+      if {$step <= 0.0 || $gap <= 10.0 || $gap <= $step / 2.0 || $latest + $reach > 575.0} {
         continue
       }
       set clock_iterm [$gate findITerm CLK]
@@ -1198,9 +1205,7 @@ proc balance_gate_groups {clock corner} {
       set now [mean_arrival [dict get $members $gate] $clock $corner]
       puts [format "cts: pass %d, [$gate getName] takes a delay buffer, registers %.1f to %.1f ps against %.1f ps" \
         $pass $mean $now $reference]
-      if {$now > $mean} {
-        dict set steps $gate [expr {$now - $mean}]
-      }
+      dict set steps $gate [expr {max(0.0, $now - $mean)}]
     }
   }
   set reference [mean_arrival $ungated $clock $corner]
