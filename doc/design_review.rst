@@ -27,6 +27,12 @@ requirements, the specification and the change. H1, H3, H5 and H9 were
 fixed before the rebuild's clock tree stage ran. The others wait for a
 routed top of this flow.
 
+Findings G1 to G10 come from the review of the gate balance change of
+top-rebuild-1 (one buffer ahead of a gate at a time, each measured, and
+hoisted gate padding given back where it made a group late), read with
+only the requirements, the specification and the change. G1 and G9 were
+fixed before the rebuild's last clock tree stage ran.
+
 Bench runs are named by their plusarg (``test=...``), and every one of them
 passes in function-3, on the RTL of the final databases. Flow runs are named
 by their record in ``runs/``. The final databases are tile-route-4 and
@@ -422,18 +428,18 @@ top-mend-2.
    * - H3
      - medium
      - The gate balance gave no buffer for gaps of 10 to 17.5 ps, though its comment says every gap over 10 ps is mended.
-     - Fixed: every gate over 10 ps gets at least one buffer.
+     - Fixed, then changed: every gate over 10 ps got at least one buffer, but in top-rebuild-1 buffers ahead of gates gave 26 to 77 ps each and groups ended up to 90 ps late. A buffer now goes in only where it gains more than it overshoots, so gaps under half a buffer stay (see G2).
      - the stage log of the rebuild's clock tree stage
    * - H4
      - medium
      - The split and the gate balance add delay after the 575 ps check of the roots' balance.
-     - None yet. The split now runs before that check; the gate balance still follows it.
+     - The split now runs before that check. The gate balance still follows it, but adds no buffer that would take a gate's latest register past 575 ps.
      - latest register at SS in flat timing against 570 ps; not yet run
    * - H5
      - medium
      - A late leaf moved up past its own padding left a padding buffer with no load.
-     - Fixed: padding buffers left without a load are removed, up the chain.
-     - count of clock buffers with no load on the rebuild's 5_cts.odb
+     - Fixed: padding buffers left without a load are removed, up the chain. The count on top-rebuild-1's first full clock tree stage found 8 of 1,464 clock buffers without a load, none of them padding: the host tree's leaf buffers, left empty once every host gate moved up (release 1.0's top has 9). Clock buffers without a load are now removed after the gates' moves.
+     - count of clock buffers with no load on the rebuild's 5_cts.odb: 8 (first full stage); the last stage's log gives the count removed
    * - H6
      - low
      - A leaf could be lifted onto the spine's root net and miss the root's delay chain.
@@ -479,3 +485,53 @@ top-mend-2.
      - A third corner slows the clock tree stage and needs TT views.
      - None needed. The TT views of the tile and SRAMs exist; the stage's time-out is now 2 h.
      - the stage's wall time in the rebuild
+   * - G1
+     - high
+     - A gate's first buffer was still taken as 25 ps, so a group whose latest register stood at 518 to 550 ps could pass 575 ps.
+     - Fixed: the first buffer counts as 50 ps against the 575 ps bound and 30 ps against the gap.
+     - every gate's latest register in the stage's last report, at most 575 ps at SS
+   * - G2
+     - medium
+     - Groups up to half a buffer early (15 to 28 ps) get no buffer, so gated-to-ungated paths keep some hold need at FF.
+     - None. A smaller delay cell would cut it, at more buffers and passes.
+     - hold cells at global route by group, against top-hold-1
+   * - G3
+     - low
+     - A gate's second buffer is driven by a short net and may give less than its first, so the measured step can refuse a useful buffer.
+     - None.
+     - the stage's pass lines for any gate with two buffers
+   * - G4
+     - medium
+     - The give-back removes one hoisted buffer only, and nothing later pulls a late group earlier.
+     - None. Most gates hoist one buffer.
+     - the spine's latest register and its mean in the roots' balance lines
+   * - G5
+     - low
+     - A gate that gives a hoisted buffer back is clocked earlier, which costs its enable setup.
+     - None.
+     - setup at the clock gates' enable pins at SS in flat timing
+   * - G6
+     - low
+     - The 575 ps bound leaves 15 ps of the 590 ps limit, not the 20 ps margin of the specification.
+     - None. The arrivals include the 5% late derate, and the 20 ps margin row stays open.
+     - latest register at SS in flat timing
+   * - G7
+     - medium
+     - Buffers added by the gate balance after the SRAM taps change the leads of any SRAM whose input or read-data registers are gated.
+     - None yet.
+     - hold at the SRAMs' input pins and at their read-data registers in flat timing at SS and FF
+   * - G8
+     - low
+     - The balance is set at SS, and buffer delay shrinks more than wire delay at FF, so a balanced group can be early at FF.
+     - None.
+     - group arrivals at FF in the stage's report
+   * - G9
+     - low
+     - A gate whose buffer gave nothing took another on every pass.
+     - Fixed: such a gate takes no more.
+     - the stage's pass lines
+   * - G10
+     - low
+     - The comments and the specification did not state the half-step rule, the 575 ps gate bound and the give-back.
+     - Fixed in the specification, Clock tree, steps 2 and 6, and in the stage's comments.
+     - \-

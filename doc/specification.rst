@@ -1000,13 +1000,19 @@ route of the clock nets, in this order:
 1. The tree builder makes the spine's and the host's trees below their
    roots. Each clock gate is then hung on the tree net within 150 um
    (80 um for the host's) that brings its registers nearest the ungated
-   registers' mean, with delay buffers after it for the rest.
+   registers' mean, with delay buffers after it for the rest. Clock
+   buffers that the moves leave without a load are removed. Every host
+   register sits behind a gate, so the host tree's own buffers are among
+   them.
 2. The leaf nets are padded to one arrival. The target is the 95th
    percentile of the leaf nets' mean arrivals at SS. A clock gate or a leaf
    net whose registers stay after it is driven from a level nearer the root,
    a level at a time while that brings them earlier, and padding that such
    a move leaves without a load is removed. The delay that every leaf net
-   behind a gate shares is moved ahead of the gate.
+   behind a gate shares is moved ahead of the gate. A buffer there is driven
+   by a slower ramp than on a leaf, so where a gate's registers come out
+   more than 12 ps later than before, the buffer next to the gate is taken
+   back.
 3. Slow leaves are split. A leaf net with a register clock pin over 50 ps of
    slew at TT gets a second buffer of the leaf driver's master at the centre
    of its far sinks. The sign-off's clock slew limit is 60 ps at TT, and the
@@ -1020,8 +1026,12 @@ route of the clock nets, in this order:
    buffer stands beside the driver of the tree net that it taps, so that the
    long wire to the macro hangs on the tap and not on the tree.
 6. Gated groups are balanced. A clock gate whose registers arrive more than
-   10 ps before the ungated registers at SS gets at least one delay buffer
-   ahead of it.
+   10 ps before the ungated registers at SS gets delay buffers ahead of it,
+   one at a time, each measured before the next. A buffer goes in only
+   where it gains more than it overshoots and keeps the gate's latest
+   register within 575 ps. The first buffer counts as 30 ps against the gap
+   and 50 ps against that bound, because buffers ahead of a gate gave 26 to
+   77 ps each in top-rebuild-1.
 7. Each scan chain's top flops are regrouped by leaf net (see Design for
    test).
 

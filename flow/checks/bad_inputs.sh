@@ -81,6 +81,10 @@ fi
 expect cell_classes_missing 'cells: FAIL no database' \
   env CELL_DB="$out/missing.odb" openroad -threads 4 -no_splash -exit flow/checks/cell_classes.tcl
 
+# the hold census on a database that does not exist
+expect hold_census_missing 'hold census: FAIL no database' \
+  env CELL_DB="$out/missing.odb" openroad -threads 4 -no_splash -exit flow/checks/hold_census.tcl
+
 # the tile's sign-off figures with its slow-corner setup 1 ps off
 python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["setup_slack_func_SS_ns"] += 0.001; json.dump(report, open(sys.argv[2], "w"))' \
   build/signoff/cfr_tile/report.json "$out/report_moved.json"

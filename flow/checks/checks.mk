@@ -56,6 +56,11 @@ CELL_DB ?= build/cfr_top/6_final.odb
 cell-classes:
 	CELL_DB=$(CELL_DB) timeout 1800 openroad -threads 4 -no_splash -exit flow/checks/cell_classes.tcl
 
+# hold cells of a level by the pin they feed
+.PHONY: hold-census
+hold-census:
+	CELL_DB=$(CELL_DB) timeout 1800 openroad -threads 4 -no_splash -exit flow/checks/hold_census.tcl
+
 # the top's power by group from a sign-off run
 POWER_RUN ?= build/signoff/cfr_top
 .PHONY: power-groups
