@@ -485,14 +485,14 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
+# The routes here only give the trees their parasitics, so a little
+# overflow is let through. The global route stage routes in full.
 pin_access
-global_route
+global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 set ::clock_parasitics global
 
-# The routes here only give the trees their parasitics, so a little
-# overflow is let through. The global route stage routes in full.
 proc refresh_parasitics {} {
   if {$::clock_parasitics eq "global"} {
     global_route -end_incremental -allow_congestion
@@ -1494,7 +1494,7 @@ report_arrivals FF
 # The repairs below stop with EST-0104 on the parasitics of a finished
 # global route, so they read placement estimates, and global route mends
 # what they leave.
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set ::clock_parasitics placement
 foreach corner {SS FF} {
