@@ -270,3 +270,13 @@ figure does not exist at that stage.
      - \-
      - hold cells 102.4 um2 (B), 122.5 um2 (C), against 168.5
      - top-hold-1
+   * - top-rebuild-1
+     - ``cfr_top``
+     - clock tree stage and global route by ``make`` in the rebuild's folder: the gate balance put the spine's latest register at 606.7 ps (run 3), fixed; run 6 routed globally with 1,533 hold cells, but its latest register reads 601.9 ps at SS; not routed in detail
+     - -12.4 (global route)
+     - -90.3
+     - +1.1 (global route)
+     - 0
+     - \-
+     - 44,453 own cells, 6,886.6 um2; hold cells 123.0 um2
+     - top-rebuild-1

@@ -89,7 +89,10 @@ Open, each with its figure and cause in `signoff/pending`:
   (top-hold-1). The rest follows from the tiles' clock, which arrives
   about 57 ps after the bus pipes on a path that shares nothing with
   theirs, and from the delay line's write-data registers, which arrive
-  after the rest of the spine.
+  after the rest of the spine. In the rebuild for release 1.1
+  (top-rebuild-1) the global route stage put in 1,533 hold cells of
+  123.0 um2, and the top's own cells came to 6,886.6 um2 at global route,
+  against 7,194.6 um2 in release 1.0.
 - Reroute time. Each ECO reroute on the routed top takes an hour or more,
   because the router's first two iterations span the whole die. Holding
   every other net fixed cut those iterations to a fifth, but did not
@@ -110,7 +113,11 @@ Open, each with its figure and cause in `signoff/pending`:
   every stage of both final databases with its threads, its time and its
   folder. A rebuild for the next release runs by `make` in a build folder
   that started empty. Its tile came out as tile-route-4, and its top has
-  reached the clock tree stage (top-hold-1).
+  been through global route (top-rebuild-1). On that route the spine's
+  latest register reads 601.9 ps at SS against the 590 ps limit, because
+  the delay line's write-data leaf nets route longer in full than on the
+  clock tree stage's incremental routes, so the top is not yet routed in
+  detail and there is no release 1.1.
 - Weaknesses. The released tile views read 10 ps (hold) and 16 ps (setup)
   better than flat timing at the tile pins, so the top closed with margins
   there. `write_timing_model` leaves the derates out of every arc. The
@@ -202,6 +209,8 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
 | `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through one ECO on the routed wires' extraction (`make top-eco`) and a swap round on the ECO's extraction |
 | `make cell-classes CELL_DB=db` | a level's own cells and their area by class (logic, registers, clock tree, hold cells, other repair buffers) |
+| `make hold-census CELL_DB=db` | a level's hold cells grouped by the pin they feed |
+| `make power-groups` | the top's power from its sign-off run by group (clock network, registers, combinational, SRAMs, tiles) and its own power |
 | `make tile-metrics`, `make flat-timing` | read-port slack and SLVT share of the tile; flat timing, insertion and skew across both levels |
 | `make bad-inputs` | runs each of the project's checks once on a bad input, and fails unless every case fails on its item |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode and corner of both levels in `build/handoff`, and a timing session on the views alone for each level, mode and corner |
