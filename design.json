@@ -80,7 +80,10 @@
       "+test=framing",
       "+test=saturation",
       "+test=registers",
-      "+test=sram_resets"
+      "+test=sram_resets",
+      "+test=restarts",
+      "+test=apply_reset",
+      "+test=load_busy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,6 +59,7 @@ S_VECTOR = 0x10
 S_IDLE = 0x11
 S_WAIT_FLAG = 0x12
 S_POST = 0x13
+S_WAIT_PHASE = 0x14
 H_WRITE = 0x20
 H_READ = 0x21
 H_WAIT_B = 0x22
@@ -81,6 +82,7 @@ H_PRESENT = 0x40
 H_TEST_MODE = 0x41
 H_RESET_AFTER = 0x42
 H_RESET_SLOT = 0x43
+H_LATENCY = 0x44
 
 # Expected-output segments
 EXACT = 0
@@ -95,6 +97,11 @@ STROBE_AFTER = 3
 
 BURST_END_CYCLES = 16
 RESET_HOLD = 24
+SLOT_CYCLES = 16
+LATENCY_BOUND = 320
+
+# THRESHOLD, BOUND and FILTER_k after an AXI4-Lite reset
+RESET_SETTINGS = (0xFFFF, 0xFFFF, [0] * 8)
 
 
 @dataclass
@@ -102,9 +109,7 @@ class PendingJob:
     index: int
     samples: list
     matrices: list
-    threshold: int
-    limit: int
-    coefficients: list
+    settings: list
 
 
 @dataclass
@@ -143,6 +148,7 @@ class Run:
         self.store_addr = 0
         self.wdata = [None, None]
         self.applied = (0xFFFF, 0xFFFF, [0] * 8)
+        self.applied_choices = None
 
         # store and tile sets
         self.store = {}
@@ -182,8 +188,8 @@ class Run:
 
     # Host accesses
 
-    def write(self, address, data, strobe=0xF, response=OKAY, wait_b=True, hold=0):
-        flags = strobe | (response << 4) | (0 if wait_b else 1 << 8) | (hold << 16)
+    def write(self, address, data, strobe=0xF, response=OKAY, wait_b=True, hold=0, timed=False):
+        flags = strobe | (response << 4) | (0 if wait_b else 1 << 8) | (1 << 9 if timed else 0) | (hold << 16)
         self.emit(H_WRITE, address, data, 0, flags, cycles=12 + 2 * hold)
         if response == OKAY:
             self.write_effect(address, data, strobe)
@@ -191,8 +197,9 @@ class Run:
     def wait_b(self, response=OKAY):
         self.emit(H_WAIT_B, d=response << 4, cycles=40)
 
-    def read(self, address, expected=0, mask=0xFFFFFFFF, response=OKAY, hold=0):
-        self.emit(H_READ, address, expected, mask, (response << 4) | (hold << 16), cycles=10 + 2 * hold)
+    def read(self, address, expected=0, mask=0xFFFFFFFF, response=OKAY, hold=0, timed=False):
+        flags = (response << 4) | (1 << 9 if timed else 0) | (hold << 16)
+        self.emit(H_READ, address, expected, mask, flags, cycles=10 + 2 * hold)
 
     def present(self, address, data=0, read=False):
         # drive an access without waiting, for a reset to meet it
@@ -238,6 +245,12 @@ class Run:
     def ready_wait_flag(self, flag):
         self.emit(R_WAIT_FLAG, flag)
 
+    def latency_bound(self, cycles):
+        self.emit(H_LATENCY, 0, cycles)
+
+    def latency_report(self):
+        self.emit(H_LATENCY, 1)
+
     # Register effects
 
     def write_effect(self, address, data, strobe):
@@ -268,6 +281,7 @@ class Run:
                 self.store[key] = (self.wdata[1] << 32) | self.wdata[0]
         elif address == APPLY:
             self.applied = (self.threshold, self.limit, list(self.coefficients))
+            self.applied_choices = None
         elif address == ARM:
             self.armed = data & 3
         elif address == LOAD:
@@ -407,6 +421,13 @@ class Run:
 
     def release_compute_state(self):
         self.applied = (self.threshold, self.limit, list(self.coefficients))
+        self.applied_choices = None
+
+    def apply_in_flight(self):
+        # An AXI4-Lite reset that meets the APPLY before its response may leave any one whole set.
+        choices = [self.applied, (self.threshold, self.limit, list(self.coefficients)), RESET_SETTINGS]
+        self.emit(H_WRITE, APPLY, 1, 0, 0xF | (1 << 8), cycles=12)
+        self.applied_choices = choices
 
     def reset_after_write(self, axil, offset):
         # assert a reset `offset` thousandths of a clk period after the edge that takes the next write
@@ -501,12 +522,19 @@ class Run:
             pending["seen"] += 1
             if pending["seen"] > window:
                 self.uncertain = None
-        threshold, limit, coefficients = self.applied
-        self.burst.append(PendingJob(index, samples, matrices, threshold, limit, coefficients))
+        settings = self.applied_choices or [self.applied]
+        assert len(matrices) == 1 or len(settings) == 1, "one kind of alternative per vector"
+        self.burst.append(PendingJob(index, samples, matrices, settings))
 
     def idle(self, cycles):
         self.emit(S_IDLE, b=cycles, cycles=cycles)
         self.low(cycles)
+
+    def wait_phase(self, phase):
+        # idle until the next cycle in slot cycle `phase`, once a burst has ended
+        assert self.low_run >= BURST_END_CYCLES, "a phase wait must follow a burst end"
+        self.emit(S_WAIT_PHASE, phase, cycles=SLOT_CYCLES)
+        self.low(SLOT_CYCLES)
 
     def stream_wait_flag(self, flag, strict=False):
         assert strict or self.low_run >= BURST_END_CYCLES, "a wait inside a burst must be strict"
@@ -520,7 +548,8 @@ class Run:
     def close_segment(self, mode_next=EXACT):
         self.end_burst()
         segment = self.segment
-        alternatives = max([len(job.matrices) for burst in segment.bursts for job in burst] or [1])
+        alternatives = max([max(len(job.matrices), len(job.settings)) for burst in segment.bursts for job in burst]
+                           or [1])
         tags = [job.index for burst in segment.bursts for job in burst]
         results = []
         for alternative in range(alternatives):
@@ -529,7 +558,8 @@ class Run:
                 jobs = []
                 for job in burst:
                     matrix = job.matrices[min(alternative, len(job.matrices) - 1)]
-                    jobs.append(model.Job(job.samples, matrix, job.threshold, job.limit, job.coefficients))
+                    threshold, limit, coefficients = job.settings[min(alternative, len(job.settings) - 1)]
+                    jobs.append(model.Job(job.samples, matrix, threshold, limit, coefficients))
                 bursts.append(jobs)
             results.append(model.burst_outputs(bursts))
         header = (HEADER_TAG << 512) | (segment.mode << 64) | (alternatives << 32) | len(tags)
@@ -591,11 +621,11 @@ def extreme_matrix(rng):
     return [[(rng.choice((-512, 511)), rng.choice((-512, 511))) for _ in range(16)] for _ in range(16)]
 
 
-def lowpass_coefficients():
+def lowpass_coefficients(cutoff=0.3):
     taps = []
     for n in range(8):
         offset = n - 7.5
-        sinc = math.sin(math.pi * 0.3 * offset) / (math.pi * offset)
+        sinc = math.sin(math.pi * cutoff * offset) / (math.pi * offset)
         window = 0.5 - 0.5 * math.cos(2 * math.pi * (n + 0.5) / 16)
         taps.append(sinc * window)
     scale = 32767 / (2 * sum(taps))
@@ -697,6 +727,17 @@ def paced_burst(run, vectors, beat_offset=0):
     for v, samples in enumerate(vectors):
         gaps = pacing_gaps(beat_offset + 8 * v, 8)
         run.stream_vector(samples, gap=gaps[0] if v else 0, beat_gaps=gaps[1:])
+
+
+def placed_vectors(run, vectors, schedule):
+    # Each entry gives a first beat's cycle and the offsets of the eight beats, counted from the
+    # first vector's first beat, which follows the stream's last command at once.
+    previous = None
+    for samples, (start, offsets) in zip(vectors, schedule):
+        gap = 0 if previous is None else start - previous - 1
+        beat_gaps = [offsets[k] - offsets[k - 1] - 1 for k in range(1, 8)]
+        run.stream_vector(samples, gap=gap, beat_gaps=beat_gaps)
+        previous = start + offsets[7]
 
 
 def common_setup(run, matrices, threshold, limit, coefficients, load_sets=(0,)):
@@ -1818,8 +1859,166 @@ def sram_resets():
     return run.finish()
 
 
+def restarts():
+    run = Run("restarts", 1212)
+    rng = run.rng
+    matrix = beam_matrix(rng)
+    signal = Signal(rng, matrix)
+    threshold, limit = limits_for(signal.take(32), matrix)
+
+    ready = run.flag()
+    common_setup(run, [matrix], threshold, limit, lowpass_coefficients())
+    run.host_post(ready)
+    run.stream_wait_flag(ready)
+
+    # case A with beats two cycles apart and restarts after 16, 17 and 28 idle cycles
+    spread = list(range(0, 16, 2))
+    case_a = [(start, spread) for start in (0, 16, 32, 63, 79, 111, 127, 143,
+                                            186, 202, 218, 234, 251, 267, 283)]
+
+    # case B with a burst at 61.44 Msps, then two bursts with gaps inside their vectors
+    dense = list(range(8))
+    case_b = ([(start, dense) for start in (0, 16, 33, 49, 65, 81, 98, 114, 130, 147)]
+              + [(start, [0, 1, 2, 3, 4, 5, 6, 8]) for start in (185, 201, 218)]
+              + [(start, [0, 1, 2, 3, 5, 6, 7, 9]) for start in (264, 281, 297, 313, 329, 346, 362, 378)])
+
+    # place each first beat on the slot grid after a long idle stream
+    received = 0
+    for label, phase, schedule in (("case A", 3, case_a), ("case B", 15, case_b)):
+        run.idle(1000)
+        run.wait_phase(phase)
+        placed_vectors(run, signal.take(len(schedule)), schedule)
+        received += len(schedule)
+        run.latency_bound(LATENCY_BOUND)
+        run.say(label)
+        run.wait_outputs(received)
+        run.latency_report()
+    run.idle(400)
+
+    run.figure(2)
+    run.check_status()
+    return run.finish()
+
+
+def apply_reset():
+    run = Run("apply_reset", 1313)
+    rng = run.rng
+    matrix = beam_matrix(rng)
+    signal = Signal(rng, matrix)
+    threshold, limit = limits_for(signal.take(32), matrix, beam_quantile=0.95, antenna_quantile=0.8)
+    before = (threshold, limit, lowpass_coefficients())
+    after = (threshold * 4 // 5, limit * 4 // 5, lowpass_coefficients(0.2))
+
+    # keep every value distinct between the three sets
+    for values in zip(before[:2] + tuple(before[2]), after[:2] + tuple(after[2]),
+                      RESET_SETTINGS[:2] + tuple(RESET_SETTINGS[2])):
+        assert len(set(values)) == 3, "a value is shared between sets"
+
+    common_setup(run, [matrix], *before)
+
+    # The port falls 0.3 ns after the edge that takes the APPLY's B response, six cycles after the write.
+    # The synchronized reset follows four cycles later, and the registers return to their reset values
+    # while the loader still copies the filter.
+    run.say("reset after B")
+    run.program(*after, apply=False)
+    run.reset_after_write(True, 6300)
+    run.write(APPLY, 1, timed=True)
+    run.release_axil(1300)
+    run.read(THRESHOLD, RESET_SETTINGS[0])
+    run.read(FILTER + 4 * 7, 0)
+
+    # check that the tiles hold the APPLY's values
+    ready = run.flag()
+    run.host_post(ready)
+    run.stream_wait_flag(ready)
+    vectors = signal.take(24)
+    for samples in vectors:
+        run.stream_vector(samples)
+    run.idle(40)
+    run.wait_outputs(len(vectors))
+    run.segment_break()
+
+    # The port falls one to five cycles after the APPLY is taken, before its response, and the tiles
+    # may keep the set from before, take the APPLY's or take the reset values, but never a mix.
+    for offset in (1300, 2300, 3300, 4300, 5300):
+        run.say(f"reset at {offset}")
+        run.program(*before)
+        run.program(*after, apply=False)
+        run.reset_after_write(True, offset)
+        run.apply_in_flight()
+        run.wait(12)
+        run.release_axil(1300)
+        run.read(THRESHOLD, RESET_SETTINGS[0])
+
+        start = run.flag()
+        run.host_post(start)
+        run.stream_wait_flag(start)
+        vectors = signal.take(16)
+        for samples in vectors:
+            run.stream_vector(samples)
+        run.idle(40)
+        run.wait_outputs(len(vectors))
+        run.segment_break()
+
+    run.check_status()
+    return run.finish()
+
+
+def load_busy():
+    run = Run("load_busy", 1414)
+    rng = run.rng
+    matrix = beam_matrix(rng)
+    signal = Signal(rng, matrix)
+    threshold, limit = limits_for(signal.take(32), matrix)
+
+    run.closed(0xFFFFFFFF)
+    run.program(threshold, limit, lowpass_coefficients(), apply=False)
+    run.write_matrix(0, matrix)
+
+    # The port is low over three clk edges and rises 0.3 ns after an axil_clk edge, so the synchronized
+    # reset ends three clk edges later, between two axil_clk edges. The two reads are taken 3 and 9 cycles
+    # after that edge, while the loader rewrites the thresholds and filter.
+    run.say("rewrite")
+    run.emit(H_RESET, 0, 0, 1300, cycles=2)
+    run.reset_compute_state()
+    run.wait(1)
+    run.emit(H_RESET, 0, 1, 300, cycles=2)
+    run.release_compute_state()
+    run.wait(2)
+    run.read(STATUS, LOAD_BUSY, LOAD_BUSY | IN_RESET, timed=True)
+    run.read(STATUS, LOAD_BUSY, LOAD_BUSY | IN_RESET, timed=True)
+    run.poll(STATUS, 0, LOAD_BUSY)
+    run.check_status()
+
+    # read STATUS right after an APPLY's response
+    run.say("apply")
+    run.write(APPLY, 1, timed=True)
+    run.read(STATUS, LOAD_BUSY, LOAD_BUSY, timed=True)
+    run.poll(STATUS, 0, LOAD_BUSY)
+    run.check_status()
+
+    # read STATUS right after a LOAD's response
+    run.say("load")
+    run.closed(0)
+    run.write(LOAD, 0, timed=True)
+    run.read(STATUS, LOAD_BUSY, LOAD_BUSY, timed=True)
+    run.load_done(0)
+    run.check_status()
+
+    # stream with the applied values
+    ready = run.flag()
+    run.host_post(ready)
+    run.stream_wait_flag(ready)
+    for samples in signal.take(12):
+        run.stream_vector(samples)
+    run.idle(40)
+    run.wait_outputs(12)
+    run.check_status()
+    return run.finish()
+
+
 RUNS = [workload, latency, bursts, resets, strobes, loads, backpressure, framing, saturation, registers,
-        sram_resets]
+        sram_resets, restarts, apply_reset, load_busy]
 
 
 def main():

@@ -17,6 +17,7 @@ module cfr_top_tb;
   localparam logic [7:0] S_IDLE = 8'h11;
   localparam logic [7:0] S_WAIT_FLAG = 8'h12;
   localparam logic [7:0] S_POST = 8'h13;
+  localparam logic [7:0] S_WAIT_PHASE = 8'h14;
   localparam logic [7:0] H_WRITE = 8'h20;
   localparam logic [7:0] H_READ = 8'h21;
   localparam logic [7:0] H_WAIT_B = 8'h22;
@@ -39,6 +40,7 @@ module cfr_top_tb;
   localparam logic [7:0] H_TEST_MODE = 8'h41;
   localparam logic [7:0] H_RESET_AFTER = 8'h42;
   localparam logic [7:0] H_RESET_SLOT = 8'h43;
+  localparam logic [7:0] H_LATENCY = 8'h44;
 
   localparam int EXACT = 0;
   localparam int PREFIX = 1;
@@ -159,6 +161,9 @@ module cfr_top_tb;
   bit stream_abort;
   bit stream_done;
   longint beat_time [VECTOR_DEPTH][8];
+  realtime stream_edge_time;
+  int phase_due;
+  bit stream_placed;
 
   // output side
   int segment_base;
@@ -175,6 +180,8 @@ module cfr_top_tb;
   longint out_vector_time [SEGMENT_VECTORS];
   int drops;
   longint max_latency;
+  longint window_latency;
+  longint latency_bound;
   longint last_output_cycle;
 
   // port checks
@@ -198,6 +205,8 @@ module cfr_top_tb;
   bit reset_after_axil;
   int reset_after_offset;
   realtime axil_edge_time;
+  realtime write_taken_time;
+  realtime read_taken_time;
   realtime slot_origin;
   int release_edges;
 
@@ -257,6 +266,17 @@ module cfr_top_tb;
     return text;
   endfunction
 
+  // slot cycle of the clk cycle that starts at the given edge
+  function automatic int slot_cycle(input realtime edge_time);
+    longint cycles;
+    cycles = longint'((edge_time - slot_origin) / period_ns);
+    return int'(((cycles % SLOT_CYCLES) + SLOT_CYCLES) % SLOT_CYCLES);
+  endfunction
+
+  function automatic int cycles_between(input realtime from_time, input realtime to_time);
+    return int'(longint'((to_time - from_time) / period_ns));
+  endfunction
+
   function automatic string sample_text(input logic [31:0] word);
     return $sformatf("I %0d Q %0d", $signed(word[15:0]), $signed(word[31:16]));
   endfunction
@@ -313,10 +333,22 @@ module cfr_top_tb;
 
   task automatic record_latency(input int tag);
     longint latency;
+    longint worst;
+    int worst_beat;
+    worst = -1;
+    worst_beat = 0;
     for (int k = 0; k < 8; k++) begin
       latency = out_beat_time[k] - beat_time[tag][k];
       if (latency > max_latency) max_latency = latency;
+      if (latency > window_latency) window_latency = latency;
+      if (latency > worst) begin
+        worst = latency;
+        worst_beat = k;
+      end
     end
+    if (latency_bound > 0 && worst > latency_bound)
+      fail($sformatf("input %0d beat %0d: latency %0d cycles, over the bound of %0d", tag, worst_beat, worst,
+                     latency_bound));
   endtask
 
   task automatic check_vector(input logic [511:0] got);
@@ -527,6 +559,7 @@ module cfr_top_tb;
       if (++waited > AXIL_TIMEOUT) fail($sformatf("write to 0x%03h not taken", address));
     end
     write_outstanding = 1;
+    write_taken_time = axil_edge_time;
 
     // time a reset from the edge that took this write, and go on meanwhile
     if (reset_after_write) begin
@@ -569,6 +602,7 @@ module cfr_top_tb;
       axil_edge();
       if (++waited > AXIL_TIMEOUT) fail($sformatf("read of 0x%03h not taken", address));
     end while (!axil_arready_seen);
+    read_taken_time = axil_edge_time;
     s_axil_arvalid = 1'b0;
     read_outstanding = 1;
 
@@ -595,6 +629,7 @@ module cfr_top_tb;
     @(posedge clk);
     ready_seen = s_axis_tready;
     stream_cycle = cycle;
+    stream_edge_time = $realtime;
     #(skew);
     stream_strobe = 1'b0;
     if (second_wait > 0) begin
@@ -610,6 +645,7 @@ module cfr_top_tb;
     int last;
     int strobe_mode;
     int second;
+    int waited;
     logic [511:0] data;
     index = line[119:96];
     beats = line[3:0];
@@ -647,8 +683,10 @@ module cfr_top_tb;
         stream_strobe = 1'b1;
         second_wait = second;
       end
+      waited = -1;
       do begin
         stream_step();
+        waited++;
         if (stream_abort) begin
           s_axis_tvalid = 1'b0;
           s_axis_tlast = 1'b0;
@@ -657,6 +695,18 @@ module cfr_top_tb;
         end
       end while (!ready_seen);
       beat_time[index][k] = stream_cycle;
+      if (stream_placed && waited > 0)
+        $display("%s: input %0d beat %0d waited %0d cycles for s_axis_tready", test_name, index, k, waited);
+
+      // check where a placed vector landed on the slot grid
+      if (k == 0 && phase_due >= 0) begin
+        $display("%s: input %0d first beat in slot cycle %0d", test_name, index,
+                 slot_cycle(stream_edge_time - period_ns));
+        if (slot_cycle(stream_edge_time - period_ns) != phase_due)
+          fail($sformatf("input %0d first beat in slot cycle %0d, not %0d", index,
+                         slot_cycle(stream_edge_time - period_ns), phase_due));
+        phase_due = -1;
+      end
       s_axis_tvalid = 1'b0;
       s_axis_tlast = 1'b0;
       if (k == 0 && strobe_mode == STROBE_AFTER) begin
@@ -697,6 +747,15 @@ module cfr_top_tb;
             stream_busy = 1;
           end
           S_POST: flags[line[103:96]] = 1;
+          S_WAIT_PHASE: begin
+            // idle until the next cycle in the given slot cycle, where the next first beat goes
+            s_axis_tvalid = 1'b0;
+            s_axis_tlast = 1'b0;
+            do stream_step();
+            while (slot_cycle(stream_edge_time) != int'(line[99:96]) && !stream_abort);
+            phase_due = int'(line[99:96]);
+            stream_placed = 1;
+          end
           default: ;
         endcase
       end
@@ -760,6 +819,9 @@ module cfr_top_tb;
       case (op)
         H_WRITE: begin
           axil_write(address, b_field, d_field[3:0], !d_field[8], int'(d_field[23:16]), response);
+          if (d_field[9] && !d_field[8])
+            $display("%s: write to 0x%03h answered, response taken %0d cycles after the write", test_name, address,
+                     cycles_between(write_taken_time, axil_edge_time));
           if (!d_field[8] && response != d_field[5:4])
             fail($sformatf("write 0x%08h to 0x%03h: response %0d, expected %0d", b_field, address, response, d_field[5:4]));
           if (!d_field[8] && response == 2'b00 && address == STATUS && b_field[1]) drops = 0;
@@ -771,6 +833,10 @@ module cfr_top_tb;
         end
         H_READ: begin
           axil_read(address, int'(d_field[23:16]), data, response);
+          if (d_field[9])
+            $display("%s: read of 0x%03h taken %0d cycles after the compute reset release, %0d after the last write: 0x%08h",
+                     test_name, address, cycles_between(slot_origin, read_taken_time),
+                     cycles_between(write_taken_time, read_taken_time), data);
           if (response != d_field[5:4])
             fail($sformatf("read of 0x%03h: response %0d, expected %0d", address, response, d_field[5:4]));
           if ((data & c_field) != (b_field & c_field))
@@ -866,6 +932,15 @@ module cfr_top_tb;
           end
         end
         H_PRINT: $display("%s: %s", test_name, command_text(line));
+        H_LATENCY: begin
+          if (line[96]) begin
+            $display("%s: largest latency %0d cycles since the bound of %0d was set", test_name, window_latency,
+                     latency_bound);
+          end else begin
+            latency_bound = b_field;
+            window_latency = 0;
+          end
+        end
         H_PRESENT: begin
           // drive an access and leave it to the next access or reset
           if (d_field[12]) begin
@@ -938,6 +1013,10 @@ module cfr_top_tb;
     stream_done = 0;
     drops = 0;
     max_latency = 0;
+    window_latency = 0;
+    latency_bound = 0;
+    phase_due = -1;
+    stream_placed = 0;
     last_output_cycle = 0;
     closed_forever = 0;
     closed_until = 0;

@@ -55,6 +55,7 @@ module cfr_datapath
   logic                  vector_ready;
   logic [SET_BITS-1:0]   ready_set;
   logic                  ready_burst;
+  logic                  ready_recent;
   logic                  burst_ended;
   logic [MATRIX_SETS-1:0] pending_sets;
 
@@ -112,6 +113,7 @@ module cfr_datapath
     .vector_ready  (vector_ready),
     .ready_set     (ready_set),
     .ready_burst   (ready_burst),
+    .ready_recent  (ready_recent),
     .burst_ended   (burst_ended),
     .pending_sets  (pending_sets),
     .framing_event (framing_event),
@@ -129,6 +131,7 @@ module cfr_datapath
     .vector_ready   (vector_ready),
     .ready_set      (ready_set),
     .ready_burst    (ready_burst),
+    .ready_recent   (ready_recent),
     .burst_ended    (burst_ended),
     .pending_sets   (pending_sets),
     .phase          (phase),

@@ -23,6 +23,7 @@ module cfr_input_stage
   output logic                   vector_ready,
   output logic [SET_BITS-1:0]    ready_set,
   output logic                   ready_burst,
+  output logic                   ready_recent,
   output logic                   burst_ended,
   output logic [MATRIX_SETS-1:0] pending_sets,
   output logic                   framing_event,
@@ -40,6 +41,7 @@ module cfr_input_stage
   logic [1:0]                    complete;
   logic [1:0][SET_BITS-1:0]      vector_set;
   logic [1:0]                    vector_burst;
+  logic [1:0][3:0]               vector_age;
 
   logic                          write_buffer;
   logic                          read_buffer;
@@ -84,7 +86,11 @@ module cfr_input_stage
   assign vector_ready = complete[read_buffer] || finish;
   assign ready_set = vector_set[read_buffer];
   assign ready_burst = vector_burst[read_buffer];
-  assign burst_ended = end_pending;
+  assign ready_recent = !complete[read_buffer] || (vector_age[read_buffer] < 4'd10);
+
+  // Take the burst end in its sixteenth idle cycle too. A last vector that launched with its last beat
+  // then still gets its fill at the next slot boundary.
+  assign burst_ended = end_pending || burst_end;
 
   // report sets held here
   always_comb begin
@@ -163,6 +169,17 @@ module cfr_input_stage
         end_pending <= 1'b0;
       end else if (burst_end) begin
         end_pending <= 1'b1;
+      end
+    end
+  end
+
+  // count cycles since each vector's last beat
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (finish && (write_buffer == b[0])) begin
+        vector_age[b] <= 4'd1;
+      end else if (vector_age[b] != 4'd15) begin
+        vector_age[b] <= vector_age[b] + 4'd1;
       end
     end
   end

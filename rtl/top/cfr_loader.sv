@@ -48,8 +48,13 @@ module cfr_loader (
   logic [4:0]        read_valid_step;
   logic              host_read_issue;
   logic              host_read_valid;
+  logic              copy_busy;
   logic              apply_active;
   logic [3:0]        apply_step;
+  logic [15:0]       copy_threshold;
+  logic [15:0]       copy_bound;
+  logic [7:0][15:0]  copy_filter;
+  logic              copy_clk;
   logic [3:0]        in_flight_by_tag;
   logic              copy_start;
   logic              host_blocked;
@@ -66,8 +71,9 @@ module cfr_loader (
 
   // accept commands
   assign in_flight_by_tag = 4'(set_in_flight);
-  assign load_busy = (load_phase != LOAD_IDLE) | read_issue | read_valid;
-  assign load_start = load_request & !load_busy;
+  assign copy_busy = (load_phase != LOAD_IDLE) | read_issue | read_valid;
+  assign load_busy = copy_busy | apply_active;
+  assign load_start = load_request & !copy_busy;
   assign apply_start = apply_request & !apply_active & (load_phase != LOAD_COPY) & !read_issue;
   assign copy_start = (load_phase == LOAD_WAIT) & !in_flight_by_tag[load_set] & !apply_active & !apply_start;
   assign load_finish = read_valid & (read_valid_step == 5'd31);
@@ -162,20 +168,37 @@ module cfr_loader (
     end
   end
 
+  // take the ten values in one cycle
+  // The copy reads them from here, so an AXI4-Lite reset during the copy cannot leave a mix of
+  // old and reset values in the tiles. The rewrite after a compute reset copies the values of the
+  // reset's last cycle.
+  cfr_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (apply_start | !rst_sync_n),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_threshold <= threshold;
+    copy_bound <= bound;
+    copy_filter <= filter;
+  end
+
   // pick the apply entry
   always_comb begin
     case (apply_step)
       4'd0: begin
         apply_address = 7'(cfr_pkg::LD_THRESHOLD);
-        apply_value = threshold;
+        apply_value = copy_threshold;
       end
       4'd1: begin
         apply_address = 7'(cfr_pkg::LD_BOUND);
-        apply_value = bound;
+        apply_value = copy_bound;
       end
       default: begin
         apply_address = 7'(cfr_pkg::LD_FILTER) + 7'(apply_step) - 7'd2;
-        apply_value = filter[3'(apply_step - 4'd2)];
+        apply_value = copy_filter[3'(apply_step - 4'd2)];
       end
     endcase
   end

@@ -8,6 +8,7 @@ module cfr_slot_sequencer
   input  logic                   vector_ready,
   input  logic [SET_BITS-1:0]    ready_set,
   input  logic                   ready_burst,
+  input  logic                   ready_recent,
   input  logic                   burst_ended,
   input  logic [MATRIX_SETS-1:0] pending_sets,
 
@@ -67,6 +68,8 @@ module cfr_slot_sequencer
   logic [SET_BITS-1:0]            last_set;
   logic                           last_burst;
   logic                           slot_start;
+  logic                           hold;
+  logic                           held;
   logic                           launch;
   logic [MATRIX_SETS-1:0]         flight;
 
@@ -93,21 +96,32 @@ module cfr_slot_sequencer
 
   // decide the launch
   // Fills go out only while the last real vector still lacks seven followers and its burst has ended.
-  assign launch_real = slot_start && vector_ready;
-  assign launch_fill = slot_start && !vector_ready && (fills_due != 3'd0) && burst_ended;
+  // The first vector of a new burst waits one slot behind a fill while the old burst still lacks
+  // followers, if its last beat came less than 10 cycles ago. Its next six vectors then meet their
+  // slots at 61.44 Msps, so the old burst's tail never waits on a bubble.
+  assign hold = slot_start && vector_ready && ready_recent && (ready_burst != last_burst) && (fills_due != 3'd0)
+                && !held;
+  assign launch_real = slot_start && vector_ready && !hold;
+  assign launch_fill = slot_start && ((!vector_ready && (fills_due != 3'd0) && burst_ended) || hold);
   assign launch = launch_real || launch_fill;
-  assign launch_set = vector_ready ? ready_set : last_set;
-  assign launch_burst = vector_ready ? ready_burst : last_burst;
+  assign launch_set = launch_real ? ready_set : last_set;
+  assign launch_burst = launch_real ? ready_burst : last_burst;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fills_due <= '0;
+      held <= 1'b0;
       real_history <= '0;
       history_launched <= '0;
       history_due <= '0;
       store_write <= 1'b0;
     end else begin
       store_write <= launch_real;
+      if (hold) begin
+        held <= 1'b1;
+      end else if (launch_real) begin
+        held <= 1'b0;
+      end
       if (launch_real) begin
         fills_due <= 3'd7;
       end else if (launch_fill) begin
