@@ -81,9 +81,7 @@
       "+test=saturation",
       "+test=registers",
       "+test=sram_resets",
-      "+test=restarts",
-      "+test=apply_reset",
-      "+test=load_busy"
+      "+test=apply_copy"
     ]
   },
   "spec": "doc/specification.rst",

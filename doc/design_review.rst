@@ -33,8 +33,17 @@ hoisted gate padding given back where it made a group late), read with
 only the requirements, the specification and the change. G1 and G9 were
 fixed before the rebuild's last clock tree stage ran.
 
+Findings L1 to L7 come from the review of the changes to the slot
+sequencer and the loader (a burst end taken in its 16th idle cycle, the
+hold of a new burst's first vector, the loader's copy of the ten threshold
+and filter values, and ``load_busy`` over that copy), read with only the
+requirements, the specification and the interface. The reviewer checked the
+counts with a cycle model of the stream rules of its own and found no input
+within the specification's pacing that passes the counted 317 cycles.
+
 Bench runs are named by their plusarg (``test=...``), and every one of them
-passes in function-3, on the RTL of the final databases. Flow runs are named
+passes in function-4, on the RTL with the mends of the slot sequencer and the
+loader. Flow runs are named
 by their record in ``runs/``. The final databases are tile-route-4 and
 top-mend-2.
 
@@ -535,3 +544,38 @@ top-mend-2.
      - The comments and the specification did not state the half-step rule, the 575 ps gate bound and the give-back.
      - Fixed in the specification, Clock tree, steps 2 and 6, and in the stage's comments.
      - \-
+   * - L1
+     - medium
+     - A burst ends with a partial vector. Its beats restart the idle count, so the burst end comes after the first slot boundary that follows the last complete vector's launch, that slot is a bubble, and the tails in flight wait one slot more, past 320 cycles.
+     - None in the design, since a dropped vector is not a stream at the specified pacing. The specification, Fill vectors and bubbles and Latency, now limits the claims to bursts of complete vectors and states the extra slot.
+     - \-
+   * - L2
+     - medium
+     - An APPLY while vectors are in flight changes ``T`` or ``A`` while a clip operation is between its first and fifth stage, which read the value twice. The result then matches neither value.
+     - None in the design. The interface's row on an APPLY while vectors are in flight states it, with the advice to apply new values while the stream is idle.
+     - \-
+   * - L3
+     - low
+     - The specification said that a vector waits 0 to 15 cycles for its slot boundary. A vector that queues behind a held one waits up to 33 cycles.
+     - Fixed in the specification, Latency: the 15 cycles hold for the oldest complete vector, and a queued vector's first beat waits for the launch of the vector two ahead, which keeps the totals.
+     - ``test=bursts``, ``test=latency``
+   * - L4
+     - low
+     - "The 8 beats of a vector span at most 15 cycles" could be read as counting both ends.
+     - Fixed: the eighth beat comes at most 15 cycles after the first.
+     - \-
+   * - L5
+     - low
+     - The plan did not order the tiles' reset release against the rewrite after a compute reset, whose first writes could land in reset.
+     - None needed. The tiles leave reset two cycles after the synchronized reset ends, through the bus pipe's register and the tile's own, and the rewrite's first write reaches them two cycles after that, through the loader's, the bus pipe's and the tile's load registers.
+     - ``test=resets``, ``test=apply_copy``
+   * - L6
+     - low
+     - ``load_busy`` reads 1 during a compute reset, where the STATUS table gave 0 as its reset value, and falls when the loader's last write leaves it, a few cycles before that write reaches the tiles.
+     - The STATUS table now gives 1 during a compute reset. The last write passes the bus pipe's and the tile's load registers after ``load_busy`` has fallen, and that is left as it is.
+     - ``test=apply_copy``
+   * - L7
+     - low
+     - An APPLY that waits behind a busy loader across an AXI4-Lite reset could copy values written after the reset, an outcome that the interface did not list.
+     - None needed. The synchronized AXI4-Lite reset cancels a command that still waits in the compute domain, one ``axil_clk`` cycle before the registers reset, so the tiles get the APPLY's values or keep the earlier ones. The interface's row states this.
+     - ``test=apply_copy``

@@ -290,7 +290,8 @@ Resets
 Both are asynchronous and active low at the ports. The block synchronizes each
 in its own domain, and the synchronizer asserts the reset at the second rising
 edge of its clock after the port falls and releases it at the third rising
-edge after the port rises. Keep the clock running while a reset is asserted.
+edge after the port rises. Keep the clock running while a reset is asserted,
+and hold each reset port low over at least three rising edges of its clock.
 In ``test_mode`` the ports drive the resets directly.
 
 You can assert and release each reset alone, and neither creates or repeats a
@@ -338,15 +339,20 @@ Streams
 Both streams are 64-bit AXI4-Stream with 8 beats per vector and ``tlast`` on
 beat 7. The latency from an input beat to the output beat of the same sample is
 at most 320 cycles while the precoder delivers at 61.44 Msps or faster and
-``m_axis_tready`` keeps up. The testbench measured a latency of 301 cycles
-and, in its sustained workload, one vector every 16 cycles (function-3).
+``m_axis_tready`` keeps up, counted from the cycle in which the block accepts
+a beat. The testbench measured at most 307 cycles in its latency run and 317
+at the worst beat of any run, and one vector every 16 cycles in its sustained
+workload (function-4). The bound assumes bursts of complete vectors.
 
 * Within a burst, never leave ``s_axis_tvalid`` low for 16 consecutive
   cycles. Such a gap ends the burst, and a vector that is partly received
   then is dropped.
 * Predistortion must take the vectors at the rate at which the precoder
-  delivers them. The output has a buffer of one vector, and a vector that
-  finds it full is dropped whole and counted in ``OVERFLOW_COUNT``.
+  delivers them. The output has a buffer of one vector beyond the vector
+  being sent, and a vector counts as sent once its last beat is in the output
+  register, so while that beat waits the stage keeps two more vectors. A
+  vector that finds the buffer full four cycles before its first beat could
+  appear is dropped whole and counted in ``OVERFLOW_COUNT``.
 * A LOAD into the active set closes the input stream for the drain and the
   copy, and the latency bound does not hold across it.
 

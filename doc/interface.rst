@@ -91,7 +91,8 @@ compute domain also holds back all later reads and writes.
 * ``s_axil_wstrb`` selects the byte lanes written in read-write registers.
   Commands ignore it.
 * Unused bits read as 0.
-* Reads complete without the compute domain.
+* Reads complete without the compute domain. ``s_axil_rvalid`` rises one
+  ``axil_clk`` cycle after the read is accepted.
 
 Register map
 ============
@@ -215,9 +216,9 @@ STATUS
      - sticky, an input vector was dropped for framing
    * - 3
      - ``load_busy``
-     - 0
-     - the loader holds an accepted LOAD or APPLY, or rewrites the thresholds
-       and filter after a compute reset
+     - 1 during a compute reset
+     - the loader holds an accepted LOAD or APPLY, or is to rewrite or
+       rewrites the thresholds and filter after a compute reset
    * - 4
      - ``stream_open``
      - 0
@@ -248,8 +249,9 @@ STATUS
      - bit ``16 + r`` is ``loaded[r]``, and bits for ``r >= MATRIX_SETS`` read 0
 
 All STATUS fields except ``compute_in_reset`` belong to the compute domain
-and take the reset value at a compute reset. An AXI4-Lite reset leaves these
-fields and the two counters unchanged. A write to STATUS is the CLEAR command.
+and take the reset value at a compute reset, as do the two counters and
+``STORE_RDATA0`` and ``STORE_RDATA1``, which then read 0. An AXI4-Lite reset
+leaves all of them unchanged. A write to STATUS is the CLEAR command.
 Writing 1 to bit 0, 1 or 2 clears that sticky bit, and bits 1 and 2 also clear
 their counters.
 
@@ -258,7 +260,9 @@ Commands
 
 A write to STATUS, LOAD, ARM, APPLY or STORE_CMD is a command, and the compute
 domain carries it out. Its B response is sent once the compute domain has
-taken it.
+taken it. ``s_axil_bvalid`` rises three ``axil_clk`` cycles after the write is
+accepted for CLEAR and ARM, and for LOAD, APPLY and STORE_CMD when they have
+nothing to wait for. Bits outside a command's fields are ignored.
 
 =========  =====================================================================
 Command    B response is sent when
@@ -280,7 +284,10 @@ A command completes with ``SLVERR`` and has no effect in these cases:
 
 LOAD(S, r) copies store set ``S`` into tile set ``r`` of all tiles. It clears
 ``loaded[r]`` when it is accepted and sets it at its last write. APPLY copies
-``THRESHOLD``, ``BOUND`` and the eight ``FILTER_k`` into all tiles. ARM(r) names
+``THRESHOLD``, ``BOUND`` and the eight ``FILTER_k`` into all tiles. The loader
+takes the ten register values in the cycle in which it accepts the APPLY,
+before the B response, and writes them into the tiles over the next ten
+cycles, while ``load_busy`` reads 1. ARM(r) names
 the set that the next slot strobe switches to. The rules for loads and strobes
 are given in *Hoatzin-CFR specification*, section Matrix sets, loads and
 strobes.
@@ -429,7 +436,8 @@ Resets at the ports
 Each reset is synchronized in its own domain, and the synchronizer both
 asserts and releases it synchronously. The synchronized reset is asserted at
 the second rising edge of its clock after the port falls, is released at the
-third rising edge after the port rises, and lasts at least two cycles. In
+third rising edge after the port rises, and lasts at least two cycles. Hold
+each reset port low over at least three rising edges of its clock. In
 ``test_mode`` the port drives it directly. The effects in this section are
 counted from the synchronized reset. What each reset does inside the design is given in
 *Hoatzin-CFR specification*, section Resets.
@@ -442,10 +450,13 @@ counted from the synchronized reset. What each reset does inside the design is g
      - Compute reset alone
      - AXI4-Lite reset alone
    * - ``s_axis_tready``
-     - low, and low after the reset until a load completes
+     - low from the edge at which the synchronized reset is asserted, and low
+       after the reset until a load completes
      - unchanged, the stream runs on
    * - ``m_axis_tvalid``
-     - low, and an output vector being sent is cut short without ``tlast``
+     - low from one edge after ``s_axis_tready``, so a beat of the vector
+       being sent can still be taken at the third rising edge after the port
+       falls, and the vector is cut short without ``tlast``
      - unchanged
    * - ``slot_strobe``
      - ignored
@@ -459,17 +470,17 @@ counted from the synchronized reset. What each reset does inside the design is g
    * - commands
      - ``SLVERR``, no effect
      - not accepted
-   * - register values
+   * - read-write register values
      - kept
      - reset values
-   * - STATUS fields and counters
+   * - STATUS fields, counters, ``STORE_RDATA0`` and ``STORE_RDATA1``
      - reset values
      - kept
    * - matrix store and delay line contents
      - kept
      - kept
    * - applied thresholds and filter in the tiles
-     - rewritten from the registers after the reset
+     - rewritten after the reset with the register values of its last cycle
      - kept
 
 Requests that meet
@@ -551,19 +562,33 @@ a testbench must accept either.
    * - host write to THRESHOLD, BOUND or FILTER_k while the stream runs
      - Changes only the register. It takes effect at the next APPLY or
        compute reset.
-   * - host write to THRESHOLD, BOUND or FILTER_k while the loader copies
-       them
-     - The order is free, and a tile may get the old or the new value. Wait
-       until ``load_busy`` reads 0 after an APPLY before you write them again.
+   * - host write to THRESHOLD, BOUND or FILTER_k after an APPLY
+     - The loader has taken the values before the APPLY's B response, so the
+       write changes only the register, even while the copy runs.
    * - APPLY while vectors are in flight
      - The tiles take the new values one after the other while vectors pass,
        so each operation of a vector uses the new value from its own point in
        the pipeline. A vector in flight may see the old threshold in its first
        clip and the new one in its second, and a filter output may mix old and
-       new coefficients. If bit-exact continuity matters, apply new values
-       only while the stream is idle, that is at least 320 cycles after the
-       last input beat of a burst and before the next.
+       new coefficients. A clip operation reads ``T`` or ``A`` twice, in its
+       first and its fifth stage, so an operation in its second to fifth
+       stage at the change gets a result that matches neither value. If
+       bit-exact continuity matters, apply new values only while the stream
+       is idle, that is at least 320 cycles after the last input beat of a
+       burst and before the next.
    * - AXI4-Lite reset while the stream runs
      - The registers return to their reset values, but the tiles keep their
        applied copies. Program the registers again before the next APPLY or
        compute reset, which would otherwise apply the reset values.
+   * - AXI4-Lite reset around an APPLY
+     - All tiles end with one whole set of values. Once the B response has
+       been taken they hold the APPLY's values. If the reset comes before the
+       response, they either get the APPLY's values or keep the values from
+       before the APPLY. The latter happens when the loader has not taken the
+       command by the edge at which the synchronized AXI4-Lite reset is
+       asserted, because that reset cancels a command still waiting in the
+       compute domain. The registers take their reset values one
+       ``axil_clk`` cycle later, so no APPLY copies them.
+   * - AXI4-Lite reset during the rewrite after a compute reset
+     - The rewrite copies the register values of the compute reset's last
+       cycle, so all tiles get one whole set.

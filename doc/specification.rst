@@ -226,16 +226,17 @@ Slots and launches
 ------------------
 
 The engine works in slots of 16 cycles on a free-running grid. At each slot
-boundary the oldest complete vector is launched. If no vector is complete,
-the slot carries a fill vector when the rules below call for one and passes as
-a bubble otherwise. Launches stay on this grid because each tile shares its
+boundary the oldest complete vector is launched, unless it is the first
+vector of a new burst that the hold below delays by one slot. If no vector is
+complete, the slot carries a fill vector when the rules below call for one and
+passes as a bubble otherwise. Launches stay on this grid because each tile shares its
 clip unit between four operations and the gather registers hold their values
 for one slot.
 
 Bursts and the burst bit
 ------------------------
 
-A burst ends after 16 consecutive cycles with ``s_axis_tvalid`` low. A cycle
+A burst ends in the 16th consecutive cycle with ``s_axis_tvalid`` low. A cycle
 with ``s_axis_tvalid`` high and ``s_axis_tready`` low starts the count again,
 so the engine's own backpressure never ends a burst. A vector that is partly
 received when a burst ends is dropped and counted as a framing error.
@@ -264,9 +265,24 @@ stops fills once the next burst has started, because a fill between two
 vectors of that burst would shift its filter taps. The outputs of the ended
 burst are then formed at the launches of the new burst.
 
-The burst end must be known at the first slot boundary after the launch of
-the burst's last vector, which is at least 17 cycles after its last beat, or
-the tail of the burst pays one more slot of latency.
+A burst ends in the 16th idle cycle after its last beat. When that beat
+completes a vector, the burst end comes no later than the first slot boundary
+after the vector's launch, so the vector gets its first fill at that
+boundary, even when it launched in the cycle of its last beat.
+
+Once the first vector of a new burst has launched, an empty slot is a bubble.
+A later vector of the new burst that misses its slot boundary would then delay
+the launches that the old burst's tail still waits for. The sequencer
+therefore holds the first vector of a new burst for one slot, and launches a
+fill in its place, when all of the following hold at the boundary:
+
+* the last real vector has had fewer than seven launches after it,
+* the new vector's last beat came less than 10 cycles before.
+
+Each burst is held at most once. A first vector launched 10 cycles or more
+after its last beat leaves the next six vectors of its burst time to meet
+their slot boundaries at 61.44 Msps (see Latency), so the old tail gets all of
+its launches without a bubble.
 
 Set tags
 --------
@@ -291,10 +307,12 @@ Output
 
 ``m_axis`` uses the input's packing and sets ``m_axis_tlast`` on beat 7. The
 output stage has a buffer for one vector beyond the vector that it is
-sending. If a result is due while that buffer is still full, the new vector is
-dropped whole, the sticky overflow bit is set and the overflow counter counts.
-The latency bound holds only while you keep ``m_axis_tready`` up with the
-stream.
+sending. A vector counts as sent once its last beat is in the output register,
+so while that beat waits the stage keeps two more vectors. The stage decides
+on a result four cycles before its first beat can appear on ``m_axis_tdata``.
+If the buffer is still full then, the new vector is dropped whole, the sticky
+overflow bit is set and the overflow counter counts. The latency bound holds
+only while you keep ``m_axis_tready`` up with the stream.
 
 Matrix sets, loads and strobes
 ==============================
@@ -332,7 +350,9 @@ Loaded flags and the active set
 Each tile set ``r`` has a loaded flag. ``LOAD(S, r)`` clears ``loaded[r]`` when
 the command is accepted. The copy then waits while any vector between the
 input stage and the end of phase 4 carries tag ``r``, runs, and sets
-``loaded[r]`` at its last write.
+``loaded[r]`` at its last write. With no vector of tag ``r`` in flight and no
+host store access in between, a slot strobe 40 cycles or more after the
+AXI4-Lite slave accepts the LOAD finds set ``r`` loaded.
 
 The stream is open when a set is active and its loaded flag is set. While it
 is closed, no new vector is accepted, so a load into the active set closes the
@@ -366,6 +386,12 @@ applied copies in the tiles are written by the loader at the addresses 96
 bus. The loader copies them on an APPLY command and after each compute reset,
 before the stream can open. A register write alone changes no applied copy,
 and you must follow it with APPLY.
+
+The loader takes all ten values into registers of its own in one cycle, the
+cycle in which it accepts the APPLY or the last cycle of the compute reset,
+and writes the tiles from those over the next ten cycles. An AXI4-Lite reset
+or a register write during the copy therefore cannot leave a mix of old and
+new values in the tiles.
 
 Pipeline and slot schedule
 ==========================
@@ -488,73 +514,97 @@ Latency
 
 Latency is at most 320 cycles from an input beat to the output beat of the
 same sample, while the input arrives at 61.44 Msps or faster, at the end of a
-burst too, and the downstream is ready. The first beat of a vector is the
-worst case. The output of vector ``m`` waits for ``f(m + 7)``, so the count
-runs from the first beat of ``m`` to the launch of ``m + 7`` and then through
-the processing of ``m + 7`` to the first output beat of ``m``. At 61.44 Msps a
-vector takes 16.28 cycles, so 8 beats span 15 cycles and seven vectors span
-114. All other rows are counted from the RTL.
+burst too, and the downstream is ready. At 61.44 Msps or faster means that in
+a burst the first beats of vectors ``m`` and ``m + j`` are at most
+``ceil(16.276 j)`` cycles apart (16.276 cycles is one vector at 61.44 Msps),
+and that the eighth beat of a vector comes at most 15 cycles after its first. The input beats of a
+vector can come back to back, while the output beats leave every second
+cycle, so the count is made for the first and for the last beat of a vector.
 
-==================================================  ======  ======================
-Part                                                Cycles  Source
-==================================================  ======  ======================
-8 beats of vector ``m`` arrive                      15      input pacing, at most
-seven further vectors for the filter alignment      114     input pacing
-eighth beat of ``m + 7`` to its launch              15      RTL, at most
-launch to the tile's ports, 2 register stages       2       RTL
-four phases of 16 elements, multiply and round      84      RTL
-four clip operations of 10 stages                   40      RTL
-three gather registers and turnarounds              15      RTL
-two subtractions and the correction                 3       RTL
-filter, serial over 8 tap pairs                     10      RTL
-gather register of ``ga_corr``                      1       RTL
-column foot of ``f``, combine, output register      3       RTL
-total                                               302     counted
-one more slot after a burst restart                 16      from the fill rule
-worst case                                          318     counted
-bound                                               320     requirement
-measured, ``FIGURE latency_cycles``                 301     function-3
-==================================================  ======  ======================
+The output of vector ``m`` waits for ``f(m + 7)``. Its first output beat
+leaves a fixed 158 cycles after the launch of ``m + 7``, and its last 14
+cycles later. The input side runs from the counted beat of ``m`` to the launch
+of ``m + 7``.
 
-A vector whose eighth beat is accepted in a launch cycle is launched in that
-cycle, so the wait for the slot boundary is 0 to 15 cycles. The launch reaches
+==================================================  =====  =====  ===================
+Part                                                First  Last   Source
+==================================================  =====  =====  ===================
+counted beat of ``m`` to the first beat of ``m``    0      -7     input pacing
+seven further vectors, first beat to first beat     114    114    input pacing
+8 beats of ``m + 7``                                15     15     input pacing
+eighth beat of ``m + 7`` to its launch              15     15     RTL, at most
+launch to the tile's ports, 2 register stages       2      2      RTL
+four phases of 16 elements, multiply and round      84     84     RTL
+four clip operations of 10 stages                   40     40     RTL
+three gather registers and turnarounds              15     15     RTL
+two subtractions and the correction                 3      3      RTL
+filter, serial over 8 tap pairs                     10     10     RTL
+gather register of ``ga_corr``                      1      1      RTL
+column foot of ``f``, combine, output register      3      3      RTL
+first to last output beat                           0      14     RTL
+total                                               302    309    counted
+==================================================  =====  =====  ===================
+
+A vector that is the oldest complete one when its eighth beat is accepted
+waits 0 to 15 cycles for the slot boundary, and is launched in the cycle of
+that beat if it is a launch cycle. A vector that queues behind another waits
+longer, but its first beat was then accepted no earlier than the launch of the
+vector two ahead of it, which holds the same input buffer, so the totals
+stand. The launch reaches
 the tile's ports through the input stage's register and the column foot
 register. Each of the three turnarounds takes the tile's gather register and
 ``TOP_TURN``, 5 cycles in all. After ``ga_corr`` shows ``f`` for tile 0, the
 column foot register, the combine straight from the column foot and the output
-register take 3 cycles. From the launch to the output beat the rows add up to
-158 cycles.
+register take 3 cycles.
 
-The count is 1 cycle over the 301 of this specification's first issue. The
-multiply-accumulator's extra stage costs 4 cycles, the launch reaches the
-tile's ports 1 cycle earlier than planned, and the gather of ``f`` takes
-4 cycles with the tile's gather register against 6 planned.
+Fill vectors stand in for the seven further vectors at the end of a burst.
+They launch one a slot from the first boundary after the last vector's
+launch, so the last vectors of a burst leave within the same totals. A restart
+adds no slot to the old burst's tail, because the hold (see Fill vectors and
+bubbles) keeps bubbles out of the launches that it waits for. The count holds
+for bursts of complete vectors. A partial vector that a burst end drops keeps
+the burst open for the idle count after its beats, so the tails in flight can
+wait one slot more, 16 cycles, which can take them past the bound.
 
-The byte-product registers are already in the count. In the clip unit they are
-stages 1, 5 and 9 of the 10 (see Clip unit stages), and in the filter they lie
-within its 10 cycles. The multiply-accumulator's product register is one of
-its 21 cycles.
+The hold delays the new burst instead. Its first vector then launches at most
+25 cycles after its last beat, and the launches of the burst follow one a
+slot. The worst case is the last beat of the second vector of a held burst
+whose beats all come back to back, at 8 cycles a vector:
+
+==================================================  ======  ==============
+Part                                                Cycles  Source
+==================================================  ======  ==============
+last beat of the held vector to its slot boundary   9       hold rule
+the held slot                                       16      hold rule
+launch of the held vector to that of vector 1 + 7   128     slot grid
+launch to the first output beat                     158     RTL
+first to last output beat                           14      RTL
+last beat of the held vector to the counted beat    -8      input, at most
+worst case                                          317     counted
+bound                                               320     requirement
+==================================================  ======  ==============
+
+Vector 1 is the second vector of the held burst. The held vector itself
+counts at most 316 cycles, at its seventh beat when its first seven beats come
+back to back and its eighth 9 cycles later. Later vectors of a held burst
+count at most 309 cycles, like the vectors of any burst, because at full rate
+each waits for the input buffer of the vector two ahead of it. Measured on the
+RTL, the bench's ``FIGURE latency_cycles`` reads 307 cycles (function-4),
+with the input paced at 61.44 Msps and with burst ends and restarts, and the
+largest latency of any beat in the bench is 317 cycles, in ``test=bursts``.
+``test=latency`` ends with two schedules of close restarts at 61.44 Msps,
+placed on the slot grid, which reach 305 and 300 cycles.
+
+Latency counts from the cycle in which a beat is accepted. A held vector
+keeps its input buffer one slot longer, so at full rate, and in places at
+61.44 Msps, ``s_axis_tready`` can then stay low for a few cycles. In
+these schedules one beat waited 4 cycles, and counted from the cycle in which
+it was offered its latency stays within 305 cycles.
 
 The SRAM input registers leave the table unchanged (see SRAM interfaces). The
 delay line's read request is issued one cycle earlier, which is exactly the
 cycle that the input register adds, so the delayed vector reaches the combine
 in the same cycle as before. The matrix store is not on the stream's path.
-
-The bench's figure (function-3) is measured on the RTL with the SRAM input
-registers, with the input paced at 61.44 Msps and with burst ends and
-restarts. The count takes every row at its maximum and leaves 2 cycles of
-reserve after a burst restart and 18 otherwise. The bench's largest figure is
-1 cycle under the count without a restart, and none of its restarts reached
-the counted worst case of 318. The datapath's development testbench
-(``tb/top_dev``), whose stand-in tiles follow the same schedule, swept 64
-restart phases and reached 313.
-
-At the end of a burst, fill vectors take the place of the seven further
-vectors and the last vector leaves within the same total. The extra slot
-arises when a new burst starts before the seven launches after the old
-burst's last vector are done. The remaining launches then come from the new
-burst's vectors, which meet the slot grid once more, so the old burst's tail
-can wait one slot longer.
 
 A stage added in a multiply-accumulator or in the clip unit costs four cycles
 and one in a turnaround costs three, so no stage fits in the counted reserve.
@@ -816,19 +866,23 @@ A compute reset alone does the following:
   vector that is being sent,
 * keeps the contents of all SRAMs,
 * clears all loaded flags, the active set and the arm,
-* clears the sticky status bits and the counters,
+* clears the sticky status bits, the counters and ``STORE_RDATA0`` and
+  ``STORE_RDATA1``,
 * ignores ``slot_strobe``,
 * completes each command that it finds in progress, or that is issued while
   it lasts, with ``SLVERR``.
 
 After it ends, the loader rewrites the thresholds and the filter coefficients
-from the AXI4-Lite registers into all tiles, and the stream stays closed
-until a load has completed. The AXI4-Lite registers keep their values.
+into all tiles, with the AXI4-Lite register values of the reset's last cycle,
+and the stream stays closed until a load has completed. The read-write
+AXI4-Lite registers keep their values.
 
-An AXI4-Lite reset alone returns the AXI4-Lite registers to their reset values
-and holds the AXI4-Lite ready and valid outputs low. The stream runs on with
-the applied copies in the tiles. Neither reset creates or repeats a command on
-the other side.
+An AXI4-Lite reset alone returns the read-write AXI4-Lite registers to their
+reset values and holds the AXI4-Lite ready and valid outputs low. The STATUS
+fields, the counters and ``STORE_RDATA0`` and ``STORE_RDATA1`` belong to the
+compute domain and keep their values. The stream runs on with the applied
+copies in the tiles. Neither reset creates or repeats a command on the other
+side.
 
 Modes
 -----

@@ -799,6 +799,7 @@ def latency():
 
     ready = run.flag()
     common_setup(run, [matrix], threshold, limit, lowpass_coefficients())
+    run.latency_bound(LATENCY_BOUND)
     run.host_post(ready)
 
     run.stream_wait_flag(ready)
@@ -812,6 +813,11 @@ def latency():
     run.wait_outputs(total // 2)
     run.say("half the bursts")
     run.wait_outputs(total)
+    run.latency_report()
+
+    # close restarts placed on the slot grid
+    restart_schedules(run, signal, total)
+
     run.figure(2)
     run.check_status()
     return run.finish()
@@ -1859,18 +1865,7 @@ def sram_resets():
     return run.finish()
 
 
-def restarts():
-    run = Run("restarts", 1212)
-    rng = run.rng
-    matrix = beam_matrix(rng)
-    signal = Signal(rng, matrix)
-    threshold, limit = limits_for(signal.take(32), matrix)
-
-    ready = run.flag()
-    common_setup(run, [matrix], threshold, limit, lowpass_coefficients())
-    run.host_post(ready)
-    run.stream_wait_flag(ready)
-
+def restart_schedules(run, signal, received):
     # case A with beats two cycles apart and restarts after 16, 17 and 28 idle cycles
     spread = list(range(0, 16, 2))
     case_a = [(start, spread) for start in (0, 16, 32, 63, 79, 111, 127, 143,
@@ -1883,7 +1878,6 @@ def restarts():
               + [(start, [0, 1, 2, 3, 5, 6, 7, 9]) for start in (264, 281, 297, 313, 329, 346, 362, 378)])
 
     # place each first beat on the slot grid after a long idle stream
-    received = 0
     for label, phase, schedule in (("case A", 3, case_a), ("case B", 15, case_b)):
         run.idle(1000)
         run.wait_phase(phase)
@@ -1895,13 +1889,9 @@ def restarts():
         run.latency_report()
     run.idle(400)
 
-    run.figure(2)
-    run.check_status()
-    return run.finish()
 
-
-def apply_reset():
-    run = Run("apply_reset", 1313)
+def apply_copy():
+    run = Run("apply_copy", 1313)
     rng = run.rng
     matrix = beam_matrix(rng)
     signal = Signal(rng, matrix)
@@ -1959,31 +1949,19 @@ def apply_reset():
         run.idle(40)
         run.wait_outputs(len(vectors))
         run.segment_break()
-
     run.check_status()
-    return run.finish()
-
-
-def load_busy():
-    run = Run("load_busy", 1414)
-    rng = run.rng
-    matrix = beam_matrix(rng)
-    signal = Signal(rng, matrix)
-    threshold, limit = limits_for(signal.take(32), matrix)
-
-    run.closed(0xFFFFFFFF)
-    run.program(threshold, limit, lowpass_coefficients(), apply=False)
-    run.write_matrix(0, matrix)
 
     # The port is low over three clk edges and rises 0.3 ns after an axil_clk edge, so the synchronized
     # reset ends three clk edges later, between two axil_clk edges. The two reads are taken 3 and 9 cycles
     # after that edge, while the loader rewrites the thresholds and filter.
     run.say("rewrite")
+    run.program(*after, apply=False)
     run.emit(H_RESET, 0, 0, 1300, cycles=2)
     run.reset_compute_state()
     run.wait(1)
     run.emit(H_RESET, 0, 1, 300, cycles=2)
     run.release_compute_state()
+    run.closed(0xFFFFFFFF)
     run.wait(2)
     run.read(STATUS, LOAD_BUSY, LOAD_BUSY | IN_RESET, timed=True)
     run.read(STATUS, LOAD_BUSY, LOAD_BUSY | IN_RESET, timed=True)
@@ -2018,7 +1996,7 @@ def load_busy():
 
 
 RUNS = [workload, latency, bursts, resets, strobes, loads, backpressure, framing, saturation, registers,
-        sram_resets, restarts, apply_reset, load_busy]
+        sram_resets, apply_copy]
 
 
 def main():

@@ -11,9 +11,14 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-Both levels are signed off. In the release runs release-1.0 and
-release-1.0.1, `signoff run` gave SIGNOFF PASS at `cfr_tile` and at
-`cfr_top`, and the project's own checks passed (see Release 1.0.1). The tile's final database is tile-route-4.
+Release 1.0.1 (tag `v1.0.1`) is signed off. In the release runs release-1.0
+and release-1.0.1, `signoff run` gave SIGNOFF PASS at `cfr_tile` and at
+`cfr_top`, and the project's own checks passed (see Release 1.0.1). Since
+then the top's RTL has been mended for three defects found at the ports (see
+RTL freeze). The tile's RTL is unchanged. The mended design is not yet signed
+off, because its top has not yet been laid out to the end and no release run
+has been made of it (see the open items). The released databases below carry
+the RTL from before the mends. The tile's final database is tile-route-4.
 The top's is top-mend-2, which is top-route-7's route repaired on its
 extracted wires by the ECO, mend, fix and leaf stages and two swap rounds,
 and streamed to GDS with the 16 tiles merged in. Three goals of the closure
@@ -46,7 +51,7 @@ macros.
 | hold in shift mode | 0 ps | +6.3 ps at SS, 0.0 ps at FF (flat); +0.03 ps at FF (sign-off) | release-1.0 |
 | register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps, the same at every tile (flat) | release-1.0 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | release-1.0 |
-| latency, `FIGURE latency_cycles` | 320 cycles | 301 (318 counted at worst) | release-1.0, function-3 |
+| latency, `FIGURE latency_cycles` | 320 cycles | 307, and 317 at the worst beat of any bench run (317 counted at worst) | function-4, mended RTL |
 | tile utilization | 52% | 55.0% placed, 58.2% routed without fill | tile-place-1, release-1.0 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | release-1.0 |
 | channels between tiles | at most 10 um | 9.774 um between columns, 10.000 um between rows | release-1.0 |
@@ -168,7 +173,7 @@ release.
 
 ## RTL freeze
 
-The RTL was frozen at commit `3bffc9c`, and two changes have come since.
+The RTL was frozen at commit `3bffc9c`, and three changes have come since.
 From the freeze on, an RTL change names in its commit the report, review
 finding or failing test that calls for it.
 
@@ -184,6 +189,21 @@ The second change registers every SRAM input beside its macro (commit
 `c0bd6ec`, for top-route-4's SRAM input hold). The delay line's read
 request moves one cycle ahead and the loader's store read pipeline gains a
 stage, so the bench's latency stays 301 cycles.
+
+The third change (commit `ecaed31`) mends three defects that directed
+tests found at the ports. Each has a test that fails on the earlier RTL
+(function-4):
+
+- Close burst restarts took beats past 320 cycles (331 cycles, in the
+  restart schedules of `test=latency`). A burst end now counts in its 16th
+  idle cycle, and the first vector of a new burst waits one slot behind a
+  fill while the old burst's tail still needs launches, so that no bubble
+  falls among them.
+- An AXI4-Lite reset around an APPLY left a mix of new and reset values in
+  the tiles (`test=apply_copy`). The loader now takes the ten values into
+  registers of its own in one cycle and copies from those.
+- `STATUS.load_busy` did not show an APPLY's copy or the rewrite after a
+  compute reset (`test=apply_copy`). It now does.
 
 Line and branch coverage of both levels' benches runs in sign-off and in CI
 (`signoff run --only coverage`). In release-1.0 the top's benches covered
