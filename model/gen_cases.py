@@ -424,8 +424,8 @@ class Run:
         self.applied_choices = None
 
     def apply_in_flight(self):
-        # An AXI4-Lite reset that meets the APPLY before its response may leave any one whole set.
-        choices = [self.applied, (self.threshold, self.limit, list(self.coefficients)), RESET_SETTINGS]
+        # An AXI4-Lite reset that meets the APPLY before its response leaves the set from before or the APPLY's.
+        choices = [self.applied, (self.threshold, self.limit, list(self.coefficients))]
         self.emit(H_WRITE, APPLY, 1, 0, 0xF | (1 << 8), cycles=12)
         self.applied_choices = choices
 
@@ -1929,7 +1929,7 @@ def apply_copy():
     run.segment_break()
 
     # The port falls one to five cycles after the APPLY is taken, before its response, and the tiles
-    # may keep the set from before, take the APPLY's or take the reset values, but never a mix.
+    # may keep the set from before or take the APPLY's, but never a mix or the reset values.
     for offset in (1300, 2300, 3300, 4300, 5300):
         run.say(f"reset at {offset}")
         run.program(*before)
