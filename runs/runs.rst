@@ -280,3 +280,13 @@ figure does not exist at that stage.
      - \-
      - 44,453 own cells, 6,886.6 um2; hold cells 123.0 um2
      - top-rebuild-1
+   * - function-4
+     - ``cfr_top``
+     - RTL bench, mutants and coverage with the three mends
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - function-4
