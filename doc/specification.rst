@@ -1049,7 +1049,7 @@ of their path would, because the spine's path is made mostly of buffers and
 the tiles' path holds more wire.
 
 The clock tree stage builds and balances the trees on an incremental global
-route of the clock nets, in this order:
+route of the clock nets, and checks them on a full route, in this order:
 
 1. The tree builder makes the spine's and the host's trees below their
    roots. Each clock gate is then hung on the tree net within 150 um
@@ -1088,8 +1088,15 @@ route of the clock nets, in this order:
    77 ps each in top-rebuild-1.
 7. Each scan chain's top flops are regrouped by leaf net (see Design for
    test).
+8. The trees are routed again in full, as the global route stage routes
+   them. The incremental routes let overflow through, so beside the delay
+   line they came out up to 33 ps shorter than the full route in
+   top-rebuild-1. A spine leaf net with a register past 578 ps at SS on the
+   full route is split as in step 3, and the full route is run again, up to
+   three times. Each split buffer loads the leaf's parent net, so the splits
+   move the latest register by a few ps either way and need not converge.
 
-The stage repairs setup but not hold. Hold is repaired at global route, at
+The clock tree stage repairs setup but not hold. Hold is repaired at global route, at
 FF, on the route's own parasitics, once on the incremental route after the
 repairs and once on the full route. A register pin with less than 10 ps of
 hold slack at FF gets a delay cell, and the pins of one net share one cell.

@@ -290,3 +290,13 @@ figure does not exist at that stage.
      - \-
      - \-
      - function-4
+   * - top-route-8
+     - ``cfr_top``
+     - the mended RTL by ``make`` from an empty build: global route
+     - -13.0 (global route)
+     - -27.6
+     - +7.7 (global route)
+     - 0
+     - \-
+     - 44,485 own cells, 6,920.6 um2; hold cells 111.8 um2
+     - top-route-8

@@ -897,15 +897,9 @@ proc clock_pins_over {corner limit} {
   return $over
 }
 
-proc split_slow_leaves {corner limit} {
+# Split each net about its farthest sink
+proc split_leaf_nets {leaf_nets} {
   global block dbu
-  set over [clock_pins_over $corner $limit]
-  puts "cts: [llength $over] register clock pins over $limit ps of slew at $corner"
-  set leaf_nets [dict create]
-  foreach pin $over {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set leaf_nets [$net getName] $net
-  }
   set split 0
   dict for {name net} $leaf_nets {
     set driver ""
@@ -948,13 +942,14 @@ proc split_slow_leaves {corner limit} {
       puts "cts: $name cannot be split, left"
       continue
     }
+    set index [incr ::leaf_splits]
     set master [$driver_inst getMaster]
-    set buffer [odb::dbInst_create $block $master leaf_split_$split]
+    set buffer [odb::dbInst_create $block $master leaf_split_$index]
     set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
     set y [expr {$sum_y / [llength $group]}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block leaf_split_${split}_net]
+    set new_net [odb::dbNet_create $block leaf_split_${index}_net]
     $new_net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
     [$buffer findITerm Y] connect $new_net
@@ -963,15 +958,28 @@ proc split_slow_leaves {corner limit} {
       $iterm connect $new_net
     }
     puts [format "cts: %s split, %d of %d sinks to leaf_split_%d at (%.1f, %.1f)" $name \
-      [llength $group] [llength $sinks] $split [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      [llength $group] [llength $sinks] $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr split
   }
+  return $split
+}
+
+proc split_slow_leaves {corner limit} {
+  set over [clock_pins_over $corner $limit]
+  puts "cts: [llength $over] register clock pins over $limit ps of slew at $corner"
+  set leaf_nets [dict create]
+  foreach pin $over {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set leaf_nets [$net getName] $net
+  }
+  set split [split_leaf_nets $leaf_nets]
   puts "cts: $split clock leaf nets split"
   if {$split > 0} {
     detailed_placement
     refresh_parasitics
   }
 }
+set ::leaf_splits 0
 split_slow_leaves TT 50.0
 
 # Split the top's registers by clock
@@ -1490,12 +1498,42 @@ refresh_parasitics
 report_arrivals SS
 report_arrivals FF
 
+# Split the spine's leaves that a full route makes late
+# The incremental routes above let overflow through, and beside the delay
+# line they came out up to 33 ps shorter than the full route of the global
+# route stage, on the write-data registers' leaf nets (top-rebuild-1). Each
+# leaf net with a register past 578 ps at SS on a full route is split, and
+# the route is run again. The bound leaves 12 ps under the 590 ps limit
+# for the repairs at global route and the routed wires.
+proc late_leaf_nets {pins clock corner bound} {
+  set nets [dict create]
+  foreach pin $pins {
+    set value [lindex [arrivals [list $pin] $clock $corner] 0]
+    if {$value ne "" && $value > $bound} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+global_route -end_incremental -allow_congestion
+for {set pass 0} {$pass < 4} {incr pass} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set late [late_leaf_nets $spine_pins clk SS 578.0]
+  puts [format "cts: full route %d, spine registers up to %.1f ps at SS, %d leaf nets past 578 ps" $pass \
+    [tcl::mathfunc::max {*}[arrivals $spine_pins clk SS]] [dict size $late]]
+  if {$pass == 3 || [dict size $late] == 0 || [split_leaf_nets $late] == 0} {
+    break
+  }
+  detailed_placement
+}
+
 # report the trees on the global route, then return to estimates
 # The repairs below stop with EST-0104 on the parasitics of a finished
 # global route, so they read placement estimates, and global route mends
 # what they leave.
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 set ::clock_parasitics placement
 foreach corner {SS FF} {
   report_clock_groups trees $corner

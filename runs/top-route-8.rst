@@ -1,0 +1,99 @@
+=====================================================
+top-route-8: the mended top, laid out from an empty build
+=====================================================
+
+The RTL mends of commit ``ecaed31`` change the top only, so the tile was
+rebuilt and the top laid out anew. The build folder started empty, and
+every stage ran by ``make`` at the Makefile's thread counts:
+``make tile-gds top-tile-lef top-tile-libs``, then ``make top-groute`` and
+``make top-gds``.
+
+Tile
+====
+
+The tile's stages took 52 min from synthesis to its timing views. Its final
+database has the SHA-256 of tile-route-4's
+(``ae414233569dec35944bfe015de89050a5d6cc4dc500cfe4d243e22e03032275``,
+given in release-1.0.1), so the tile is tile-route-4. Its GDS and SPEF carry their dates and differ in those only.
+A ``signoff run`` of the tile on this build passed 28 checks and failed
+``rebuilt``: the three Liberty views that the flow writes now carry the OCV
+derates (see the open items of the README), so they differ from release
+1.0.1's committed ones, 1,724 entries each. They are to be committed with
+the next release.
+
+Top through global route
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis to placement
+     - 5 min
+     - 38,949 cells placed, setup +0.85 ps on placement estimates
+   * - clock trees
+     - 62 min
+     - leaf target 456.0 ps, 789 leaf delay buffers, 57 late leaves moved
+       up, 24 buffers hoisted ahead of 16 gates, 4 delay buffers on the
+       spine root and none on the H-tree's
+   * - global route
+     - 22 min
+     - no overflow, setup -13.0 ps (TNS -27.6 ps) at a beat gate enable,
+       hold +7.7 ps at FF, 1,506 hold cells (1,480 and 26 in its two
+       passes)
+
+Figures at SS at global route, from the stage's clock report::
+
+   route: SS tile  registers 525.8 to 573.1 ps (16 tile pins)
+   route: SS spine registers 495.0 to 584.6 ps (5529 registers)
+   route: SS host  registers 497.7 to 556.9 ps (291 registers)
+   route: SS tile clock pins 351.5 to 365.6 ps
+
+``make cell-classes`` on the global route's database:
+
+::
+
+   class         cells   area (um2)
+   logic         28839       3063.9
+   register       5820       2121.4
+   clock          1484        252.4
+   hold           1462        111.8
+   repair         6880       1371.1
+   total         44485       6920.6
+
+Release 1.0's final top has 43,991 own cells of 7,194.6 um2, of which 2,408
+hold cells of 175.5 um2. ``make hold-census`` counts 1,454 hold cells here:
+217 at the delay line's write data of ``u_ram_low``, 175 at the loader's D
+pins (mostly the 160 new registers that take the threshold and filter
+values from the AXI4-Lite registers), 143 at the bus pipes, 122 at the
+AXI4-Lite registers, 404 at tile inputs and 393 elsewhere, most of them at
+scan inputs.
+
+The spine's latest register
+===========================
+
+The clock tree stage now ends with a full route of the trees and splits a
+spine leaf net with a register past 578 ps at SS. It did not converge::
+
+   cts: full route 0, spine registers up to 583.9 ps at SS, 6 leaf nets past 578 ps
+   cts: full route 1, spine registers up to 587.7 ps at SS, 15 leaf nets past 578 ps
+   cts: full route 2, spine registers up to 583.6 ps at SS, 3 leaf nets past 578 ps
+   cts: full route 3, spine registers up to 589.3 ps at SS, 22 leaf nets past 578 ps
+
+Each split puts a buffer on the leaf's parent net, which makes the parent's
+other leaves later, so the latest register moved by a few ps either way.
+The global route stage's own full route read 583.9 ps before its repairs
+and 584.6 ps after them, against 601.9 ps in top-rebuild-1.
+
+A trial of the global route stage also took each leaf net with a register
+past 580 ps up one level of its tree before the repairs. The moves gave
+65 to 75 ps each, far more than the 4 to 8 ps that were needed, and the
+registers that they made early, the write data of ``u_ram_low``, then
+missed setup by up to 98.8 ps, while the repairs and the full route after
+them put the spine's latest register back at 588.9 ps. That trial was
+dropped, and the stage ran again without it::
+
+   u_datapath/u_delay_line/u_ram_low/write_data_q[133]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1417.8 1516.6  -98.8 (VIOLATED)
+   route: SS spine registers 493.3 to 588.9 ps (5529 registers)
