@@ -97,3 +97,30 @@ dropped, and the stage ran again without it::
 
    u_datapath/u_delay_line/u_ram_low/write_data_q[133]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1417.8 1516.6  -98.8 (VIOLATED)
    route: SS spine registers 493.3 to 588.9 ps (5529 registers)
+
+Detailed route and ECO
+======================
+
+The detailed route ran on twelve threads and converged to zero violations
+in eight iterations and 59 min 17 s (``DRT-0267``)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:49:25, elapsed time = 00:59:17, memory = 12468.35 (MB), peak = 16538.84 (MB)
+
+On the routed wires' extraction, before the ECO's repairs::
+
+   worst slack max -71.4
+   tns max -3550.4
+   worst slack min -13.5
+   tns min -673.1
+   eco: 126 setup, 175 hold, 137 slew and 4 capacitance violations
+
+The worst setup paths end at the input stage's beat gate enables (-71.4 ps,
+-13.0 ps at global route) and at the write data of ``u_ram_low``. The worst
+hold misses are at scan inputs of the input stage's beat registers and at
+the loader's new copy registers, at FF.
+
+The first ECO run stopped on its slew swaps with
+``eco: slew violator scan_out[9] not found``, because a violator at an
+output port is named by the port, which ``get_pins`` does not find. The
+stage now takes a port's net by the port's name, and ran again.

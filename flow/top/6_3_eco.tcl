@@ -139,19 +139,28 @@ proc swap_slew_drivers {rounds} {
       error "eco: no slew violator read from the report"
     }
     foreach {line name} $names {
+      regsub -all {([][])} $name {\\\1} escaped
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
-        regsub -all {([][])} $name {\\\1} escaped
         set pin [get_pins -quiet $escaped]
       }
+      set nets {}
+      foreach pin $pin {
+        lappend nets {*}[get_nets -quiet -of_objects $pin]
+      }
+      # A violator at an output port is named by the port, whose net has its name.
       if {$pin eq ""} {
+        foreach candidate [list $name $escaped] {
+          if {[get_ports -quiet $candidate] ne ""} {
+            set nets [get_nets -quiet $candidate]
+            break
+          }
+        }
+      }
+      if {[llength $nets] == 0} {
         error "eco: slew violator $name not found"
       }
-      foreach pin $pin {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-          continue
-        }
+      foreach net $nets {
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
           set cell [get_cells -of_objects $driver]
           set master [get_property $cell ref_name]
