@@ -124,3 +124,19 @@ The first ECO run stopped on its slew swaps with
 ``eco: slew violator scan_out[9] not found``, because a violator at an
 output port is named by the port, which ``get_pins`` does not find. The
 stage now takes a port's net by the port's name, and ran again.
+
+The worst setup path on the extracted wires, from a timing session on the
+routed database and its SPEF, ends at a beat gate of the input stage. The
+gate hangs on ``clkbuf_1_1_1_clk_spine_1_out_regs``, which drives eleven
+loads over 37 fF, and its clock pin sees a 141.7 ps ramp, so the gate's
+setup time is 79.5 ps. The enable path from ``s_axis_tvalid`` crosses the
+spine through two long wires of 36.6 and 61.6 ps::
+
+   188.5   61.6 1111.8 ^ u_datapath/u_input_stage/rebuffer27923/A (BUFx12f_ASAP7_75t_SL)
+   100.5   67.1 1241.4 ^ u_datapath/u_input_stage/_6621_/Y (AND4x2_ASAP7_75t_SL)
+   141.7   40.9 1289.7 ^ u_datapath/u_input_stage/gen_buffer[0].gen_beat[4].u_beat_gate/u_icg/CLK (ICGx1_ASAP7_75t_L)
+          -79.5 1180.2   library setup time
+                -71.4   slack (VIOLATED)
+
+The clock tree stage's gate moves judge a gate by its registers' arrival and
+not by the ramp at its own clock pin, which the ECO does not repair.

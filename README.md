@@ -80,6 +80,20 @@ release-1.0).
 
 Open, each with its figure and cause in `signoff/pending`:
 
+- Layout and sign-off of the mended RTL. The tile's RTL is unchanged, and
+  `make` rebuilt it from an empty build folder as tile-route-4, with the
+  same final database byte for byte. The mended top (top-route-8) has gone
+  by `make` from the same empty folder through global route (setup
+  -13.0 ps, hold +7.7 ps, 1,506 hold cells, the spine's latest register at
+  584.6 ps at SS) and detailed route (zero violations in 59 min on twelve
+  threads). On the routed wires it misses setup by 71.4 ps at the input
+  stage's beat gates, whose clock pins see a 141.7 ps ramp, and hold by
+  13.5 ps at FF, which its ECO is to repair. Its final stage, sign-off and
+  release run are still to come, and `views/` still holds release 1.0.1's
+  views. The
+  flow's tile views now carry the OCV derates, so a `signoff run` of the
+  tile on this build passed 28 checks and failed only `rebuilt`, against
+  release 1.0.1's committed Liberty views.
 - Insertion margin. The latest register arrives at 587.4 ps at SS, inside
   590 ps but not 20 ps inside it, after three attempts. The tiles set it,
   because the path from the port to a tile pin takes 379 to 393 ps against
