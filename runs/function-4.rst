@@ -1,6 +1,6 @@
-=================================================
+==================================================
 function-4: bench and mutants with the three mends
-=================================================
+==================================================
 
 ``signoff run signoff/cfr_top.toml --only lock,design,bench,mutants,coverage``
 as CI runs it, on a clean clone of commit ``dea566f``, whose RTL carries the

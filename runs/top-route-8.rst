@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 top-route-8: the mended top, laid out from an empty build
-=====================================================
+=========================================================
 
 The RTL mends of commit ``ecaed31`` change the top only, so the tile was
 rebuilt and the top laid out anew. The build folder started empty, and
