@@ -140,3 +140,7 @@ spine through two long wires of 36.6 and 61.6 ps::
 
 The clock tree stage's gate moves judge a gate by its registers' arrival and
 not by the ramp at its own clock pin, which the ECO does not repair.
+
+``runs/top-route-8.png`` shows the routed database before the ECO, drawn by
+``flow/picture_layout.tcl`` and ``flow/picture_layout.py`` from
+``build/cfr_top/6_route.odb``.
