@@ -144,3 +144,27 @@ not by the ramp at its own clock pin, which the ECO does not repair.
 ``runs/top-route-8.png`` shows the routed database before the ECO, drawn by
 ``flow/picture_layout.tcl`` and ``flow/picture_layout.py`` from
 ``build/cfr_top/6_route.odb``.
+
+The second ECO run sized and added 302 cells and rerouted 6,384 nets on
+twelve threads. Its first router iteration took 19 min 49 s and left
+17,988 violations::
+
+   eco: after 33 driver swaps, 125 setup, 175 hold, 62 slew violations
+   eco: 302 cells new, resized or moved, 3726 cells beside them, 6384 nets to reroute
+   [INFO DRT-0199]   Number of violations = 17988.
+   [INFO DRT-0267] cpu time = 03:22:37, elapsed time = 00:19:49, memory = 15725.94 (MB), peak = 19078.83 (MB)
+
+Not run
+=======
+
+The ECO's reroute was still running when this record was written, so the
+ECO's timing, the swap round, the final stage, the GDS, the hand-off views,
+flat timing and the sign-off of the mended top are not in this record. The
+build folder keeps every database through the detailed route, and ``make
+top-gds`` goes on from the ECO.
+
+Two causes are open for the next run of the clock tree stage. The beat
+gates' clock pins need a short wire from the tree, or a buffer of their own,
+so that the ramp at the gate stays under about 60 ps. And the full-route
+step should move the latest leaves by the few ps that they miss, for
+example by taking off one padding buffer, rather than by splitting them.
