@@ -292,11 +292,11 @@ figure does not exist at that stage.
      - function-4
    * - top-route-8
      - ``cfr_top``
-     - the mended RTL by ``make`` from an empty build: global route
-     - -13.0 (global route)
-     - -27.6
-     - +7.7 (global route)
+     - the mended RTL by ``make`` from an empty build: detailed route (59 min, twelve threads); the ECO's reroute not finished
+     - -71.4 (extracted, before the ECO); -13.0 at global route
+     - -3550.4
+     - -13.5 (extracted); +7.7 at global route
      - 0
-     - \-
-     - 44,485 own cells, 6,920.6 um2; hold cells 111.8 um2
+     - 0
+     - 44,485 own cells, 6,920.6 um2 at global route; hold cells 111.8 um2
      - top-route-8
