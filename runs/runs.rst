@@ -292,7 +292,7 @@ figure does not exist at that stage.
      - function-4
    * - top-route-8
      - ``cfr_top``
-     - the mended RTL by ``make`` from an empty build: detailed route (59 min, twelve threads); the ECO's reroute not finished
+     - the mended RTL by ``make`` from an empty build: detailed route (59 min, twelve threads); the ECO's reroute of 6,384 nets stalled at 4,308 violations and was stopped
      - -71.4 (extracted, before the ECO); -13.0 at global route
      - -3550.4
      - -13.5 (extracted); +7.7 at global route

@@ -154,16 +154,36 @@ twelve threads. Its first router iteration took 19 min 49 s and left
    [INFO DRT-0199]   Number of violations = 17988.
    [INFO DRT-0267] cpu time = 03:22:37, elapsed time = 00:19:49, memory = 15725.94 (MB), peak = 19078.83 (MB)
 
+The reroute did not converge. From its fourth iteration to its 64th it
+stayed at 4,308 violations, and after 57 min 30 s it stopped with DRT-1231
+on a pin without an access point. The stage then took the wires off that
+pin's cell and began a second attempt, which was stopped by hand, because
+it was not converging and the working session had to end::
+
+   [INFO DRT-0199]   Number of violations = 17988.
+   [INFO DRT-0199]   Number of violations = 5887.
+   [INFO DRT-0199]   Number of violations = 5363.
+   [INFO DRT-0199]   Number of violations = 4355.
+   [INFO DRT-0199]   Number of violations = 4309.
+   [INFO DRT-0199]   Number of violations = 4308.
+   [INFO DRT-0267] cpu time = 08:56:19, elapsed time = 00:57:30, memory = 15751.76 (MB), peak = 20204.65 (MB)
+   eco: attempt 1 stopped at u_datapath/gen_column\[1\].u_bus_pipe/bc_e2_data\[25\]$_DFF_P_/SE, 5 wires of u_datapath/gen_column\[1\].u_bus_pipe/bc_e2_data\[25\]$_DFF_P_ destroyed
+
+Where the 4,308 violations stand was not read, because the stage writes no
+database before its route ends.
+
 Not run
 =======
 
-The ECO's reroute was still running when this record was written, so the
-ECO's timing, the swap round, the final stage, the GDS, the hand-off views,
-flat timing and the sign-off of the mended top are not in this record. The
-build folder keeps every database through the detailed route, and ``make
-top-gds`` goes on from the ECO.
+The ECO did not finish, so the ECO's timing, the swap round, the final
+stage, the GDS, the hand-off views, flat timing and the sign-off of the
+mended top are not in this record. The build folder keeps every database
+through the detailed route, and ``make top-gds`` starts again at the ECO.
 
-Two causes are open for the next run of the clock tree stage. The beat
+Three causes are open. The ECO's reroute of over 6,000 nets stalls where
+top-route-7's converged, and its violations must be located on a database
+written at the end of the route before the next attempt. Two are in the
+clock tree stage. The beat
 gates' clock pins need a short wire from the tree, or a buffer of their own,
 so that the ramp at the gate stays under about 60 ps. And the full-route
 step should move the latest leaves by the few ps that they miss, for

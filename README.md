@@ -88,9 +88,10 @@ Open, each with its figure and cause in `signoff/pending`:
   584.6 ps at SS) and detailed route (zero violations in 59 min on twelve
   threads). On the routed wires it misses setup by 71.4 ps at the input
   stage's beat gates, whose clock pins see a 141.7 ps ramp, and hold by
-  13.5 ps at FF, which its ECO is to repair. Its final stage, sign-off and
-  release run are still to come, and `views/` still holds release 1.0.1's
-  views. The
+  13.5 ps at FF. Its ECO added and sized 302 cells, but the reroute of
+  their 6,384 nets stalled at 4,308 violations and was stopped. The ECO,
+  the final stage, sign-off and release run are still to come, and `views/`
+  still holds release 1.0.1's views. The
   flow's tile views now carry the OCV derates, so a `signoff run` of the
   tile on this build passed 28 checks and failed only `rebuilt`, against
   release 1.0.1's committed Liberty views.
