@@ -1890,6 +1890,17 @@ def restart_schedules(run, signal, received):
     run.idle(400)
 
 
+def checked_burst(run, vectors):
+    # stream one burst once the host is ready, and wait for all of its outputs
+    ready = run.flag()
+    run.host_post(ready)
+    run.stream_wait_flag(ready)
+    for samples in vectors:
+        run.stream_vector(samples)
+    run.idle(40)
+    run.wait_outputs(len(vectors))
+
+
 def apply_copy():
     run = Run("apply_copy", 1313)
     rng = run.rng
@@ -1918,14 +1929,7 @@ def apply_copy():
     run.read(FILTER + 4 * 7, 0)
 
     # check that the tiles hold the APPLY's values
-    ready = run.flag()
-    run.host_post(ready)
-    run.stream_wait_flag(ready)
-    vectors = signal.take(24)
-    for samples in vectors:
-        run.stream_vector(samples)
-    run.idle(40)
-    run.wait_outputs(len(vectors))
+    checked_burst(run, signal.take(24))
     run.segment_break()
 
     # The port falls one to five cycles after the APPLY is taken, before its response, and the tiles
@@ -1939,15 +1943,7 @@ def apply_copy():
         run.wait(12)
         run.release_axil(1300)
         run.read(THRESHOLD, RESET_SETTINGS[0])
-
-        start = run.flag()
-        run.host_post(start)
-        run.stream_wait_flag(start)
-        vectors = signal.take(16)
-        for samples in vectors:
-            run.stream_vector(samples)
-        run.idle(40)
-        run.wait_outputs(len(vectors))
+        checked_burst(run, signal.take(16))
         run.segment_break()
     run.check_status()
 
@@ -1984,13 +1980,7 @@ def apply_copy():
     run.check_status()
 
     # stream with the applied values
-    ready = run.flag()
-    run.host_post(ready)
-    run.stream_wait_flag(ready)
-    for samples in signal.take(12):
-        run.stream_vector(samples)
-    run.idle(40)
-    run.wait_outputs(12)
+    checked_burst(run, signal.take(12))
     run.check_status()
     return run.finish()
 
