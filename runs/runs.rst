@@ -300,3 +300,13 @@ figure does not exist at that stage.
      - 0
      - 44,485 own cells, 6,920.6 um2 at global route; hold cells 111.8 um2
      - top-route-8
+   * - top-route-9
+     - ``cfr_top``
+     - top-route-8's route through a new ECO (repeaters, stronger drivers, gate buffers moved ahead of four beat gates, 350 hold cells) that routes the whole top again (58 min, twelve threads, zero violations), swap round, final stage and GDS; ``signoff --only timing`` fails setup, hold, port skew, slew and capacitance
+     - -40.4 (sign-off), -44.6 (extracted, after the ECO)
+     - -1264.2
+     - -10.1
+     - 0
+     - 0
+     - 44,864 own cells, 17.2% SLVT
+     - top-route-9

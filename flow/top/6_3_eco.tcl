@@ -214,6 +214,280 @@ if {$swap_only || $setup_misses + $hold_misses + $slew_misses + $cap_misses == 0
   exit
 }
 
+# move a clock gate's delay buffer ahead of the gate
+# The clock tree stage can leave a delay buffer right after a clock gate.
+# The gate then takes its clock early, at the end of a long tree net with a
+# slow ramp that lengthens its setup time, while its enable comes late.
+# Moved ahead of the gate, the buffer drives the gate's clock pin alone: the
+# gate takes its clock one buffer later and with a sharp ramp, and its
+# registers keep about the same arrival. This is done for each gate whose
+# enable has less than margin ps of setup slack at SS (the slack of a net
+# changed by the repairs is optimistic until the reroute) and whose output
+# drives one small buffer
+# (x2 to x4) alone. A gate that drives the root buffer of its tree keeps
+# it, since the gate could not drive the tree's first level itself. No
+# cell is added, resized or moved; three pins change nets.
+proc hoist_gate_buffers {margin} {
+  set hoisted 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set ena_slack 1e6
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "ENA"} {
+        set ena_slack [get_property $pin slack_max]
+      }
+    }
+    if {$ena_slack >= $margin} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set clk_iterm [$inst findITerm CLK]
+    set gclk_net [[$inst findITerm GCLK] getNet]
+    set clock_net [$clk_iterm getNet]
+    set loads {}
+    foreach iterm [$gclk_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$gclk_net getBTerms]] > 0} {
+      puts [format "eco: gate %s has %.1f ps of setup slack and drives %d pins, left" [$inst getName] $ena_slack [llength $loads]]
+      continue
+    }
+    set buffer_in [lindex $loads 0]
+    set buffer [$buffer_in getInst]
+    if {![regexp {^BUFx[234]_} [[$buffer getMaster] getName]]} {
+      puts [format "eco: gate %s has %.1f ps of setup slack and drives %s, left" [$inst getName] $ena_slack [[$buffer getMaster] getName]]
+      continue
+    }
+    set buffer_net [[$buffer findITerm Y] getNet]
+    # before: clock net -> gate -> gated net -> buffer -> buffer net -> tree
+    # after:  clock net -> buffer -> buffer net -> gate -> gated net -> tree
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $gclk_net
+      }
+    }
+    $buffer_in disconnect
+    $buffer_in connect $clock_net
+    $clk_iterm disconnect
+    $clk_iterm connect $buffer_net
+    puts [format "eco: gate %s has %.1f ps of setup slack, its buffer %s moved ahead of it" [$inst getName] $ena_slack [$buffer getName]]
+    incr hoisted
+  }
+  return $hoisted
+}
+
+# the nets that slow the failing setup paths
+# A net is taken when it lies on the worst path to an endpoint that misses
+# setup at SS and its wire takes more than wire_limit ps or its load pin's
+# ramp exceeds slew_limit ps, or when a pin on it exceeds the slew limit.
+# Most are long wires from small drivers, which come out of extraction
+# slower than the global route's estimate. Clock nets are left.
+proc slow_nets {wire_limit slew_limit} {
+  set nets [dict create]
+  set paths [find_timing_paths -corner SS -path_delay max -sort_by_slack \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
+  set found {}
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+        set wire [expr {$arrival - $previous}]
+        set slew [get_property $pin slew_max]
+        if {$wire > $wire_limit || $slew > $slew_limit} {
+          lappend found [get_nets -of_objects $pin]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    regsub -all {([][])} $name {\\\1} escaped
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $escaped]
+    }
+    foreach one $pin {
+      lappend found [get_nets -of_objects $one]
+    }
+  }
+  foreach net $found {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^(clk|leaf_delay|gate_balance)} [get_full_name $cell]] || [regexp {^ICG} [get_property $cell ref_name]]} {
+      continue
+    }
+    dict set nets [get_full_name $net] [list $net $driver $cell]
+  }
+  return $nets
+}
+
+# drive the slow nets harder
+# A buffer or inverter driver under x12 (x8 for inverters) grows to that
+# size in its own flavour. Any other driver, a gate or a register, gets a
+# BUFx12f of the SL flavour beside it that drives the whole net. Grown
+# cells move aside in the legalization that follows.
+proc drive_slow_nets {nets} {
+  set grown 0
+  set added 0
+  dict for {name entry} $nets {
+    lassign $entry net driver cell
+    set master [get_property $cell ref_name]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+      if {$drive < 12} {
+        replace_cell $cell BUFx12f_ASAP7_75t_$flavour
+        incr grown
+      }
+      continue
+    }
+    if {[regexp {^INVx(\d+)_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+      if {$drive < 8} {
+        replace_cell $cell INVx8_ASAP7_75t_$flavour
+        incr grown
+      }
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$added -net_name eco_drive_${added}_net
+    incr added
+  }
+  puts "eco: [dict size $nets] slow nets, $grown drivers grown, $added buffers added"
+}
+
+# nets with long wires on the failing setup paths
+# Returns net name -> {wire delay (ps), net} for each net on the worst path to an
+# endpoint that misses setup at SS whose wire from driver to load takes more
+# than wire_limit ps. Clock nets are left.
+proc long_wires {wire_limit} {
+  set nets [dict create]
+  set paths [find_timing_paths -corner SS -path_delay max -sort_by_slack \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+        set wire [expr {$arrival - $previous}]
+        if {$wire > $wire_limit} {
+          set net [get_nets -of_objects $pin]
+          set name [get_full_name $net]
+          if {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] < $wire} {
+            dict set nets $name [list $wire $net]
+          }
+        }
+      }
+      set previous $arrival
+    }
+  }
+  return $nets
+}
+
+# repeaters along long wires
+# Each net from long_wires whose loads lie within 20 um of their centre
+# gets repeaters (BUFx12f, SL) on the straight line from its driver to
+# that centre, one for each spacing um of distance. Nets whose loads are
+# spread, and clock nets, are left.
+set eco_repeat_count 0
+proc repeat_long_wires {nets spacing} {
+  set added 0
+  set repeated 0
+  dict for {name entry} $nets {
+    lassign $entry wire net
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] eq "CLOCK"} {
+      continue
+    }
+    # driver place
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    } elseif {[llength [$dbnet getBTerms]] == 1} {
+      set box [[lindex [$dbnet getBTerms] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set lx 0.0
+    set ly 0.0
+    set points {}
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      lappend points [list $x $y]
+      set lx [expr {$lx + double($x) / [llength $loads]}]
+      set ly [expr {$ly + double($y) / [llength $loads]}]
+    }
+    set spread 0.0
+    foreach point $points {
+      lassign $point x y
+      set spread [expr {max($spread, abs($x - $lx) + abs($y - $ly))}]
+    }
+    set spread [ord::dbu_to_microns [expr {round($spread)}]]
+    set distance [ord::dbu_to_microns [expr {round(abs($dx - $lx) + abs($dy - $ly))}]]
+    set count [expr {int(floor($distance / $spacing))}]
+    if {$spread > 20.0 || $count < 1} {
+      puts [format "eco: net %s, wire %.1f ps over %.0f um, loads spread %.0f um, left" $name $wire $distance $spread]
+      continue
+    }
+    # from the loads back to the driver
+    set targets $loads
+    for {set k 1} {$k <= $count} {incr k} {
+      set f [expr {double($k) / ($count + 1)}]
+      set x [ord::dbu_to_microns [expr {round($lx + ($dx - $lx) * $f)}]]
+      set y [ord::dbu_to_microns [expr {round($ly + ($dy - $ly) * $f)}]]
+      set buffer eco_repeat_[incr ::eco_repeat_count]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $targets \
+        -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+      # insert_buffer may add a number to the name, so the new buffer is
+      # found as the driver of the targets' net
+      set new_driver [get_pins -of_objects [get_nets -of_objects [lindex $targets 0]] -filter "direction == output"]
+      set targets [get_pins -of_objects [get_cells -of_objects $new_driver] -filter "direction == input"]
+      incr added
+    }
+    incr repeated
+    puts [format "eco: net %s, wire %.1f ps over %.0f um, %d repeaters" $name $wire $distance $count]
+  }
+  puts "eco: $repeated long wires, $added repeaters"
+}
+
+# destroy every signal and clock wire
+# The router then lays the whole top again from the global route's guides,
+# as the detailed route stage did. In top-route-8 a reroute of the 6,384
+# nets on and beside the changed cells stalled at 4,308 violations, packed
+# in the spine's logic around the input stage, where the wires that it had
+# to keep left no room; the full route of the same design had converged.
+proc eco_destroy_all_wires {block} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed, the whole top is routed again"
+  return $destroyed
+}
+
 # note every cell's master and place
 set block [ord::get_db_block]
 set before {}
@@ -221,25 +495,64 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+proc eco_summary {label} {
+  utl::teeStringBegin
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set text [utl::teeStringEnd]
+  if {![regexp {worst slack max (\S+)} $text -> setup] || ![regexp {worst slack min (\S+)} $text -> hold]} {
+    error "eco: worst slack not read from: $text"
+  }
+  puts [format "eco: %s: setup %s ps (%d endpoints), hold %s ps (%d endpoints), %d slew violations" $label \
+    $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count]]
+}
+
 # repair on the extracted parasitics
+# A changed net loses its extracted parasitics and is timed on its pins'
+# load alone until the reroute, so the figures printed between the steps
+# are optimistic for the changed nets.
 remove_fillers
 global_route -start_incremental
+# Both lists are read on the extracted parasitics before any change. A net
+# that gets repeaters keeps its driver.
+set long [long_wires 30.0]
+set slow [slow_nets 25.0 150.0]
+repeat_long_wires $long 60.0
+drive_slow_nets [dict remove $slow {*}[dict keys $long]]
+eco_summary "after the long wires and slow nets"
+# A second round finds the long wires of the paths that are now the worst.
+repeat_long_wires [dict remove [long_wires 30.0] {*}[dict keys $long]] 60.0
+eco_summary "after the second round of long wires"
 repair_design
-repair_timing -setup -repair_tns 100
+# The repeaters' nets are timed without wires until the reroute, so setup
+# is repaired to a margin of 20 ps.
+repair_timing -setup -repair_tns 100 -setup_margin 20
 # repair_timing -hold stalls under incremental global routing, so hold
 # cells are put by hand, 3 ps over the limit, where setup at SS keeps 5 ps
 # past the cell. insert_buffer stops with a floating-point fault until the
 # detailed placer has run once.
 eco_legalize $block $before
-mend_hold eco_hold 8 3.0 5.0
+eco_summary "after repair"
+# The whole top is routed again below, so hold is mended to 5 ps.
+mend_hold eco_hold 8 5.0 5.0
 # New buffers on nets over a tile find rows only in the channels.
 eco_legalize $block $before
+eco_summary "after hold"
+# The gates' buffers move last, since the moves change tree nets, whose
+# extracted parasitics the repairs above read.
+set hoisted [hoist_gate_buffers 25.0]
+puts "eco: $hoisted gate buffers moved ahead of their gates"
 check_placement -verbose
 
-# reroute every net on a new, resized or moved cell, or on a cell beside one
-eco_destroy_wires $block $before
+# route the whole top again
+eco_destroy_all_wires $block
 global_route -end_incremental -verbose
-eco_detailed_route $block -output_drc $top_build/reports/${eco_out}_drc.rpt -verbose 1
+# The route's last reports and a database stay for inspection if it fails.
+if {[catch {eco_detailed_route $block -output_drc $top_build/reports/${eco_out}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  write_db $top_build/${eco_out}_unfinished.odb
+  error "$message (database left in $top_build/${eco_out}_unfinished.odb)"
+}
 check_antennas -report_file $top_build/reports/${eco_out}_antennas.rpt
 
 # fill again
