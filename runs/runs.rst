@@ -310,3 +310,13 @@ figure does not exist at that stage.
      - 0
      - 44,864 own cells, 17.2% SLVT
      - top-route-9
+   * - top-route-10
+     - ``cfr_top``
+     - top-route-8's route through the ECO of top-route-9 with repair buffers taken out, slow loads split off, capacitance violators driven and hold cells on side inputs; whole top rerouted (1 h 3 min, twelve threads, zero violations), swap round, final stage and GDS; ``signoff --only timing`` fails setup, hold, port skew, slew and capacitance
+     - -31.8 (sign-off), -36.2 (extracted, after the swap round)
+     - -763.5
+     - -7.5
+     - 0
+     - 0
+     - 44,871 own cells, 17.2% SLVT
+     - top-route-10

@@ -281,7 +281,8 @@ proc hoist_gate_buffers {margin} {
 # the nets that slow the failing setup paths
 # A net is taken when it lies on the worst path to an endpoint that misses
 # setup at SS and its wire takes more than wire_limit ps or its load pin's
-# ramp exceeds slew_limit ps, or when a pin on it exceeds the slew limit.
+# ramp exceeds slew_limit ps, or when a pin on it exceeds the slew or
+# capacitance limit.
 # Most are long wires from small drivers, which come out of extraction
 # slower than the global route's estimate. Clock nets are left.
 proc slow_nets {wire_limit slew_limit} {
@@ -305,7 +306,7 @@ proc slow_nets {wire_limit slew_limit} {
     }
   }
   utl::teeStringBegin
-  report_check_types -max_slew -violators
+  report_check_types -max_slew -max_capacitance -violators
   set text [utl::teeStringEnd]
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     regsub -all {([][])} $name {\\\1} escaped
@@ -395,12 +396,16 @@ proc long_wires {wire_limit} {
 }
 
 # repeaters along long wires
-# Each net from long_wires whose loads lie within 20 um of their centre
-# gets repeaters (BUFx12f, SL) on the straight line from its driver to
+# Each net from long_wires that a buffer, an inverter or a port drives and
+# whose loads lie within 20 um of their centre gets repeaters (BUFx12f, SL) on the straight line from its driver to
 # that centre, one for each spacing um of distance. Nets whose loads are
-# spread, and clock nets, are left.
+# spread, and clock nets, are left. A net from a gate or a register is left
+# to drive_slow_nets, which puts a buffer beside the driver, since a
+# repeater half way would leave the weak driver half the wire.
+# Returns the nets that got repeaters.
 set eco_repeat_count 0
 proc repeat_long_wires {nets spacing} {
+  set done [dict create]
   set added 0
   set repeated 0
   dict for {name entry} $nets {
@@ -412,6 +417,9 @@ proc repeat_long_wires {nets spacing} {
     # driver place
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 1} {
+      if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+      }
       lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
     } elseif {[llength [$dbnet getBTerms]] == 1} {
       set box [[lindex [$dbnet getBTerms] 0] getBBox]
@@ -461,9 +469,202 @@ proc repeat_long_wires {nets spacing} {
       incr added
     }
     incr repeated
+    dict set done $name $entry
     puts [format "eco: net %s, wire %.1f ps over %.0f um, %d repeaters" $name $wire $distance $count]
   }
   puts "eco: $repeated long wires, $added repeaters"
+  return $done
+}
+
+# take out repair buffers on the failing setup paths
+# repair_timing at global route put buffers (rebuffer*) ahead of single
+# loads to take them off critical nets. On the routed wires a buffer whose
+# load and whose input's driver stand within reach um of it only adds its
+# own delay: on the worst path of top-route-9, from s_axis_tvalid to
+# bc_x_data, two such buffers took 31.7 and 19.2 ps. Each repair buffer on
+# the worst path to a failing endpoint that drives one load, whose input
+# net has at most four loads, and whose load and driver lie within reach,
+# is taken out, and its load moves to its input net. Hold cells, repeaters
+# and clock buffers keep their names' prefixes and are never taken.
+proc unbuffer_failing_paths {reach} {
+  set paths [find_timing_paths -corner SS -path_delay max -sort_by_slack \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
+  set candidates [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^BUFx} [get_property $cell ref_name]] && [regexp {(^|/)rebuffer\d+$} [get_full_name $cell]]} {
+        dict set candidates [get_full_name $cell] $cell
+      }
+    }
+  }
+  set removed 0
+  dict for {name cell} $candidates {
+    set inst [sta::sta_to_db_inst $cell]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    set in_loads 0
+    set drivers {}
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr in_loads
+      }
+    }
+    if {[llength $loads] != 1 || $in_loads > 4} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set far 0
+    foreach iterm [list [lindex $loads 0] {*}$drivers] {
+      lassign [$iterm getAvgXY] found x y
+      if {[ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $by)}]] > $reach} {
+        set far 1
+      }
+    }
+    if {$far} {
+      continue
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $in_net
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+    puts "eco: repair buffer $name taken out"
+  }
+  puts "eco: [dict size $candidates] repair buffers on failing paths, $removed taken out"
+  return $removed
+}
+
+# split the loads over the slew limit off their net
+# A net of min_loads loads or more whose far loads see a ramp over the slew
+# limit gets a BUFx12f (SL) at the centre of those loads, which takes them
+# over. In top-route-9 an input stage select net of 77 loads kept 31 pins
+# over the limit after its driver grew to BUFx12f.
+proc split_slow_loads {min_loads} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set groups [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    regsub -all {([][])} $name {\\\1} escaped
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $escaped]
+    }
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set key [get_full_name [get_nets -of_objects $pin]]
+    dict set groups $key [get_full_name $pin] $pin
+  }
+  set split 0
+  dict for {key members} $groups {
+    set pins [dict values $members]
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] < $min_loads || [llength $pins] < 2 || [llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^(clk|leaf_delay|gate_balance)} [get_full_name $cell]] || [regexp {^ICG} [get_property $cell ref_name]]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set x [expr {$x + [ord::dbu_to_microns $px] / [llength $pins]}]
+      set y [expr {$y + [ord::dbu_to_microns $py] / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split_$split -net_name eco_split_${split}_net
+    incr split
+    puts "eco: net $key, [llength $pins] of [llength $loads] loads over the slew limit split off"
+  }
+  puts "eco: $split nets split"
+  return $split
+}
+
+# hold cells on the side input of a shared gate
+# mend_hold puts its cell at the endpoint, which also delays the setup
+# path; it leaves a pin whose setup slack has no room for the cell. In
+# top-route-9 that left the output register m_axis_tdata[29] at -10.1 ps
+# of hold with 31.3 ps of setup: its hold path enters the last AO21 on one
+# pin and its setup path on another. For each hold miss under limit ps
+# left at FF, the worst hold path is walked back from the endpoint, and the
+# first gate input on it whose own setup slack at SS keeps room ps past
+# the cell's slow delay gets the cell (the hold_cells entry that covers the
+# miss) on that pin alone.
+proc mend_hold_upstream {prefix limit room} {
+  global hold_cells
+  set paths [find_timing_paths -corner FF -path_delay min -sort_by_slack \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max $limit]
+  # Paths go stale once the netlist changes, so each is read out first.
+  set misses [lmap path $paths {list [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack] [lreverse [lmap point [get_property $path points] {get_property $point pin}]]}]
+  set added 0
+  foreach miss $misses {
+    lassign $miss endpoint slack pins
+    set needed [expr {$limit - $slack}]
+    set cell ""
+    foreach {name fast slow} $hold_cells {
+      if {$fast >= $needed} {
+        set cell $name
+        set cell_slow $slow
+        break
+      }
+    }
+    if {$cell eq ""} {
+      continue
+    }
+    set placed 0
+    foreach pin $pins {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^(SDF|DFF|ICG)} $master]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $room + $cell_slow} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_${added}_net
+      puts [format "hold: %s (%.1f ps) gets %s at %s, setup slack there %.1f ps" \
+        $endpoint $slack $cell [get_full_name $pin] $setup]
+      incr added
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      puts [format "hold: %s (%.1f ps) left, no pin on its path has room" $endpoint $slack]
+    }
+  }
+  puts "hold: $added cells put on side inputs"
+  return $added
 }
 
 # destroy every signal and clock wire
@@ -514,12 +715,16 @@ proc eco_summary {label} {
 # are optimistic for the changed nets.
 remove_fillers
 global_route -start_incremental
-# Both lists are read on the extracted parasitics before any change. A net
-# that gets repeaters keeps its driver.
+# The lists are read on the extracted parasitics before the wires change.
+# The repair buffers taken out are local, so the nets that they leave are
+# timed without wires only over a few um. A net that gets repeaters keeps
+# its driver.
+unbuffer_failing_paths 10.0
 set long [long_wires 30.0]
 set slow [slow_nets 25.0 150.0]
-repeat_long_wires $long 60.0
-drive_slow_nets [dict remove $slow {*}[dict keys $long]]
+split_slow_loads 8
+set repeated [repeat_long_wires $long 60.0]
+drive_slow_nets [dict remove $slow {*}[dict keys $repeated]]
 eco_summary "after the long wires and slow nets"
 # A second round finds the long wires of the paths that are now the worst.
 repeat_long_wires [dict remove [long_wires 30.0] {*}[dict keys $long]] 60.0
@@ -536,6 +741,8 @@ eco_legalize $block $before
 eco_summary "after repair"
 # The whole top is routed again below, so hold is mended to 5 ps.
 mend_hold eco_hold 8 5.0 5.0
+eco_legalize $block $before
+mend_hold_upstream eco_hold_side 5.0 5.0
 # New buffers on nets over a tile find rows only in the channels.
 eco_legalize $block $before
 eco_summary "after hold"
