@@ -278,6 +278,28 @@ proc hoist_gate_buffers {margin} {
   return $hoisted
 }
 
+# the stages of the failing setup paths
+# Returns {pin wire slew} for each cell input on the worst path to each
+# endpoint that misses setup at SS: the pin, the time (ps) from the driver's
+# output to it, and its ramp (ps).
+proc failing_path_stages {} {
+  set stages {}
+  set paths [find_timing_paths -corner SS -path_delay max -sort_by_slack \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+        lappend stages [list $pin [expr {$arrival - $previous}] [get_property $pin slew_max]]
+      }
+      set previous $arrival
+    }
+  }
+  return $stages
+}
+
 # the nets that slow the failing setup paths
 # A net is taken when it lies on the worst path to an endpoint that misses
 # setup at SS and its wire takes more than wire_limit ps or its load pin's
@@ -287,22 +309,11 @@ proc hoist_gate_buffers {margin} {
 # slower than the global route's estimate. Clock nets are left.
 proc slow_nets {wire_limit slew_limit} {
   set nets [dict create]
-  set paths [find_timing_paths -corner SS -path_delay max -sort_by_slack \
-    -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
   set found {}
-  foreach path $paths {
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
-        set wire [expr {$arrival - $previous}]
-        set slew [get_property $pin slew_max]
-        if {$wire > $wire_limit || $slew > $slew_limit} {
-          lappend found [get_nets -of_objects $pin]
-        }
-      }
-      set previous $arrival
+  foreach stage [failing_path_stages] {
+    lassign $stage pin wire slew
+    if {$wire > $wire_limit || $slew > $slew_limit} {
+      lappend found [get_nets -of_objects $pin]
     }
   }
   utl::teeStringBegin
@@ -372,24 +383,14 @@ proc drive_slow_nets {nets} {
 # than wire_limit ps. Clock nets are left.
 proc long_wires {wire_limit} {
   set nets [dict create]
-  set paths [find_timing_paths -corner SS -path_delay max -sort_by_slack \
-    -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
-  foreach path $paths {
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
-        set wire [expr {$arrival - $previous}]
-        if {$wire > $wire_limit} {
-          set net [get_nets -of_objects $pin]
-          set name [get_full_name $net]
-          if {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] < $wire} {
-            dict set nets $name [list $wire $net]
-          }
-        }
+  foreach stage [failing_path_stages] {
+    lassign $stage pin wire slew
+    if {$wire > $wire_limit} {
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] < $wire} {
+        dict set nets $name [list $wire $net]
       }
-      set previous $arrival
     }
   }
   return $nets
@@ -588,14 +589,7 @@ proc split_slow_loads {min_loads} {
     if {[regexp {^(clk|leaf_delay|gate_balance)} [get_full_name $cell]] || [regexp {^ICG} [get_property $cell ref_name]]} {
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-      set x [expr {$x + [ord::dbu_to_microns $px] / [llength $pins]}]
-      set y [expr {$y + [ord::dbu_to_microns $py] / [llength $pins]}]
-    }
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [pin_centre $pins] \
       -buffer_name eco_split_$split -net_name eco_split_${split}_net
     incr split
     puts "eco: net $key, [llength $pins] of [llength $loads] loads over the slew limit split off"

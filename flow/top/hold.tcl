@@ -1,5 +1,17 @@
 # Hold repair by hand
 
+# The mean place (um) of a list of pins, {x y}
+proc pin_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
+    set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
 # mend the hold misses that repair leaves (RSZ-0064)
 # Each round takes the register pins still missing hold at FF by less than
 # the limit (ps) and gives each a delay cell ahead of it, where its setup
@@ -76,14 +88,7 @@ proc mend_hold {prefix rounds {limit 0.0} {room 60.0}} {
         set allowed 0
       }
       set cell [lindex $hold_cells [expr {3 * min($needed, $allowed)}]]
-      set x 0.0
-      set y 0.0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-        set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $pins]}]
-        set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $pins]}]
-      }
-      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [pin_centre $pins] \
         -buffer_name ${prefix}_$added -net_name ${prefix}_${added}_net
       incr added
       incr fixed [llength $pins]

@@ -138,8 +138,9 @@ top-eco: $(TOP)/6_3_eco.odb
 $(eval $(call extract_stage,$(TOP),6_route,3600))
 
 # TOP_ECO chooses what this stage does, and is part of its stamp:
-#   1    (the default) adds the full repair (buffers, resizing, hold buffers)
-#        and reroutes the nets that it touches
+#   1    (the default) adds the full repair (repeaters, stronger drivers,
+#        resizing, hold cells, gate buffers moved ahead of their gates) and
+#        routes the whole top again
 #   swap makes only threshold-voltage swaps, which need no new wire, and
 #        passes on whatever misses they leave
 #   0    passes the routed database through unrepaired
