@@ -15,9 +15,11 @@ Release 1.0.1 (tag `v1.0.1`) is signed off. In the release runs release-1.0
 and release-1.0.1, `signoff run` gave SIGNOFF PASS at `cfr_tile` and at
 `cfr_top`, and the project's own checks passed (see Release 1.0.1). Since
 then the top's RTL has been mended for three defects found at the ports (see
-RTL freeze). The tile's RTL is unchanged. The mended design is not yet signed
-off, because its top has not yet been laid out to the end and no release run
-has been made of it (see the open items). The released databases below carry
+RTL freeze). The tile's RTL is unchanged, and the tile passes sign-off with
+its new derated views. The mended top is laid out to GDS (top-route-10),
+but misses setup by 31.8 ps on the stream input's paths, hold by 7.5 ps,
+port skew by 2 ps, and one pin each of the slew and capacitance limits, so
+the mended design is not signed off (see the open items). The released databases below carry
 the RTL from before the mends. The tile's final database is tile-route-4.
 The top's is top-mend-2, which is top-route-7's route repaired on its
 extracted wires by the ECO, mend, fix and leaf stages and two swap rounds,
@@ -82,19 +84,29 @@ Open, each with its figure and cause in `signoff/pending`:
 
 - Layout and sign-off of the mended RTL. The tile's RTL is unchanged, and
   `make` rebuilt it from an empty build folder as tile-route-4, with the
-  same final database byte for byte. The mended top (top-route-8) has gone
-  by `make` from the same empty folder through global route (setup
-  -13.0 ps, hold +7.7 ps, 1,506 hold cells, the spine's latest register at
-  584.6 ps at SS) and detailed route (zero violations in 59 min on twelve
-  threads). On the routed wires it misses setup by 71.4 ps at the input
-  stage's beat gates, whose clock pins see a 141.7 ps ramp, and hold by
-  13.5 ps at FF. Its ECO added and sized 302 cells, but the reroute of
-  their 6,384 nets stalled at 4,308 violations and was stopped. The ECO,
-  the final stage, sign-off and release run are still to come, and `views/`
-  still holds release 1.0.1's views. The
-  flow's tile views now carry the OCV derates, so a `signoff run` of the
-  tile on this build passed 28 checks and failed only `rebuilt`, against
-  release 1.0.1's committed Liberty views.
+  same final database byte for byte. The flow's tile Liberty views now
+  carry the OCV derates and are committed in `views/cfr_tile`, and a
+  `signoff run` of the tile with them gave SIGNOFF PASS (29 checks). The
+  mended top went by `make` from the same empty folder through detailed
+  route (top-route-8, zero violations in 59 min on twelve threads), where
+  it missed setup by 71.4 ps and hold by 13.5 ps on the extracted wires.
+  Three ECOs on that route have not closed it. The first stalled in its
+  reroute. The second and third (top-route-9 and top-route-10) put
+  repeaters on long wires, drive slow nets harder, move the delay buffers
+  of four late-enabled clock gates ahead of them, take out repair buffers,
+  split slow loads off, add hold cells, and route the whole top again. The
+  best, top-route-10, reaches GDS with sign-off setup -31.8 ps at SS on 44
+  endpoints, hold -7.5 ps at FF on 20, port skew 52.0 ps against 50 ps,
+  and one pin each over the slew and capacitance limits. Every setup miss
+  lies on a path from `s_axis_tvalid` or `s_axis_tlast` through the launch
+  decision: the wire from the west pins to the input stage's logic, which
+  the placer put 320 um east by the delay line, takes 215 ps, and the
+  decision, larger since the mends, and the element select take 259 ps.
+  An ECO moves neither, so the next attempt is a new layout with the input
+  stage's port side by the west pins, as the architecture plans it, or an
+  RTL change to the launch decision. The top's views in `views/cfr_top`
+  are still release 1.0.1's, and no release run has been made of the
+  mended design.
 - Insertion margin. The latest register arrives at 587.4 ps at SS, inside
   590 ps but not 20 ps inside it, after three attempts. The tiles set it,
   because the path from the port to a tile pin takes 379 to 393 ps against
@@ -113,31 +125,29 @@ Open, each with its figure and cause in `signoff/pending`:
   (top-rebuild-1) the global route stage put in 1,533 hold cells of
   123.0 um2, and the top's own cells came to 6,886.6 um2 at global route,
   against 7,194.6 um2 in release 1.0.
-- Reroute time. Each ECO reroute on the routed top takes an hour or more,
-  because the router's first two iterations span the whole die. Holding
-  every other net fixed cut those iterations to a fifth, but did not
-  converge (top-reroute-1). The route and its repairs took over six hours.
-  The flow now has one ECO with one reroute and a swap round after the
-  detailed route. The straps at rail ends beside macros come from the power
-  grid stage, slow clock leaves are split in the clock tree stage, and the
-  tile's views carry the derates, so the mend, fix and leaf stages are gone.
-  No top has yet been routed with this flow.
-- A rebuild from an empty build folder. The flow has not been run from an
-  empty build folder to both final databases in one folder. The tile's
-  stages ran in one `make` call from empty. The top's ran by `make` from
-  empty through global route (top-route-5), but its final database comes
-  from four runs, and four of its stages ran by script in folders of their
-  own: top-route-7's clock tree stage, global route and detailed route, and
-  top-mend-2's leaf stage, which ran on ten threads. Three stages ran on
-  fewer threads than the Makefile pins now. `runs/final-stages.rst` gives
-  every stage of both final databases with its threads, its time and its
-  folder. A rebuild for the next release runs by `make` in a build folder
-  that started empty. Its tile came out as tile-route-4, and its top has
-  been through global route (top-rebuild-1). On that route the spine's
-  latest register reads 601.9 ps at SS against the 590 ps limit, because
-  the delay line's write-data leaf nets route longer in full than on the
-  clock tree stage's incremental routes, so the top is not yet routed in
-  detail and there is no release 1.1.
+- Reroute time. An ECO reroute of part of the routed top took an hour or
+  more, because the router's first two iterations span the whole die, and
+  on the mended top (top-route-8) it stalled at 4,308 violations in the
+  dense spine around the input stage. Holding every other net fixed cut
+  those iterations to a fifth, but did not converge (top-reroute-1). The
+  flow's one ECO now routes the whole top again from the global route's
+  guides, which converged in 58 min 40 s (top-route-9) and 1 h 2 min 35 s
+  (top-route-10) on twelve threads, around the hour that was the goal.
+  A swap round follows it. The straps at rail ends beside macros come from
+  the power grid stage, slow clock leaves are split in the clock tree
+  stage, and the tile's views carry the derates, so the mend, fix and leaf
+  stages are gone.
+- A rebuild from an empty build folder. The released databases come from
+  several runs, and four of the top's stages ran by script in folders of
+  their own (`runs/final-stages.rst` gives every stage with its threads,
+  its time and its folder). The mended design has since gone by `make`
+  from an empty build folder to both final databases in one folder, the
+  tile as tile-route-4 and the top through top-route-8's stages and
+  top-route-10's ECO to GDS, each stage at the Makefile's thread count. That
+  top is not signed off (see above). The rebuild of the released RTL for a
+  release 1.1 (top-rebuild-1) was stopped at global route, where the
+  spine's latest register read 601.9 ps at SS against 590 ps; on the
+  mended top's global route it read 584.6 ps.
 - Weaknesses. The released tile views read 10 ps (hold) and 16 ps (setup)
   better than flat timing at the tile pins, so the top closed with margins
   there. `write_timing_model` leaves the derates out of every arc. The
@@ -165,7 +175,9 @@ and every figure of this README is that of release-1.0.
   all 12 sessions.
 - `views/` holds the released LEF, Liberty at SS, TT and FF, SDC and final
   netlists of both levels. Sign-off's `rebuilt` check compares every
-  rebuild with them, and passed at both levels.
+  rebuild with them, and passed at both levels. Since the release the
+  tile's three Liberty views in `views/` are the flow's derated ones
+  (commit `1a9aacc`); release 1.0.1's are in its tag.
 - The record gives the SHA-256 of each GDS, SPEF and final database, which
   are too large to commit.
 - `runs/final-stages.rst` gives each stage of both final databases with its
@@ -242,7 +254,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through one ECO on the routed wires' extraction (`make top-eco`) and a swap round on the ECO's extraction |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through one ECO on the routed wires' extraction (`make top-eco`), which routes the whole top again, and a swap round on the ECO's extraction |
 | `make cell-classes CELL_DB=db` | a level's own cells and their area by class (logic, registers, clock tree, hold cells, other repair buffers) |
 | `make hold-census CELL_DB=db` | a level's hold cells grouped by the pin they feed |
 | `make power-groups` | the top's power from its sign-off run by group (clock network, registers, combinational, SRAMs, tiles) and its own power |
