@@ -4,9 +4,14 @@ top-route-10: the mended top's ECO, with three more steps from top-route-9
 
 Like top-route-9, this run starts from top-route-8's route
 (``build/cfr_top/6_route.odb`` and its SPEF, unchanged) and changes only
-the ECO stage, ``flow/top/6_3_eco.tcl``. ``make top-gds`` ran the ECO (twelve
-threads), its extraction, the swap round, the final stage and the GDS (four
-threads).
+the ECO stage, ``flow/top/6_3_eco.tcl``, as committed in ``ff241de``.
+``make top-gds`` ran the ECO (twelve threads), its extraction, the swap
+round, the final stage and the GDS (four threads). Commit ``78d7b97``
+after it lets two steps share the walk over the failing paths and one
+centre computation; in a timing session on top-route-8's route the old and
+new procedures found the same 51 slow nets, the same 19 long wires with
+their delays and the same centre, but the ECO has not been run again with
+it.
 
 What changed from top-route-9
 =============================

@@ -4,7 +4,8 @@ top-route-9: the mended top's ECO, with the whole top rerouted
 
 top-route-8 left the mended top routed in detail, with its ECO stalled.
 This run starts from that route (``build/cfr_top/6_route.odb`` and its
-SPEF, unchanged) and changes only the ECO stage, ``flow/top/6_3_eco.tcl``.
+SPEF, unchanged) and changes only the ECO stage, ``flow/top/6_3_eco.tcl``,
+as committed in ``b475897``.
 ``make top-gds`` then ran the ECO, its extraction, the swap round, the
 final stage and the GDS. The ECO ran on twelve threads, the other stages on
 four, as the Makefile pins them.
