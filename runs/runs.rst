@@ -320,3 +320,13 @@ figure does not exist at that stage.
      - 0
      - 44,871 own cells, 17.2% SLVT
      - top-route-10
+   * - top-place-west-1
+     - ``cfr_top``
+     - placement trial with the input stage in an inclusive region by the west pins; global placement diverged (``GPL-0305``) with one region and did not converge with a wider one, and was stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top-place-west-1
