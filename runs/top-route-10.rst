@@ -84,6 +84,17 @@ Against top-route-9 setup went from -40.4 to -31.8 ps (total 1,005 to
 violations from 31 pins to 1 and the capacitance violations from 2 to 1.
 The port skew stays 2 ps over its limit, now at beat 7 of buffer 0.
 
+A whole ``signoff run signoff/cfr_top.toml`` on the same final database,
+with no hand-off views built, ended SIGNOFF FAIL with 25 checks passed,
+among them ``drc``, ``lvs``, ``ir``, ``routing``, ``power``, ``gatesim``,
+``crossings``, ``macros`` and ``placement``. Besides ``slack``, ``clocks``
+and ``electrical`` above, three failed for reasons outside the layout:
+``rebuilt`` (the top's hand-off views were not built), ``levels`` (it read
+an older tile report in ``build/signoff/cfr_tile``; the tile's own run in
+this session, in a folder of its own, gave SIGNOFF PASS with 29 checks) and
+``record`` (cell area 6,956.9 um2, setup, timed endpoints 30,708 and wire
+length 1.5428e+06 um differ from release 1.0's recorded figures).
+
 What limits it
 ==============
 
