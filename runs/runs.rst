@@ -322,7 +322,7 @@ figure does not exist at that stage.
      - top-route-10
    * - top-place-west-1
      - ``cfr_top``
-     - placement trial with the input stage in an inclusive region by the west pins; global placement diverged (``GPL-0305``) with one region and did not converge with a wider one, and was stopped
+     - placement trial with the input stage in an inclusive region by the west pins; global placement diverged (``GPL-0305``) with one region and did not converge with a wider one, and moving the cells there by script stopped the detailed placement (``DPL-0036``)
      - \-
      - \-
      - \-

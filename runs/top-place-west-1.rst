@@ -33,8 +33,14 @@ Results:
   2,870 (the whole die's read 0.48 at iteration 2,450), so it was stopped
   by hand.
 
-Neither gave a placement, so nothing was timed. The placer's region
+- A third attempt kept the stage's global placement, which spread the
+  input stage's 4,020 movable cells from x = 7.7 to 440.0 um, then moved
+  them by script into the same region (x scaled into 5 to 165 um, y into
+  5 to 56 um) with the region's group set, and legalized. The detailed
+  placement stopped with ``DPL-0036`` (detailed placement failed).
+
+None gave a placement, so nothing was timed. The placer's region
 support does not serve this block as set here; holding the input stage
-west needs another means, for example a start placement of its cells by
-script followed by an incremental global placement, or the RTL change to
-the launch decision that the record of top-route-10 names.
+west needs another means, for example a placement of its cells by script
+without a region, checked row by row before legalization, or the RTL change
+to the launch decision that the record of top-route-10 names.
