@@ -262,7 +262,10 @@ A write to STATUS, LOAD, ARM, APPLY or STORE_CMD is a command, and the compute
 domain carries it out. Its B response is sent once the compute domain has
 taken it. ``s_axil_bvalid`` rises three ``axil_clk`` cycles after the write is
 accepted for CLEAR and ARM, and for LOAD, APPLY and STORE_CMD when they have
-nothing to wait for. Bits outside a command's fields are ignored.
+nothing to wait for. A command that is refused because an argument is out of
+range, or because the compute domain is in reset, is answered one ``axil_clk``
+cycle after it is accepted, with ``SLVERR``. Bits outside a command's fields
+are ignored.
 
 =========  =====================================================================
 Command    B response is sent when
