@@ -3,10 +3,8 @@
 source [file join [file dirname [info script]] libraries.tcl]
 set results $top_build/results/asap7/cfr_top/base
 
-read_db $top_build/6_4_swap.odb
+read_db $top_build/6_7_trim.odb
 read_top_liberty {SS FF}
-set ::clock_tree_built 1
-read_sdc $top_root/constraints/cfr_top.func.sdc
 
 # write the hand-off database, netlist and DEF
 # They are written ahead of extraction, which drops the router's patch
@@ -25,6 +23,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_build/6_final.spef
 read_spef -corner SS $top_build/6_final.spef
 read_spef -corner FF $top_build/6_final.spef
+
+# The constraints come after the parasitics: their port budgets count from
+# the register nearest the mean clock arrival, which moves by over 10 ps
+# when the clock wires are timed without parasitics.
+set ::clock_tree_built 1
+read_sdc $top_root/constraints/cfr_top.func.sdc
 
 
 # report extracted timing

@@ -165,7 +165,46 @@ $(TOP)/6_4_swap.odb: $(TOP_STAMPS)/swap
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	ECO_IN=6_3_eco ECO_OUT=6_4_swap TOP_ECO=swap timeout 3600 $(OPENROAD) flow/top/6_3_eco.tcl 2>&1 | tee $(TOP_LOGS)/6_4_swap.log
 
-$(TOP_STAMPS)/final: $(TOP)/6_4_swap.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
+# last round on the swapped database, on the same extraction
+# Registers and clock gates that still miss setup take their clock through a
+# delay buffer, hold cells and stronger drivers mend what is left, and only
+# the nets on and beside the changed cells are routed again
+# (flow/top/6_5_skew.tcl).
+$(TOP_STAMPS)/skew: $(TOP)/6_4_swap.odb $(TOP)/6_3_eco.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_5_skew.tcl flow/top/6_3_eco.tcl flow/eco_reroute.tcl flow/top/hold.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_5_skew.odb: $(TOP_STAMPS)/skew
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	timeout 10800 $(OPENROAD12) flow/top/6_5_skew.tcl 2>&1 | tee $(TOP_LOGS)/6_5_skew.log
+
+# the launch decision rebuilt around finish, on the last ECO's wires
+# finish passes one AO31 to launch_real instead of five gates; the clock
+# delay buffers that the rebuilt paths no longer need, a net over its
+# capacitance limit and hold are mended, and the nets on and beside the
+# changed cells are routed again (flow/top/6_6_launch.tcl).
+$(eval $(call extract_stage,$(TOP),6_5_skew,3600))
+
+$(TOP_STAMPS)/launch: $(TOP)/6_5_skew.odb $(TOP)/6_5_skew.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_6_launch.tcl flow/eco_reroute.tcl flow/top/hold.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_6_launch.odb: $(TOP_STAMPS)/launch
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	timeout 10800 $(OPENROAD12) flow/top/6_6_launch.tcl 2>&1 | tee $(TOP_LOGS)/6_6_launch.log
+
+# threshold-voltage swaps for the last ps of hold
+# A route moves hold by a few ps from what its session timed; a cell of each
+# path still under 2 ps goes one flavour slower, with no new wire
+# (flow/top/6_7_trim.tcl).
+$(eval $(call extract_stage,$(TOP),6_6_launch,3600))
+
+$(TOP_STAMPS)/trim: $(TOP)/6_6_launch.odb $(TOP)/6_6_launch.spef $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/6_7_trim.tcl $(TOP_COMMON) FORCE
+	$(call stamp)
+
+$(TOP)/6_7_trim.odb: $(TOP_STAMPS)/trim
+	@mkdir -p $(TOP_LOGS)
+	timeout 3600 $(OPENROAD) flow/top/6_7_trim.tcl 2>&1 | tee $(TOP_LOGS)/6_7_trim.log
+
+$(TOP_STAMPS)/final: $(TOP)/6_7_trim.odb $(TOP_TILE_LIBS) $(TOP_SDC) flow/top/7_final.tcl $(TOP_COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/6_final.odb: $(TOP_STAMPS)/final

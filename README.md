@@ -254,7 +254,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through one ECO on the routed wires' extraction (`make top-eco`), which routes the whole top again, and a swap round on the ECO's extraction |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through four rounds on the routed wires' extraction: the ECO (`make top-eco`), which routes the whole top again, a swap round, the useful-skew round (`flow/top/6_5_skew.tcl`) and the launch round (`flow/top/6_6_launch.tcl`), each of the last two routing the nets on and beside its changed cells again, and then threshold-voltage swaps for the last ps of hold (`flow/top/6_7_trim.tcl`) |
 | `make cell-classes CELL_DB=db` | a level's own cells and their area by class (logic, registers, clock tree, hold cells, other repair buffers) |
 | `make hold-census CELL_DB=db` | a level's hold cells grouped by the pin they feed |
 | `make power-groups` | the top's power from its sign-off run by group (clock network, registers, combinational, SRAMs, tiles) and its own power |
