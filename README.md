@@ -16,10 +16,11 @@ and release-1.0.1, `signoff run` gave SIGNOFF PASS at `cfr_tile` and at
 `cfr_top`, and the project's own checks passed (see Release 1.0.1). Since
 then the top's RTL has been mended for three defects found at the ports (see
 RTL freeze). The tile's RTL is unchanged, and the tile passes sign-off with
-its new derated views. The mended top is laid out to GDS (top-route-10),
-but misses setup by 31.8 ps on the stream input's paths, hold by 7.5 ps,
-port skew by 2 ps, and one pin each of the slew and capacitance limits, so
-the mended design is not signed off (see the open items). The released databases below carry
+its new derated views. The mended top is routed (top-route-11), and its
+best database measured by sign-off misses setup by 11.7 ps on the stream
+input's paths, hold by 2.7 ps, port skew by 2 ps and one pin of the
+capacitance limit, so the mended design is not signed off (see the open
+items). The released databases below carry
 the RTL from before the mends. The tile's final database is tile-route-4.
 The top's is top-mend-2, which is top-route-7's route repaired on its
 extracted wires by the ECO, mend, fix and leaf stages and two swap rounds,
@@ -88,25 +89,25 @@ Open, each with its figure and cause in `signoff/pending`:
   carry the OCV derates and are committed in `views/cfr_tile`, and a
   `signoff run` of the tile with them gave SIGNOFF PASS (29 checks). The
   mended top went by `make` from the same empty folder through detailed
-  route (top-route-8, zero violations in 59 min on twelve threads), where
-  it missed setup by 71.4 ps and hold by 13.5 ps on the extracted wires.
-  Three ECOs on that route have not closed it. The first stalled in its
-  reroute. The second and third (top-route-9 and top-route-10) put
-  repeaters on long wires, drive slow nets harder, move the delay buffers
-  of four late-enabled clock gates ahead of them, take out repair buffers,
-  split slow loads off, add hold cells, and route the whole top again. The
-  best, top-route-10, reaches GDS with sign-off setup -31.8 ps at SS on 44
-  endpoints, hold -7.5 ps at FF on 20, port skew 52.0 ps against 50 ps,
-  and one pin each over the slew and capacitance limits. Every setup miss
-  lies on a path from `s_axis_tvalid` or `s_axis_tlast` through the launch
-  decision: the wire from the west pins to the input stage's logic, which
-  the placer put 320 um east by the delay line, takes 215 ps, and the
-  decision, larger since the mends, and the element select take 259 ps.
-  An ECO moves neither, so the next attempt is a new layout with the input
-  stage's port side by the west pins, as the architecture plans it, or an
-  RTL change to the launch decision. The top's views in `views/cfr_top`
-  are still release 1.0.1's, and no release run has been made of the
-  mended design.
+  route (top-route-8), where it missed setup by 71.4 ps and hold by 13.5 ps
+  on the extracted wires. Five rounds on that route have followed. The ECO
+  of top-route-10 (repeaters, stronger drivers, gate buffers moved ahead of
+  their gates, hold cells, the whole top routed again) and its swap round
+  left setup -31.8 ps at sign-off. Every miss lay on a path from
+  `s_axis_tvalid` or `s_axis_tlast` to the element registers `bc_x_data`,
+  through the launch decision: the wire from the west pins takes 215 ps,
+  and `finish` passed five gates to `launch_real`. top-route-11 added three
+  stages. The useful-skew round gave the element registers later clocks,
+  which brought sign-off setup to -11.7 ps, hold to -2.7 ps and port skew
+  to 51.95 ps against 50 ps, with one pin 0.5 fF over its capacitance
+  limit; its clocks cannot go further, since the element registers are
+  port registers, whose clocks may stand at most 50 ps after the port
+  registers' mean. The launch round rebuilds `launch_real` so that `finish`
+  passes one AO31 gate, takes the element registers' delay buffers out
+  again and splits the capacitance violators; its session timed the result
+  at +10.9 ps of setup and +3.0 ps of hold. Its route of the 1,786 nets on and beside the changed cells came down to one violation in 19 iterations, an M3 spacing against the top edge of the delay line's SRAM `u_ram_low`, and was stopped unfinished at the end of the session, so the round has no database yet. The top's views in
+  `views/cfr_top` are still release 1.0.1's, and no release run has been
+  made of the mended design.
 - Insertion margin. The latest register arrives at 587.4 ps at SS, inside
   590 ps but not 20 ps inside it, after three attempts. The tiles set it,
   because the path from the port to a tile pin takes 379 to 393 ps against
@@ -133,7 +134,9 @@ Open, each with its figure and cause in `signoff/pending`:
   flow's one ECO now routes the whole top again from the global route's
   guides, which converged in 58 min 40 s (top-route-9) and 1 h 2 min 35 s
   (top-route-10) on twelve threads, around the hour that was the goal.
-  A swap round follows it. The straps at rail ends beside macros come from
+  A swap round follows it. The later rounds reroute only the nets on and
+  beside their changed cells, but take as long: top-route-11's useful-skew
+  round rerouted 5,082 nets in 1 h 2 min. The straps at rail ends beside macros come from
   the power grid stage, slow clock leaves are split in the clock tree
   stage, and the tile's views carry the derates, so the mend, fix and leaf
   stages are gone.
