@@ -332,7 +332,7 @@ figure does not exist at that stage.
      - top-place-west-1
    * - top-route-11
      - ``cfr_top``
-     - top-route-10's swap round through the useful-skew round (33 clock delay buffers, sizing, 124 hold cells; 5,082 nets rerouted in 1 h 2 min, zero violations) and the launch round (``launch_real`` rebuilt as one AO31 after ``finish``, 20 delay buffers out, two AOI21x1 split, 30 hold cells); ``signoff --only timing`` of the useful-skew round fails setup, hold, port skew and capacitance; the launch round's route was stopped at one violation when the session ended
+     - top-route-10's swap round through the useful-skew round (33 clock delay buffers, sizing, 124 hold cells; 5,082 nets rerouted in 1 h 2 min, zero violations) and the launch round (``launch_real`` rebuilt as one AO31 after ``finish``, 20 delay buffers out, two AOI21x1 split, 30 hold cells); ``signoff --only timing`` of the useful-skew round fails setup, hold, port skew and capacitance; the launch round's route ended after 64 iterations with one violation
      - -11.7 (sign-off, useful-skew round); +10.9 (launch round's session, before its route)
      - -81.0 (sign-off, useful-skew round)
      - -2.7 (sign-off, useful-skew round)

@@ -122,8 +122,9 @@ new, resized or moved, 890 beside them) went 6,088, 583, 27 and 5
 violations in its first iterations and then stayed at one from its 15th
 iteration on: an M3 spacing between ``launch_vector[467]`` and the top edge
 of ``u_ram_low`` at (390.85, 48.96) um, the same edge as in the first run.
-It was still iterating at one violation when the session ended, and the
-stop ended it, so the round has no database. The edge lies in the corner
+It ended after 64 iterations with that violation, and the stage stopped
+with the database left in ``build/cfr_top/6_6_launch_unfinished.odb``, so
+the round has no finished database. The edge lies in the corner
 where the spine's logic meets the delay line's SRAM west of the input
 stage; a keep-out for M2 and M3 along it, or another layer for the wires
 that pass it, is the next thing to try.

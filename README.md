@@ -105,7 +105,7 @@ Open, each with its figure and cause in `signoff/pending`:
   registers' mean. The launch round rebuilds `launch_real` so that `finish`
   passes one AO31 gate, takes the element registers' delay buffers out
   again and splits the capacitance violators; its session timed the result
-  at +10.9 ps of setup and +3.0 ps of hold. Its route of the 1,786 nets on and beside the changed cells came down to one violation in 19 iterations, an M3 spacing against the top edge of the delay line's SRAM `u_ram_low`, and was stopped unfinished at the end of the session, so the round has no database yet. The top's views in
+  at +10.9 ps of setup and +3.0 ps of hold. Its route of the 1,786 nets on and beside the changed cells came down to one violation in 19 iterations, an M3 spacing against the top edge of the delay line's SRAM `u_ram_low`, and ended after 64 iterations with that violation, so the round has no finished database yet. The top's views in
   `views/cfr_top` are still release 1.0.1's, and no release run has been
   made of the mended design.
 - Insertion margin. The latest register arrives at 587.4 ps at SS, inside
