@@ -340,3 +340,13 @@ figure does not exist at that stage.
      - 0 (useful-skew round)
      - \-
      - top-route-11
+   * - top-route-12
+     - ``cfr_top``
+     - top-route-11's launch round again with the nets to reroute that ran along an SRAM's top edge guided over it on M5 to M7 (1,786 nets, 48 min, zero violations; a V2 keep-out alone had left one net stuck), the trim stage's 21 leaf-buffer swaps for the port registers' spread, final stage and GDS; ``signoff --only timing`` passes all eight timing checks
+     - +2.7 (sign-off)
+     - 0.0
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 45,045 own cells, 17.2% SLVT
+     - top-route-12

@@ -521,12 +521,259 @@ eco_legalize $block $before
 launch_summary "after hold"
 check_placement -verbose
 
+# V2 keep-out above the SRAMs' top edges
+# The SRAMs obstruct M1 to M4 over their whole area. Above the delay line
+# SRAMs the first M2 track lies 27 nm over the top edge: an M2 wire there
+# keeps its spacing, but a V2 on it lands an M3 enclosure 13 nm from the
+# M3 obstruction, under the 18 nm spacing. A first run of this stage left
+# launch_vector[467] with such a via after 64 iterations. For each M2 track
+# where a V2's M3 enclosure would come within the M3 spacing of a top edge
+# while the M2 wire itself is legal, a V2 obstruction the size of the cut
+# runs along the track over the SRAM's width. Cuts on the next track keep
+# the cut spacing to it. The obstructions are taken out after the route.
+proc sram_edge_keepout {block} {
+  set tech [[$block getDb] getTech]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set v2 [$tech findLayer V2]
+  set m3_spacing [$m3 getSpacing]
+  set m2_spacing [$m2 getSpacing]
+  set m2_half [expr {[$m2 getWidth] / 2}]
+  # the cut and its M3 enclosure, from the router's default V2 via
+  set via [$tech findVia VIA23]
+  if {$via eq "NULL"} {
+    error "launch: no VIA23 in the technology"
+  }
+  set cut_half -1
+  set m3_half -1
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    set half [expr {max(-[$box yMin], [$box yMax])}]
+    if {[$layer getName] eq "V2"} {
+      set cut_half $half
+    } elseif {[$layer getName] eq "M3"} {
+      set m3_half $half
+    }
+  }
+  if {$cut_half < 0 || $m3_half < 0} {
+    error "launch: VIA23 has no V2 or no M3 shape"
+  }
+  set tracks [[$block findTrackGrid $m2] getGridY]
+  set made {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "cfr_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set top [$box yMax]
+    foreach y $tracks {
+      set above [expr {$y - $top}]
+      if {$above - $m2_half >= $m2_spacing && $above - $m3_half < $m3_spacing} {
+        lappend made [odb::dbObstruction_create $block $v2 [$box xMin] [expr {$y - $cut_half}] [$box xMax] [expr {$y + $cut_half}]]
+        puts "launch: V2 keep-out over [$inst getName] on the M2 track [expr {$above / 1000.0}] um above its top edge"
+      }
+    }
+  }
+  return $made
+}
+
+# The nets named in a router DRC report
+proc drc_report_nets {block report} {
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        close $file
+        error "launch: no net $name from $report"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+# Guides over the SRAMs for the nets that run along their top edges
+# The SRAMs obstruct M1 to M4, and the incremental global route sent a net
+# from a driver west of u_ram_low to loads east of it along the row above
+# the SRAM's top edge on M4, a row that the nets passing the SRAMs fill.
+# The detailed router left that net on the first M2 track there, with a V2
+# against the keep-out above, through 64 iterations (two runs of this
+# stage). The guides of such a net are replaced by its pins' bounding box
+# on M5 to M7, which pass over the SRAMs, and by the three by three gcells
+# around each pin on M1 to M7 for the pin's access. Their result is on every run: the nets and
+# their pins are printed.
+# the span of the gcell holding value and reach gcells on either side
+proc gcell_span {lines end value reach} {
+  set low 0
+  set high [expr {[llength $lines] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    if {[lindex $lines $middle] <= $value} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
+  }
+  set first [expr {max(0, $low - $reach)}]
+  set last [expr {$low + $reach + 1}]
+  set next [expr {$last < [llength $lines] ? [lindex $lines $last] : $end}]
+  return [list [lindex $lines $first] $next]
+}
+
+proc net_pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# nets to reroute whose global route runs along an SRAM's top edge
+# A signal net without wires is taken when one of its M2 or M4 guides lies
+# in a gcell row that meets the first gcell height above an SRAM's top edge
+# and spans the SRAM's width to within a gcell. Clock nets keep their
+# guides.
+proc sram_edge_nets {block} {
+  set grid [$block getGCellGrid]
+  set ys [$grid getGridY]
+  set height [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set width [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "cfr_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set top [$box yMax]
+    for {set k 0} {$k + 1 < [llength $ys]} {incr k} {
+      set y0 [lindex $ys $k]
+      set y1 [lindex $ys [expr {$k + 1}]]
+      if {$y1 > $top && $y0 < $top + $height} {
+        lappend edges [list [$inst getName] [$box xMin] [$box xMax] $y0 $y1]
+      }
+    }
+  }
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getName] ni {M2 M4} || $layer ne [$guide getViaLayer]} {
+        continue
+      }
+      set box [$guide getBox]
+      foreach edge $edges {
+        lassign $edge name x0 x1 y0 y1
+        if {[$box yMin] >= $y0 && [$box yMax] <= $y1 &&
+            [$box xMin] <= $x0 + $width && [$box xMax] >= $x1 - $width} {
+          dict set found [$net getName] $net
+          puts "launch: [$net getName] runs on [$layer getName] along the top edge of $name"
+          break
+        }
+      }
+      if {[dict exists $found [$net getName]]} {
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# replace a net's guides by its pins' bounding box on M5 to M7 and the
+# three by three gcells around each pin on M1 to M7
+proc guides_over {block net} {
+  set tech [[$block getDb] getTech]
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set bx0 [$die xMax]
+  set by0 [$die yMax]
+  set bx1 [$die xMin]
+  set by1 [$die yMin]
+  set made 0
+  foreach pin [net_pin_boxes $net] {
+    lassign $pin px0 py0 px1 py1
+    lassign [gcell_span $xs [$die xMax] [expr {($px0 + $px1) / 2}] 1] gx0 gx1
+    lassign [gcell_span $ys [$die yMax] [expr {($py0 + $py1) / 2}] 1] gy0 gy1
+    set bx0 [expr {min($bx0, $gx0)}]
+    set by0 [expr {min($by0, $gy0)}]
+    set bx1 [expr {max($bx1, $gx1)}]
+    set by1 [expr {max($by1, $gy1)}]
+    foreach name {M1 M2 M3 M4 M5 M6 M7} {
+      set layer [$tech findLayer $name]
+      set rect [odb::Rect]
+      $rect init $gx0 $gy0 $gx1 $gy1
+      odb::dbGuide_create $net $layer $layer $rect 0
+      incr made
+    }
+  }
+  foreach name {M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    set rect [odb::Rect]
+    $rect init $bx0 $by0 $bx1 $by1
+    odb::dbGuide_create $net $layer $layer $rect 0
+    incr made
+  }
+  puts "launch: [$net getName] guided over ([expr {$bx0 / 1000.0}] [expr {$by0 / 1000.0}]) to ([expr {$bx1 / 1000.0}] [expr {$by1 / 1000.0}]) on M5 to M7, $made guides"
+}
+
 # route the changed nets again
+set keepouts [sram_edge_keepout $block]
 set rerouted [eco_destroy_wires $block $before]
 global_route -end_incremental -verbose
-if {[catch {eco_detailed_route $block -output_drc $top_build/reports/${eco_out}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-  write_db $top_build/${eco_out}_unfinished.odb
-  error "$message (database left in $top_build/${eco_out}_unfinished.odb)"
+set along [sram_edge_nets $block]
+dict for {name net} $along {
+  guides_over $block $net
+}
+puts "launch: [dict size $along] of $rerouted nets to reroute run along an SRAM's top edge"
+set drc_report $top_build/reports/${eco_out}_drc.rpt
+if {[catch {eco_detailed_route $block -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]} {
+  # once more, with the nets left in violation guided over the SRAMs' layers
+  if {![string match "*ended with * violations*" $message]} {
+    write_db $top_build/${eco_out}_unfinished.odb
+    error "$message (database left in $top_build/${eco_out}_unfinished.odb)"
+  }
+  set stuck [drc_report_nets $block $drc_report]
+  if {[dict size $stuck] == 0} {
+    write_db $top_build/${eco_out}_unfinished.odb
+    error "$message, and its report names no net (database left in $top_build/${eco_out}_unfinished.odb)"
+  }
+  puts "launch: $message; routing [dict size $stuck] nets again: [dict keys $stuck]"
+  dict for {name net} $stuck {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    guides_over $block $net
+  }
+  if {[catch {eco_detailed_route $block -output_drc ${drc_report}_again.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    write_db $top_build/${eco_out}_unfinished.odb
+    error "$message (database left in $top_build/${eco_out}_unfinished.odb)"
+  }
+}
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 check_antennas -report_file $top_build/reports/${eco_out}_antennas.rpt
 

@@ -38,60 +38,60 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # budgets from the mean clock arrival
-# clk budgets count from u_datapath/u_output_stage/gen_slot[0].contents[118]$_DFF_P_/CLK at FF: 279.028 ps early, 319.898 ps late
-# axil_clk budgets count from u_host/u_axil_regs/gen_wdata[2].lane_value[4]$_DFF_P_/CLK at FF: 286.189 ps early, 339.933 ps late
+# clk budgets count from u_datapath/gen_column[3].u_bus_pipe/e2_column[25]$_DFF_P_/CLK at FF: 277.144 ps early, 316.533 ps late
+# axil_clk budgets count from u_host/u_axil_regs/gen_config[0].gen_lane[1].lane_value[1]$_DFF_P_/CLK at FF: 277.311 ps early, 326.927 ps late
 
 # precoder stream
 set precoder_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -max 719.898 $precoder_in
-set_input_delay -clock clk -min 279.028 $precoder_in
-set_output_delay -clock clk -max 80.102 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -279.028 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 716.533 $precoder_in
+set_input_delay -clock clk -min 277.144 $precoder_in
+set_output_delay -clock clk -max 83.467 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -277.144 [get_ports s_axis_tready]
 
 # predistortion stream
 set predistortion_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -max 130.102 $predistortion_out
-set_output_delay -clock clk -min -279.028 $predistortion_out
-set_input_delay -clock clk -max 769.898 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 279.028 [get_ports m_axis_tready]
+set_output_delay -clock clk -max 133.467 $predistortion_out
+set_output_delay -clock clk -min -277.144 $predistortion_out
+set_input_delay -clock clk -max 766.533 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 277.144 [get_ports m_axis_tready]
 
 # slot strobe
-set_input_delay -clock clk -max 819.898 [get_ports slot_strobe]
-set_input_delay -clock clk -min 279.028 [get_ports slot_strobe]
+set_input_delay -clock clk -max 816.533 [get_ports slot_strobe]
+set_input_delay -clock clk -min 277.144 [get_ports slot_strobe]
 
 # AXI4-Lite
 set host_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
                         s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set host_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
                          s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay -clock axil_clk -max 1439.933 $host_in
-set_input_delay -clock axil_clk -min 286.189 $host_in
-set_output_delay -clock axil_clk -max 760.067 $host_out
-set_output_delay -clock axil_clk -min -286.189 $host_out
+set_input_delay -clock axil_clk -max 1426.927 $host_in
+set_input_delay -clock axil_clk -min 277.311 $host_in
+set_output_delay -clock axil_clk -max 773.073 $host_out
+set_output_delay -clock axil_clk -min -277.311 $host_out
 
 # resets, driven straight to the registers in test mode
-set_input_delay -clock clk -max 819.898 [get_ports rst_n]
-set_input_delay -clock clk -min 279.028 [get_ports rst_n]
-set_input_delay -clock axil_clk -max 1439.933 [get_ports axil_rst_n]
-set_input_delay -clock axil_clk -min 286.189 [get_ports axil_rst_n]
+set_input_delay -clock clk -max 816.533 [get_ports rst_n]
+set_input_delay -clock clk -min 277.144 [get_ports rst_n]
+set_input_delay -clock axil_clk -max 1426.927 [get_ports axil_rst_n]
+set_input_delay -clock axil_clk -min 277.311 [get_ports axil_rst_n]
 
 # test controls
-set_input_delay -clock clk -max 819.898 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk -min 279.028 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -max 816.533 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -min 277.144 [get_ports {scan_en test_mode}]
 
 # compute chains 0 to 15
 set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                                scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                                 scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 819.898 $compute_scan_in
-set_input_delay -clock clk -min 279.028 $compute_scan_in
-set_output_delay -clock clk -max 180.102 $compute_scan_out
-set_output_delay -clock clk -min -279.028 $compute_scan_out
+set_input_delay -clock clk -max 816.533 $compute_scan_in
+set_input_delay -clock clk -min 277.144 $compute_scan_in
+set_output_delay -clock clk -max 183.467 $compute_scan_out
+set_output_delay -clock clk -min -277.144 $compute_scan_out
 
 # AXI4-Lite chain 16
-set_input_delay -clock axil_clk -max 1439.933 [get_ports {scan_in[16]}]
-set_input_delay -clock axil_clk -min 286.189 [get_ports {scan_in[16]}]
-set_output_delay -clock axil_clk -max 760.067 [get_ports {scan_out[16]}]
-set_output_delay -clock axil_clk -min -286.189 [get_ports {scan_out[16]}]
+set_input_delay -clock axil_clk -max 1426.927 [get_ports {scan_in[16]}]
+set_input_delay -clock axil_clk -min 277.311 [get_ports {scan_in[16]}]
+set_output_delay -clock axil_clk -max 773.073 [get_ports {scan_out[16]}]
+set_output_delay -clock axil_clk -min -277.311 [get_ports {scan_out[16]}]
 

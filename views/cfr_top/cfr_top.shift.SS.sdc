@@ -38,60 +38,60 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # budgets from the mean clock arrival
-# clk budgets count from u_host/u_matrix_store/gen_ram[3].u_ram/wd_q[5]$_DFF_P_/CLK at SS: 450.966 ps early, 516.643 ps late
-# axil_clk budgets count from u_host/u_axil_regs/gen_wdata[7].lane_value[4]$_DFF_P_/CLK at SS: 442.833 ps early, 525.178 ps late
+# clk budgets count from u_datapath/gen_column[0].u_bus_pipe/bc_x_data[20]$_DFF_P_/CLK at SS: 446.082 ps early, 508.834 ps late
+# axil_clk budgets count from u_host/u_axil_regs/gen_config[0].gen_lane[1].lane_value[0]$_DFF_P_/CLK at SS: 436.150 ps early, 514.974 ps late
 
 # precoder stream
 set precoder_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -max 916.643 $precoder_in
-set_input_delay -clock clk -min 450.966 $precoder_in
-set_output_delay -clock clk -max -116.643 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -450.966 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 908.834 $precoder_in
+set_input_delay -clock clk -min 446.082 $precoder_in
+set_output_delay -clock clk -max -108.834 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -446.082 [get_ports s_axis_tready]
 
 # predistortion stream
 set predistortion_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -max -66.643 $predistortion_out
-set_output_delay -clock clk -min -450.966 $predistortion_out
-set_input_delay -clock clk -max 966.643 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 450.966 [get_ports m_axis_tready]
+set_output_delay -clock clk -max -58.834 $predistortion_out
+set_output_delay -clock clk -min -446.082 $predistortion_out
+set_input_delay -clock clk -max 958.834 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 446.082 [get_ports m_axis_tready]
 
 # slot strobe
-set_input_delay -clock clk -max 1016.643 [get_ports slot_strobe]
-set_input_delay -clock clk -min 450.966 [get_ports slot_strobe]
+set_input_delay -clock clk -max 1008.834 [get_ports slot_strobe]
+set_input_delay -clock clk -min 446.082 [get_ports slot_strobe]
 
 # AXI4-Lite
 set host_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
                         s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set host_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
                          s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay -clock axil_clk -max 1625.178 $host_in
-set_input_delay -clock axil_clk -min 442.833 $host_in
-set_output_delay -clock axil_clk -max 574.822 $host_out
-set_output_delay -clock axil_clk -min -442.833 $host_out
+set_input_delay -clock axil_clk -max 1614.974 $host_in
+set_input_delay -clock axil_clk -min 436.150 $host_in
+set_output_delay -clock axil_clk -max 585.026 $host_out
+set_output_delay -clock axil_clk -min -436.150 $host_out
 
 # resets, driven straight to the registers in test mode
-set_input_delay -clock clk -max 1016.643 [get_ports rst_n]
-set_input_delay -clock clk -min 450.966 [get_ports rst_n]
-set_input_delay -clock axil_clk -max 1625.178 [get_ports axil_rst_n]
-set_input_delay -clock axil_clk -min 442.833 [get_ports axil_rst_n]
+set_input_delay -clock clk -max 1008.834 [get_ports rst_n]
+set_input_delay -clock clk -min 446.082 [get_ports rst_n]
+set_input_delay -clock axil_clk -max 1614.974 [get_ports axil_rst_n]
+set_input_delay -clock axil_clk -min 436.150 [get_ports axil_rst_n]
 
 # test controls
-set_input_delay -clock clk -max 1016.643 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk -min 450.966 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -max 1008.834 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -min 446.082 [get_ports {scan_en test_mode}]
 
 # compute chains 0 to 15
 set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                                scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                                 scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 1016.643 $compute_scan_in
-set_input_delay -clock clk -min 450.966 $compute_scan_in
-set_output_delay -clock clk -max -16.643 $compute_scan_out
-set_output_delay -clock clk -min -450.966 $compute_scan_out
+set_input_delay -clock clk -max 1008.834 $compute_scan_in
+set_input_delay -clock clk -min 446.082 $compute_scan_in
+set_output_delay -clock clk -max -8.834 $compute_scan_out
+set_output_delay -clock clk -min -446.082 $compute_scan_out
 
 # AXI4-Lite chain 16
-set_input_delay -clock axil_clk -max 1625.178 [get_ports {scan_in[16]}]
-set_input_delay -clock axil_clk -min 442.833 [get_ports {scan_in[16]}]
-set_output_delay -clock axil_clk -max 574.822 [get_ports {scan_out[16]}]
-set_output_delay -clock axil_clk -min -442.833 [get_ports {scan_out[16]}]
+set_input_delay -clock axil_clk -max 1614.974 [get_ports {scan_in[16]}]
+set_input_delay -clock axil_clk -min 436.150 [get_ports {scan_in[16]}]
+set_output_delay -clock axil_clk -max 585.026 [get_ports {scan_out[16]}]
+set_output_delay -clock axil_clk -min -436.150 [get_ports {scan_out[16]}]
 

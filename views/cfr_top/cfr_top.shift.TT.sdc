@@ -38,60 +38,60 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # budgets from the mean clock arrival
-# clk budgets count from u_datapath/gen_column[1].u_bus_pipe/y1_column[29]$_DFF_P_/CLK at TT: 341.990 ps early, 389.842 ps late
-# axil_clk budgets count from u_host/u_axil_regs/gen_config[0].gen_lane[0].lane_value[1]$_DFF_P_/CLK at TT: 341.281 ps early, 404.809 ps late
+# clk budgets count from u_datapath/gen_column[3].u_bus_pipe/e2_column[25]$_DFF_P_/CLK at TT: 337.413 ps early, 386.244 ps late
+# axil_clk budgets count from u_host/u_axil_regs/gen_config[0].gen_lane[1].lane_value[6]$_DFF_P_/CLK at TT: 333.313 ps early, 392.994 ps late
 
 # precoder stream
 set precoder_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -max 789.842 $precoder_in
-set_input_delay -clock clk -min 341.990 $precoder_in
-set_output_delay -clock clk -max 10.158 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -341.990 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 786.244 $precoder_in
+set_input_delay -clock clk -min 337.413 $precoder_in
+set_output_delay -clock clk -max 13.756 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -337.413 [get_ports s_axis_tready]
 
 # predistortion stream
 set predistortion_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -max 60.158 $predistortion_out
-set_output_delay -clock clk -min -341.990 $predistortion_out
-set_input_delay -clock clk -max 839.842 [get_ports m_axis_tready]
-set_input_delay -clock clk -min 341.990 [get_ports m_axis_tready]
+set_output_delay -clock clk -max 63.756 $predistortion_out
+set_output_delay -clock clk -min -337.413 $predistortion_out
+set_input_delay -clock clk -max 836.244 [get_ports m_axis_tready]
+set_input_delay -clock clk -min 337.413 [get_ports m_axis_tready]
 
 # slot strobe
-set_input_delay -clock clk -max 889.842 [get_ports slot_strobe]
-set_input_delay -clock clk -min 341.990 [get_ports slot_strobe]
+set_input_delay -clock clk -max 886.244 [get_ports slot_strobe]
+set_input_delay -clock clk -min 337.413 [get_ports slot_strobe]
 
 # AXI4-Lite
 set host_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
                         s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set host_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
                          s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay -clock axil_clk -max 1504.809 $host_in
-set_input_delay -clock axil_clk -min 341.281 $host_in
-set_output_delay -clock axil_clk -max 695.191 $host_out
-set_output_delay -clock axil_clk -min -341.281 $host_out
+set_input_delay -clock axil_clk -max 1492.994 $host_in
+set_input_delay -clock axil_clk -min 333.313 $host_in
+set_output_delay -clock axil_clk -max 707.006 $host_out
+set_output_delay -clock axil_clk -min -333.313 $host_out
 
 # resets, driven straight to the registers in test mode
-set_input_delay -clock clk -max 889.842 [get_ports rst_n]
-set_input_delay -clock clk -min 341.990 [get_ports rst_n]
-set_input_delay -clock axil_clk -max 1504.809 [get_ports axil_rst_n]
-set_input_delay -clock axil_clk -min 341.281 [get_ports axil_rst_n]
+set_input_delay -clock clk -max 886.244 [get_ports rst_n]
+set_input_delay -clock clk -min 337.413 [get_ports rst_n]
+set_input_delay -clock axil_clk -max 1492.994 [get_ports axil_rst_n]
+set_input_delay -clock axil_clk -min 333.313 [get_ports axil_rst_n]
 
 # test controls
-set_input_delay -clock clk -max 889.842 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk -min 341.990 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -max 886.244 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -min 337.413 [get_ports {scan_en test_mode}]
 
 # compute chains 0 to 15
 set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                                scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                                 scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 889.842 $compute_scan_in
-set_input_delay -clock clk -min 341.990 $compute_scan_in
-set_output_delay -clock clk -max 110.158 $compute_scan_out
-set_output_delay -clock clk -min -341.990 $compute_scan_out
+set_input_delay -clock clk -max 886.244 $compute_scan_in
+set_input_delay -clock clk -min 337.413 $compute_scan_in
+set_output_delay -clock clk -max 113.756 $compute_scan_out
+set_output_delay -clock clk -min -337.413 $compute_scan_out
 
 # AXI4-Lite chain 16
-set_input_delay -clock axil_clk -max 1504.809 [get_ports {scan_in[16]}]
-set_input_delay -clock axil_clk -min 341.281 [get_ports {scan_in[16]}]
-set_output_delay -clock axil_clk -max 695.191 [get_ports {scan_out[16]}]
-set_output_delay -clock axil_clk -min -341.281 [get_ports {scan_out[16]}]
+set_input_delay -clock axil_clk -max 1492.994 [get_ports {scan_in[16]}]
+set_input_delay -clock axil_clk -min 333.313 [get_ports {scan_in[16]}]
+set_output_delay -clock axil_clk -max 707.006 [get_ports {scan_out[16]}]
+set_output_delay -clock axil_clk -min -333.313 [get_ports {scan_out[16]}]
 
