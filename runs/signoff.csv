@@ -13,18 +13,18 @@ cfr_tile,setup_slack_ns,0.013675
 cfr_tile,synth_cells,49243
 cfr_tile,timed_endpoints,21614
 cfr_tile,wire_length_um,191553
-cfr_top,bench_latency_cycles,301
+cfr_top,bench_latency_cycles,307
 cfr_top,bench_vector_cycles,16
-cfr_top,cell_area_um2,7194.6
+cfr_top,cell_area_um2,6970.58
 cfr_top,core_area_um2,264131
 cfr_top,die_area_um2,268598
 cfr_top,excepted_endpoints,42
 cfr_top,exceptions,9
-cfr_top,hold_slack_ns,3.1e-05
+cfr_top,hold_slack_ns,0.003494
 cfr_top,max_delays_ns,3
 cfr_top,period_ns,1
-cfr_top,power_mw,332.57
-cfr_top,setup_slack_ns,0.001172
-cfr_top,synth_cells,28619
-cfr_top,timed_endpoints,30030
-cfr_top,wire_length_um,1.51031e+06
+cfr_top,power_mw,332.298
+cfr_top,setup_slack_ns,0.002726
+cfr_top,synth_cells,28507
+cfr_top,timed_endpoints,30708
+cfr_top,wire_length_um,1.54321e+06

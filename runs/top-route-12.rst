@@ -166,5 +166,7 @@ was then drawn by running ``flow/picture_layout.tcl`` and
 Layout
 ======
 
-``runs/top-route-12.png`` is the final database (instances by class,
-routing faint).
+``runs/top-route-12-instances.png`` shows the final database's instances
+by class with the routing faint, and ``runs/top-route-12-routing.png`` its
+routing by layer, both drawn by ``flow/picture_layout.tcl`` and
+``flow/picture_layout.py``.

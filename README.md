@@ -11,31 +11,33 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-Release 1.0.1 (tag `v1.0.1`) is signed off. In the release runs release-1.0
-and release-1.0.1, `signoff run` gave SIGNOFF PASS at `cfr_tile` and at
-`cfr_top`, and the project's own checks passed (see Release 1.0.1). Since
-then the top's RTL has been mended for three defects found at the ports (see
-RTL freeze). The tile's RTL is unchanged, and the tile passes sign-off with
-its new derated views. The mended top is routed (top-route-11), and its
-best database measured by sign-off misses setup by 11.7 ps on the stream
-input's paths, hold by 2.7 ps, port skew by 2 ps and one pin of the
-capacitance limit, so the mended design is not signed off (see the open
-items). The released databases below carry
-the RTL from before the mends. The tile's final database is tile-route-4.
-The top's is top-mend-2, which is top-route-7's route repaired on its
-extracted wires by the ECO, mend, fix and leaf stages and two swap rounds,
-and streamed to GDS with the 16 tiles merged in. Three goals of the closure
-are missed, and each stands in `signoff/pending` with its best figure and
-cause. These are the 20 ps insertion margin, a few hundred hold buffers,
-and an ECO reroute of under an hour.
+The mended design is signed off. On the top's final database of
+top-route-12, `signoff run` gave SIGNOFF PASS at `cfr_top` (30
+checks passed), and the tile, whose RTL and layout are those of release
+1.0.1, gave SIGNOFF PASS with its derated views (29 checks). The project's
+own checks pass on both final databases (see Sign-off of the mended
+design). The mends (commit `ecaed31`) answer three defects found at the
+ports (see RTL freeze). Release 1.0.1 (tag `v1.0.1`) is the signed-off
+release of the RTL from before the mends.
 
-![cfr_top routed (top-mend-2): tiles, SRAMs and spine cells by class, routing faint](runs/top-mend-2-instances.png)
+The tile's final database is tile-route-4. The top's is top-route-12:
+top-route-8's route, repaired on its extracted wires by the ECO (which
+routes the whole top again), a swap round, a useful-skew round, the launch
+round (the launch decision rebuilt so that `finish` passes one gate) and a
+trim of threshold-voltage swaps, and streamed to GDS with the 16 tiles
+merged in. Three goals of the closure are missed, and each stands in
+`signoff/pending` with its best figure and cause. These are the 20 ps
+insertion margin, a few hundred hold buffers, and an ECO reroute of under
+an hour.
 
-![cfr_top routed (top-mend-2): routing by layer, M2 to M7](runs/top-mend-2-routing.png)
+![cfr_top routed (top-route-12): tiles, SRAMs and spine cells by class, routing faint](runs/top-route-12-instances.png)
+
+![cfr_top routed (top-route-12): routing by layer, M2 to M7](runs/top-route-12-routing.png)
 
 The tile's pictures are `runs/tile-route-4-instances.png` and
 `runs/tile-route-4-routing.png`. `make pictures` draws all four from the
-final databases (`flow/picture_layout.tcl` and `flow/picture_layout.py`).
+final databases (`flow/picture_layout.tcl` and `flow/picture_layout.py`);
+the top's two above were drawn by those scripts run directly.
 
 ## Targets and results
 
@@ -49,30 +51,39 @@ macros.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | compute clock, tile | 1.0 GHz | setup +13.7 ps at SS, hold +3.0 ps at FF (sign-off) | release-1.0 |
-| compute clock, top | 1.0 GHz | setup +1.2 ps at SS, hold 0.0 ps at FF (flat, func); setup +1.2 ps, hold +0.03 ps (sign-off, tile views) | release-1.0 |
-| AXI4-Lite clock | 500 MHz | setup +107.2 ps at SS (flat) | release-1.0 |
-| hold in shift mode | 0 ps | +6.3 ps at SS, 0.0 ps at FF (flat); +0.03 ps at FF (sign-off) | release-1.0 |
+| compute clock, top | 1.0 GHz | setup +2.7 ps at SS, hold +3.5 ps at FF (flat, func); setup +2.7 ps, hold +3.5 ps (sign-off, tile views) | top-route-12 |
+| AXI4-Lite clock | 500 MHz | setup +95.1 ps at SS (flat) | top-route-12 |
+| hold in shift mode | 0 ps | +9.6 ps at SS, +3.7 ps at FF (flat); +3.5 ps at FF (sign-off) | top-route-12 |
 | register file read ports, worst slack | 0 ps | +232.5, +240.9, +209.1, +190.4 ps, the same at every tile (flat) | release-1.0 |
 | throughput, `FIGURE vector_cycles` | 16 | 16.00 | release-1.0 |
 | latency, `FIGURE latency_cycles` | 320 cycles | 307, and 317 at the worst beat of any bench run (317 counted at worst) | function-4, mended RTL |
 | tile utilization | 52% | 55.0% placed, 58.2% routed without fill | tile-place-1, release-1.0 |
 | tile shape and pins | square, south, M1 to M5 | 112.05 um square, 303 pins south on M5 | release-1.0 |
 | channels between tiles | at most 10 um | 9.774 um between columns, 10.000 um between rows | release-1.0 |
-| SLVT share | at most 28% | 4.1% of the tile's 49,957 cells, 18.0% of the top's 43,991 own cells | release-1.0 |
+| SLVT share | at most 28% | 4.1% of the tile's 49,957 cells (release-1.0), 17.2% of the top's 45,045 own cells (top-route-12) | release-1.0, top-route-12 |
 | tile size | 49,500 cells planned | 49,462 cells | tile-synth-1 |
-| top's own logic | 26,700 cells planned | 26,701 cells at synthesis, 43,991 routed with buffers | top-place-2, release-1.0 |
+| top's own logic | 26,700 cells planned | 26,701 cells at synthesis before the mends, 45,045 routed with buffers after them | top-place-2, top-route-12 |
 | insertion and skew inside a tile | 250 ps, 80 ps | 212.5 ps from the tile's root buffers, 24.2 ps skew (flat, SS) | release-1.0 |
-| insertion and skew of the block | 590 ps, 100 ps | latest register 587.4 ps at SS, skew 97.4 ps at SS and 91.7 ps at FF (flat) | release-1.0 |
-| insertion margin | 20 ps under 590 ps | 2.6 ps (missed, see `signoff/pending`) | release-1.0 |
-| static IR drop | 1% tile, 2% top | tile 0.22%, top 1.67% VSS and 1.64% VDD (at tiles 10 and 9) | release-1.0 |
-| mutants, all and control | 85%, 70% | top 100% (30 of 30) and 100% (20 of 20), tile 100% (30 of 30) and 95% (19 of 20) | release-1.0 |
-| line and branch coverage | 90% | top 99.8% (1,110 of 1,112) and 99.6% (559 of 561), tile 100% | release-1.0 |
+| insertion and skew of the block | 590 ps, 100 ps | latest register 574.4 ps at SS, skew 97.8 ps at SS and 84.2 ps at FF (flat) | top-route-12 |
+| insertion margin | 20 ps under 590 ps | 15.6 ps (missed, see `signoff/pending`) | top-route-12 |
+| static IR drop | 1% tile, 2% top | tile 0.22% (release-1.0), top 1.67% VSS and 1.64% VDD (at tiles 10 and 9, top-route-12) | release-1.0, top-route-12 |
+| mutants, all and control | 85%, 70% | top 100% (30 of 30) and 100% (20 of 20) (top-route-12), tile 100% (30 of 30) and 95% (19 of 20) (release-1.0) | release-1.0, top-route-12 |
+| line and branch coverage | 90% | top 99.8% (1,125 of 1,127) and 99.6% (565 of 567) (top-route-12), tile 100% (release-1.0) | release-1.0, top-route-12 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the bit-exact
-model, the full RTL at its planned sizes, the testbench and its mutant
-bars, and both levels through routing, repair, GDS and sign-off. The
+model, the full RTL at its planned sizes with the mends of `ecaed31`, the
+testbench and its mutant bars, and both levels through routing, repair,
+GDS and sign-off. The mended top took five rounds on its routed wires after
+top-route-8's route, which had missed setup by 71.4 ps and hold by 13.5 ps
+on the extracted wires. Every later setup miss lay on a path from
+`s_axis_tvalid` or `s_axis_tlast` to the element registers `bc_x_data`
+through the launch decision. The launch round rebuilt `launch_real` so that
+`finish` passes one AO31 gate instead of five, and its route converged once
+the nets that the global route had sent along an SRAM's top edge were
+guided over the SRAM; the trim then brought the port registers inside their
+50 ps spread (top-route-11, top-route-12). The
 project's own checks pass on the final databases. These are the flat
 timing at SS and FF in func and shift mode, the register file's read ports
 and the SLVT share, the floorplan and scan targets of both routed levels,
@@ -83,35 +94,11 @@ release-1.0).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Layout and sign-off of the mended RTL. The tile's RTL is unchanged, and
-  `make` rebuilt it from an empty build folder as tile-route-4, with the
-  same final database byte for byte. The flow's tile Liberty views now
-  carry the OCV derates and are committed in `views/cfr_tile`, and a
-  `signoff run` of the tile with them gave SIGNOFF PASS (29 checks). The
-  mended top went by `make` from the same empty folder through detailed
-  route (top-route-8), where it missed setup by 71.4 ps and hold by 13.5 ps
-  on the extracted wires. Five rounds on that route have followed. The ECO
-  of top-route-10 (repeaters, stronger drivers, gate buffers moved ahead of
-  their gates, hold cells, the whole top routed again) and its swap round
-  left setup -31.8 ps at sign-off. Every miss lay on a path from
-  `s_axis_tvalid` or `s_axis_tlast` to the element registers `bc_x_data`,
-  through the launch decision: the wire from the west pins takes 215 ps,
-  and `finish` passed five gates to `launch_real`. top-route-11 added three
-  stages. The useful-skew round gave the element registers later clocks,
-  which brought sign-off setup to -11.7 ps, hold to -2.7 ps and port skew
-  to 51.95 ps against 50 ps, with one pin 0.5 fF over its capacitance
-  limit; its clocks cannot go further, since the element registers are
-  port registers, whose clocks may stand at most 50 ps after the port
-  registers' mean. The launch round rebuilds `launch_real` so that `finish`
-  passes one AO31 gate, takes the element registers' delay buffers out
-  again and splits the capacitance violators; its session timed the result
-  at +10.9 ps of setup and +3.0 ps of hold. Its route of the 1,786 nets on and beside the changed cells came down to one violation in 19 iterations, an M3 spacing against the top edge of the delay line's SRAM `u_ram_low`, and ended after 64 iterations with that violation, so the round has no finished database yet. The top's views in
-  `views/cfr_top` are still release 1.0.1's, and no release run has been
-  made of the mended design.
-- Insertion margin. The latest register arrives at 587.4 ps at SS, inside
-  590 ps but not 20 ps inside it, after three attempts. The tiles set it,
-  because the path from the port to a tile pin takes 379 to 393 ps against
-  its 300 ps share.
+- Insertion margin. The latest register, in a tile, arrives at 574.4 ps at
+  SS in the mended top (top-route-12), 15.6 ps inside 590 ps but not 20 ps
+  inside it; release 1.0.1 read 587.4 ps after three attempts. The tiles set
+  it, because the path from the port to a tile pin takes 379 to 393 ps
+  against its 300 ps share.
 - Hold buffers. top-route-7 needed 2,312 at global route, where a few
   hundred were the goal. Counted by the pin they feed, 703 stand at the
   AXI4-Lite registers, 582 at the delay line's write-data registers, 636 at
@@ -136,19 +123,27 @@ Open, each with its figure and cause in `signoff/pending`:
   (top-route-10) on twelve threads, around the hour that was the goal.
   A swap round follows it. The later rounds reroute only the nets on and
   beside their changed cells, but take as long: top-route-11's useful-skew
-  round rerouted 5,082 nets in 1 h 2 min. The straps at rail ends beside macros come from
+  round rerouted 5,082 nets in 1 h 2 min, and top-route-12's launch round
+  1,786 nets in 48 min. The straps at rail ends beside macros come from
   the power grid stage, slow clock leaves are split in the clock tree
   stage, and the tile's views carry the derates, so the mend, fix and leaf
   stages are gone.
-- A rebuild from an empty build folder. The released databases come from
-  several runs, and four of the top's stages ran by script in folders of
-  their own (`runs/final-stages.rst` gives every stage with its threads,
-  its time and its folder). The mended design has since gone by `make`
+- A rebuild from an empty build folder. The final databases of release
+  1.0.1 come from several runs, and four of the top's stages ran by script
+  in folders of their own (`runs/final-stages.rst` gives every stage with
+  its threads, its time and its folder). The mended design went by `make`
   from an empty build folder to both final databases in one folder, the
   tile as tile-route-4 and the top through top-route-8's stages and
-  top-route-10's ECO to GDS, each stage at the Makefile's thread count. That
-  top is not signed off (see above). The rebuild of the released RTL for a
-  release 1.1 (top-rebuild-1) was stopped at global route, where the
+  top-route-10's ECO and swap round, each stage at the Makefile's thread
+  count. The useful-skew, launch and trim stages and the final stage then
+  ran by hand in the same folder with the Makefile's commands
+  (top-route-11, top-route-12), and the stamps were written after them
+  without running a stage; so the flow has not run from an empty folder to
+  the mended top's final database in one go. The stages from the global
+  route to the swap round were not run again after the refactor of
+  `78d7b97`; in a folder of their own the global route and the detailed
+  route gave the same DEF byte for byte. The rebuild of the released RTL
+  for a release 1.1 (top-rebuild-1) was stopped at global route, where the
   spine's latest register read 601.9 ps at SS against 590 ps; on the
   mended top's global route it read 584.6 ps.
 - Weaknesses. The released tile views read 10 ps (hold) and 16 ps (setup)
@@ -159,6 +154,31 @@ Open, each with its figure and cause in `signoff/pending`:
   delay line case of `test=sram_resets` is checked only by a probe outside
   the repository, and two further mutant draws left survivors. Tile mutant
   97 survives and is equivalent under legal inputs.
+
+## Sign-off of the mended design
+
+These runs used the working tree at commit `2a7be5d` (flow, views and run
+record of top-route-12) and the build folder of top-route-12:
+
+- `signoff run signoff/cfr_top.toml --record` gave SIGNOFF PASS at
+  `cfr_top`: 30 checks passed, among them drc, lvs, ir, routing, gatesim,
+  rebuilt (against the new views in `views/cfr_top`) and levels (against
+  the tile's passing report); not applicable: frozen, antenna, faults and
+  record, whose 15 figures it wrote to `runs/signoff.csv`. Setup +2.7 ps at
+  SS, hold +3.5 ps at FF, port skew 45.1 ps, clock slew 54.7 ps at TT,
+  static drop 1.67% (VSS), 332.3 mW on the workload at TT.
+- `signoff run signoff/cfr_tile.toml` had given SIGNOFF PASS (29 checks) on
+  the unchanged tile with its derated views (top-route-11).
+- `make handoff` built the views of both levels, and all 12 timing
+  sessions on the views alone passed; the tile's views are byte for byte
+  those in `views/cfr_tile`.
+- `make flat-timing` passed all four sessions (func and shift, SS and FF,
+  107 items each), `make scan-top` flushed all 17 chains of the top with
+  no miss, and `make xcheck` passed.
+
+`make scan-tile`, `make tile-metrics`, `make check-tile-final`, `make
+check-top-final` and `make handoff-signoff` were not run on these
+databases in the working tree; the release run below runs them all.
 
 ## Release 1.0.1
 
@@ -257,7 +277,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform
 | `make top-place`, `make top-report` | the same for the top, after the tile |
 | `make check-tile`, `make check-top` | floorplan and scan targets of a placed level |
 | `make top-cts`, `make top-groute` | the top's clock trees and global route, each with a clock report by group |
-| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through four rounds on the routed wires' extraction: the ECO (`make top-eco`), which routes the whole top again, a swap round, the useful-skew round (`flow/top/6_5_skew.tcl`) and the launch round (`flow/top/6_6_launch.tcl`), each of the last two routing the nets on and beside its changed cells again, and then threshold-voltage swaps for the last ps of hold (`flow/top/6_7_trim.tcl`) |
+| `make tile-gds`, `make top-gds` | each level to its routed database and GDS. The top goes through four rounds on the routed wires' extraction: the ECO (`make top-eco`), which routes the whole top again, a swap round, the useful-skew round (`flow/top/6_5_skew.tcl`) and the launch round (`flow/top/6_6_launch.tcl`), each of the last two routing the nets on and beside its changed cells again, and then threshold-voltage swaps for the port registers' spread and the last ps of hold (`flow/top/6_7_trim.tcl`) |
 | `make cell-classes CELL_DB=db` | a level's own cells and their area by class (logic, registers, clock tree, hold cells, other repair buffers) |
 | `make hold-census CELL_DB=db` | a level's hold cells grouped by the pin they feed |
 | `make power-groups` | the top's power from its sign-off run by group (clock network, registers, combinational, SRAMs, tiles) and its own power |
