@@ -204,7 +204,12 @@ and every figure of this README is that of release-1.0.
 - The record gives the SHA-256 of each GDS, SPEF and final database, which
   are too large to commit.
 - `runs/final-stages.rst` gives each stage of both final databases with its
-  threads, its time and its folder. The flow has not been run from an
+  threads, its time and its folder.
+- The top's mend, fix and leaf stages, which made top-mend-2 from the swap
+  round and which the later flow no longer needs, are kept in
+  `flow/retired/top/` as they ran. No target and no CI step uses them; they
+  run from `flow/top/` of a checkout of release 1.0.1 (tag `v1.0.1`,
+  commit `5427da7`), whose `flow/top/top.mk` calls them. The flow has not been run from an
   empty build folder to the end (see the open items).
 
 ## Release 1.0
