@@ -13,9 +13,10 @@ budgets in *Hoatzin-CFR specification*.
 
 The block is signed off at both levels, with three goals of its closure
 missed (see Open items). The views come from the final databases of the top
-(top-mend-2) and of the tile (tile-route-4), and the figures below from the
-release runs release-1.0 and release-1.0.1, which timed and checked those
-databases and gave the same figures.
+(top-route-12) and of the tile (tile-route-4). The figures below come from
+the release run release-1.2, which timed and checked both databases, where
+a figure names no other run; the tile's figures that name release-1.0 are
+those of the same tile database.
 
 Hand-off views
 ==============
@@ -159,10 +160,10 @@ writes the files from the final databases and the project's own constraints.
 ``make handoff`` then reads only the hand-off views (netlist, SPEF, LEF and
 Liberty of the tile, the kit's cells and SRAMs) and each hand-off SDC, in an
 OpenROAD session with the sign-off installation off the search path. In the
-release-1.0.1 run all 12 sessions gave the closed block's worst setup and
+release-1.2 run all 12 sessions gave the closed block's worst setup and
 hold slack and every port's slack within 0.002 ps, and after sign-off the
 worst setup and hold slack of each mode and corner agreed with the sign-off
-run's within 0.043 ps.
+run's within 0.047 ps.
 
 Note that the kit's clock gate (``ICGx*``) arcs carry a ``when`` condition on
 ``ENA`` and ``SE``, and OpenSTA passes no clock edge through such an arc while
@@ -378,9 +379,9 @@ flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
      - Contents, in shift order
      - Length (flops)
    * - 0 to 15, on ``clk``
-     - tile ``k``'s two chains (2,656 and 2,657 flops), then 289 to 405 of
+     - tile ``k``'s two chains (2,656 and 2,657 flops), then 288 to 438 of
        the top's flops
-     - 5,602 to 5,718
+     - 5,601 to 5,751
    * - 16, on ``axil_clk``
      - the AXI4-Lite domain's flops
      - 291
@@ -388,7 +389,7 @@ flops of the chain, and ends at ``scan_out[k]``. Chain 16 holds the
 The tile's chains are those of tile-route-4. The top's share of each chain
 follows its clock leaf nets (see the specification, Design for test). The
 lengths are those that ``make scan-top`` counted when it flushed all 17
-chains of the final netlist in release-1.0. ``make check-top-final`` traces them, and
+chains of the final netlist of top-route-12. ``make check-top-final`` traces them, and
 the chain file ``build/cfr_top/scan_chains.txt`` lists each chain in shift
 order.
 
@@ -425,15 +426,15 @@ is its share of the 3% that the specification, Power and IR drop, sets out.
    * - top, fed at its M7 straps
      - 2%
      - 1.670% VSS, 1.645% VDD, worst at tiles 9 and 10
-     - release-1.0
+     - release-1.2
    * - block
      - 3%
      - 1.89% at most, the sum of the two
-     - release-1.0
+     - release-1.0, release-1.2
 
 The drop and the power were analyzed at the corner and activity that the
-specification, Power and IR drop, gives. The block draws 332.6 mW
-(release-1.0). That figure counts each tile at 16.6 mW, the power of the
+specification, Power and IR drop, gives. The block draws 332.3 mW
+(release-1.2). That figure counts each tile at 16.6 mW, the power of the
 tile's own sign-off run, and each of the seven SRAMs at the 4 mW that the
 specification allows for it, since their model is a typical-only stand-in.
 The SRAMs' share and every drop that includes it are therefore estimates.

@@ -694,7 +694,7 @@ registers of every broadcast and gather bus take most of the cells, 17,726 of
 them in the input stage, the output stage and the bus pipelines. The SRAM
 input registers (see SRAM interfaces) are not in this count. They add 898
 flops, one for each SRAM input pin. Without fill and tap cells the routed
-block has 843,303 cells, 43,991 of them the top's own (top-mend-2) and
+block has 844,357 cells, 45,045 of them the top's own (top-route-12) and
 49,957 in each tile (tile-route-4). The first estimates gave about 461,000
 (16 tiles of 28,000 and a top of 13,500).
 
@@ -969,7 +969,7 @@ array height  478.2    4 tiles of 112.05 and 3 channels of 10
 die height    550.5    66.96 + 478.2 + 5.184, rounded up to whole rows of 0.27
 ============  =======  ==========================================================
 
-Every routed top, from top-route-2 to the final top-mend-2, has this die.
+Every routed top, from top-route-2 to the final top-route-12, has this die.
 The earlier top-place-2 placed the columns 122.05 um apart, on a die of
 488.6 by 550.5 um.
 
@@ -1006,11 +1006,14 @@ runs about 370 um from its column foot register to the pins of tiles 12 to 15.
 The tile's port budget allows up to 400 um of wire (see Port budgets). The
 placed top has no failing setup path between the column feet and the tiles
 (top-place-2). On the final routed top the flat timing meets setup on every
-column bus at SS (top-mend-2). The tile's timing view reads setup on the
-paths out of a tile up to 16 ps better, and hold at its input pins up to
-10 ps better, than the flat netlist does (top-route-7). The top therefore
-keeps 20 ps of setup on those paths and 12 ps of hold at the tiles' input
-pins.
+column bus at SS (top-route-12). The tile's timing views of release 1.0.1
+read setup on the paths out of a tile up to 16 ps better, and hold at its
+input pins up to 10 ps better, than the flat netlist does (top-route-7),
+and that top kept 20 ps and 12 ps of margin there. The flow's tile views
+now carry the OCV derates and read at most 0.5 ps better than flat timing
+(top-hold-1), and the final top closes on them with no such margin: flat
+timing and sign-off read the same worst setup and hold slack of the block,
++2.7 ps and +3.5 ps (top-route-12).
 
 The top routes on M1 to M7. It uses M6 and M7 over the tiles for its buses,
 its clock and its power straps, ties its grid into the tiles' M5 straps and
@@ -1138,8 +1141,8 @@ SS on extracted wires. The margin is taken on the arrival that the flat
 timing reports, which includes the SDC's 5% late derate (see *Hoatzin-CFR
 design review*, C4). Any delay padding on the spine's leaf nets is judged on
 global route or extracted parasitics, never on placement estimates alone.
-On the final routed top (top-mend-2) the latest register is 2.6 ps inside
-the bound, not 20 ps, and that miss is listed as open. The integration
+On the final routed top (top-route-12) the latest register is 15.6 ps
+inside the bound, not 20 ps, and that miss is listed as open. The integration
 notes, Clocks, give the arrival at every tile and group of registers and
 the skew at SS and FF.
 
@@ -1189,7 +1192,7 @@ Port  Phase  Worst slack (ps)
 
 SLVT cells are used only on the paths that need them and are at most 28% of
 all cells. They are 4.1% of the routed tile's cells (tile-route-4) and
-18.0% of the top's own cells (top-mend-2).
+17.2% of the top's own cells (top-route-12).
 
 Power and IR drop
 =================

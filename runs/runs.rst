@@ -350,3 +350,13 @@ figure does not exist at that stage.
      - 0
      - 45,045 own cells, 17.2% SLVT
      - top-route-12
+   * - release-1.2
+     - both
+     - ``make signoff`` on a clean checkout of ``221faf5`` with the build kept (tile-route-4, top-route-12): SIGNOFF PASS at ``cfr_tile`` (28 checks) and ``cfr_top`` (30 checks), ``rebuilt`` and ``record`` included; 12 hand-off timing sessions within 0.002 ps of the closed block; every own check passed
+     - tile +13.7; top +2.7, flat +2.7
+     - 0.0
+     - tile +3.0; top +3.5, flat +3.5
+     - 0
+     - 0 (router), drc passed
+     - 49,957 tile cells, 45,045 own top cells
+     - release-1.2

@@ -11,14 +11,12 @@ It is built for the ASAP7 PDK at 1.0 GHz (SS, 0.63 V, 100 C) in two levels:
 AXI4-Stream interfaces, the broadcast and gather buses, seven SRAMs and the
 AXI4-Lite registers.
 
-The mended design is signed off. On the top's final database of
-top-route-12, `signoff run` gave SIGNOFF PASS at `cfr_top` (30
-checks passed), and the tile, whose RTL and layout are those of release
-1.0.1, gave SIGNOFF PASS with its derated views (29 checks). The project's
-own checks pass on both final databases (see Sign-off of the mended
-design). The mends (commit `ecaed31`) answer three defects found at the
-ports (see RTL freeze). Release 1.0.1 (tag `v1.0.1`) is the signed-off
-release of the RTL from before the mends.
+Release 1.2 (tag `v1.2`) is signed off. In its release run, release-1.2,
+`signoff run` gave SIGNOFF PASS at `cfr_tile` and at `cfr_top`, and the
+project's own checks passed (see Release 1.2). It carries the RTL with the
+mends of commit `ecaed31`, which answer three defects found at the ports
+(see RTL freeze). The tile's RTL and final database are those of release
+1.0.1 (tag `v1.0.1`), the release of the RTL from before the mends.
 
 The tile's final database is tile-route-4. The top's is top-route-12:
 top-route-8's route, repaired on its extracted wires by the ECO (which
@@ -155,30 +153,30 @@ Open, each with its figure and cause in `signoff/pending`:
   the repository, and two further mutant draws left survivors. Tile mutant
   97 survives and is equivalent under legal inputs.
 
-## Sign-off of the mended design
+## Release 1.2
 
-These runs used the working tree at commit `2a7be5d` (flow, views and run
-record of top-route-12) and the build folder of top-route-12:
+Release 1.2 is the commit tagged `v1.2`, the release of the mended RTL.
+Its release run, release-1.2 (record in `runs/release-1.2.rst`), ran `make
+signoff` on a clean checkout of commit `221faf5` with the build folder of
+the final databases kept (tile-route-4, top-route-12), rebuilt no flow
+stage, and ended with SIGNOFF PASS at `cfr_tile` (28 checks passed) and at
+`cfr_top` (30 checks passed). Every own check passed. The commits between
+`221faf5` and `v1.2` add the retired stages of release 1.0.1 (used by no
+target) and change documents and run records only.
 
-- `signoff run signoff/cfr_top.toml --record` gave SIGNOFF PASS at
-  `cfr_top`: 30 checks passed, among them drc, lvs, ir, routing, gatesim,
-  rebuilt (against the new views in `views/cfr_top`) and levels (against
-  the tile's passing report); not applicable: frozen, antenna, faults and
-  record, whose 15 figures it wrote to `runs/signoff.csv`. Setup +2.7 ps at
-  SS, hold +3.5 ps at FF, port skew 45.1 ps, clock slew 54.7 ps at TT,
-  static drop 1.67% (VSS), 332.3 mW on the workload at TT.
-- `signoff run signoff/cfr_tile.toml` had given SIGNOFF PASS (29 checks) on
-  the unchanged tile with its derated views (top-route-11).
-- `make handoff` built the views of both levels, and all 12 timing
-  sessions on the views alone passed; the tile's views are byte for byte
-  those in `views/cfr_tile`.
-- `make flat-timing` passed all four sessions (func and shift, SS and FF,
-  107 items each), `make scan-top` flushed all 17 chains of the top with
-  no miss, and `make xcheck` passed.
-
-`make scan-tile`, `make tile-metrics`, `make check-tile-final`, `make
-check-top-final` and `make handoff-signoff` were not run on these
-databases in the working tree; the release run below runs them all.
+- The top's figures in this README are those of top-route-12, whose
+  databases this run timed and checked again with the same results: setup
+  +2.7 ps at SS and hold +3.5 ps at FF (sign-off and flat timing), port
+  skew 45.1 ps, static drop 1.670% (VSS), 332.3 mW on the workload at TT.
+- `signoff run signoff/cfr_top.toml --record` in the working tree at
+  `2a7be5d` wrote the top's figures to `runs/signoff.csv`, against which
+  this run's `record` check passed (17 of 17 at the top).
+- `views/cfr_top` holds the top's views of top-route-12; `rebuilt` passed
+  11 of 11 at each level. The tile's views are unchanged.
+- The 12 hand-off timing sessions matched every port slack of the closed
+  block within 0.002 ps, and the sign-off run's worst slacks within
+  0.047 ps.
+- The record gives the SHA-256 of each GDS, SPEF and final database.
 
 ## Release 1.0.1
 
@@ -200,7 +198,8 @@ and every figure of this README is that of release-1.0.
   netlists of both levels. Sign-off's `rebuilt` check compares every
   rebuild with them, and passed at both levels. Since the release the
   tile's three Liberty views in `views/` are the flow's derated ones
-  (commit `1a9aacc`); release 1.0.1's are in its tag.
+  (commit `1a9aacc`), and the top's views are release 1.2's; release 1.0.1's
+  are in its tag.
 - The record gives the SHA-256 of each GDS, SPEF and final database, which
   are too large to commit.
 - `runs/final-stages.rst` gives each stage of both final databases with its
