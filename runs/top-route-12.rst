@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 top-route-12: the launch round routed, port skew trimmed, timing closed
-=====================================================================
+=======================================================================
 
 This run takes up top-route-11's launch round, whose route had ended with
 one M3 spacing violation at the top edge of the delay line's SRAM
